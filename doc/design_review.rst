@@ -1,0 +1,189 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had only the
+requirements and the plan, in three readings: ordinary operation; limits,
+errors and mode changes; and budgets. A second reading of the plan against the
+requirements gave cases S1 to S6. Each row gives the failing case, its
+severity, the fix now in the specification, and the test or run that covers
+it. Bench runs are named by their plusargs (``test=...``).
+
+Findings of the first review
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 30 21
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The two residual banks share each single-port macro. Read every cycle
+       in a pass, the store meets the despreader's group write 12 times per
+       pass at two lanes with back-to-back symbols, and a residual or a read
+       is lost.
+     - serious
+     - Each vector is read once into a held read register; the group write
+       goes through a one-word buffer that takes the port first, and a read
+       that meets it slips one cycle inside the prefetch slack.
+     - bench ``test=backtoback``, bit-exact against the model, with no gap
+       between symbols
+   * - R2
+     - Without an occasion marker, a reset or a dropped symbol during an
+       occasion shifted every later occasion's symbols for good.
+     - serious
+     - ``srs_tuser[1]`` marks an occasion's first symbol; occasions start only
+       on it, and symbols are dropped and counted until the next marker.
+     - bench ``test=recovery``: core reset and malformed symbol mid-occasion,
+       then a clean occasion matched to the model
+   * - R3
+     - An exponent fixed from the first symbol's peak saturated when a later
+       symbol was stronger.
+     - serious
+     - A per-symbol exponent that only rises within an occasion; old entries
+       are shifted right by the rise inside the read-modify-write of the
+       subband's first vector.
+     - bench ``test=exponent``: weak first symbol, full-scale second,
+       bit-exact, no saturation flag
+   * - R4
+     - Registers behind clock gates closed at reset missed it, and a
+       registered ready accepted a beat in the cycle reset asserted.
+     - serious
+     - Gates held open in reset; ready and valid outputs are flip-flops
+       cleared by the synchronized reset; only control state is reset; each
+       reset's minimum length is specified.
+     - bench ``test=resets``; four-state simulation with no unknown control
+       output after reset
+   * - R5
+     - The pass waited for a whitener vector that ``wht_tready`` could stall
+       without bound, until the next symbol overwrote an unread bank.
+     - serious
+     - A vector starts only with all eight beats buffered and eight output
+       FIFO entries reserved, so a started vector always finishes; overruns
+       are counted.
+     - bench ``test=backpressure``: long ``wht_tready`` low across an occasion
+       boundary with back-to-back symbols
+   * - R6
+     - Forward substitution is serial, so one vector at a time with 3-cycle
+       MACs takes at least 91 cycles, not 68.
+     - serious
+     - Two vectors in flight (three with 4-cycle MACs) on a static issue
+       schedule, reciprocal diagonals in registers.
+     - workload figure ``whiten_cycles_per_vector`` at most 68; netlist
+       latency simulation
+   * - R7
+     - The quadratic phase modulo N_ZC cannot be folded at a quarter turn or
+       take a ramp of 1/8 or 1/12 turn.
+     - serious
+     - The phase is turned into a 32-bit binary fraction of a turn by one
+       multiply with the constant C, the ramp is added in binary, and the
+       top ten bits index a quarter-wave table sampled at step centres.
+     - sequence generator unit bench against the model for both comb sizes,
+       several roots and shifts
+   * - R8
+     - Three upright residual macros with pins on one edge cannot all face one
+       channel, and channel blockages evicted the lanes.
+     - serious
+     - First macro mirrored facing east, second facing west into the lane
+       channel, third facing west into a second narrow channel; the pin
+       channels are free of blockages.
+     - floorplan check script (orientation, channels); placed timing of the
+       read-register-to-lane paths
+   * - R9
+     - The first outline was 51.8% utilized, and halos of 5 or 10 um did not
+       fit the 100.8 um column of covariance macros.
+     - serious
+     - Outline derived for exactly 54%; halos at most 3 um; the floorplan
+       script checks the column height and a placeable density of at most
+       0.60 after growth.
+     - floorplan check script, seen to fail on a bad outline
+   * - R10
+     - Choosing LANES by synthesized cells counts 15 to 25% low, and three
+       lanes cannot do 136 entries in 136/3 cycles.
+     - moderate
+     - LANES is chosen by the placed cell count; 3 is rejected at
+       elaboration.
+     - runs/ record of the placed cell counts per lane count
+   * - R11
+     - A synchronous reset on every datapath flop costs about 2,500 cells.
+     - moderate
+     - Only control state and valid bits are reset.
+     - gate simulation from random start states (sign-off gatesim)
+   * - R12
+     - A toggle-based bridge completed a pending write that the core never
+       performed, after a core reset alone.
+     - moderate
+     - Four-phase level handshake, held off while either side is in reset.
+     - bench ``test=resets``: each reset in each cycle of a register transfer
+   * - R13
+     - Whole-word writes of two-entry words would corrupt the neighbour entry
+       at one or three lanes.
+     - not a fault
+     - Per-entry write mask; words of a subband spread over the three macros.
+     - the bench at the chosen lane count
+
+Second reading
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 30 21
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - Output FIFO room was checked but not reserved. With eight free entries
+       and ``wht_tready`` low, a second vector starts 68 cycles after the
+       first, sees the same eight entries, and its beats are lost when the
+       first fills the FIFO.
+     - serious
+     - Eight entries are reserved when a vector starts and freed as its beats
+       leave; a vector starts only when eight unreserved entries remain.
+     - bench ``test=backpressure`` (FIFO held at exactly eight free entries
+       with vectors waiting)
+   * - S2
+     - A reset synchronizer with asynchronous clear let the synchronized reset
+       fall at any time, onto synchronous logic and straight onto
+       ``srs_tready``, ``est_tready``, ``wht_tvalid`` and ``reg_ack``, which
+       neighbours sample.
+     - serious
+     - Both edges of each reset are synchronized (three flip-flops, no
+       asynchronous clear), and every port handshake output is a flip-flop
+       cleared by the synchronized reset; the minimum lengths include the
+       synchronizer.
+     - bench ``test=resets``; crossings check of the sign-off run
+   * - S3
+     - The plan named the register bridge both a level handshake and a
+       toggle; the toggle completed an unperformed write after a core reset
+       at an odd access count.
+     - serious
+     - A level handshake everywhere in the documents; the reset outcomes are
+       tabulated in the interface document.
+     - bench ``test=resets``
+   * - S4
+     - No rule found the estimate vector boundary after a core reset, so
+       every later vector could be misaligned.
+     - serious
+     - Beats are collected up to each ``est_tlast``; a group of exactly eight
+       is a vector, any other is discarded and counted.
+     - bench ``test=estframe``
+   * - S5
+     - An estimate for an inactive subband either blocked the stream or was
+       whitened with a stale factor.
+     - serious
+     - Only active subbands are factored; an estimate for an inactive subband
+       yields eight zero beats in order and is counted.
+     - bench ``test=estframe``
+   * - S6
+     - The user could not tell which occasion's factor an accepted estimate
+       was whitened with.
+     - moderate
+     - A vector uses the factor valid when it starts, and ``wht_tuser[2]``
+       carries that factor's parity.
+     - bench ``test=refactor``

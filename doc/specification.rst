@@ -1,0 +1,377 @@
+Silkworm-ICE specification
+==========================
+
+Silkworm-ICE estimates the interference covariance of the 16 beam ports of one
+100 MHz carrier from the sounding reference signal (SRS), factors it per
+subband, and whitens channel estimates with the factor. It is one flat ASAP7
+hard macro clocked at 983.04 MHz (8 x 122.88 Msps, period 1017.25 ps), with
+three ``fakeram_256x128`` and three ``fakeregfile_128x64`` macros. A 64T64R
+radio unit's baseband ASIC carries four instances, one per carrier.
+
+The ports, the stream framing, the register map and the register handshake are
+given in the interface document (*Silkworm-ICE interface*). The division into
+units and their internal interfaces are in *Silkworm-ICE microarchitecture*.
+This document gives the function, the numerics bit by bit, the operation, the
+resets, the clocking and the floorplan.
+
+Data flow
+---------
+
+An SRS symbol covers 272 PRB, that is 3,264 subcarriers. Each subcarrier (one
+resource element, RE) carries 16 ports of 16-bit I and Q, sent as eight 64-bit
+beats, so a symbol lasts 26,112 beats and at least 26,112 cycles. The
+subcarriers form 68 groups of 48, and the groups form four subbands of 17
+groups (68 PRB) each.
+
+1. The sequence generator builds the Zadoff-Chu base sequence of the serving
+   cell for the selected hypothesis and adds its cyclic-shift ramp.
+2. The despreader multiplies every RE on the hypothesis's comb by the
+   conjugate of the sequence, accumulates each port over the group, and rounds
+   the 16 sums to 12-bit I/Q. The result is one residual vector per group.
+3. The residual store keeps the 68 vectors of a symbol in one of two banks.
+   While the despreader fills one bank, the covariance engine reads the other.
+4. The covariance engine adds the 136 upper-triangle products of every vector
+   into the covariance store, per subband, with a per-subband exponent.
+5. After the last symbol of an occasion, the factor engine factors each active
+   subband in place (Cholesky) and keeps the reciprocal diagonals.
+6. The whitener solves for each channel estimate vector against the factor of
+   its subband, two complex multiply-accumulates per cycle, and sends the
+   result on the output stream.
+
+Numerics
+--------
+
+All arithmetic is on two's-complement integers. Sums are exact: every
+accumulator is wide enough that no intermediate result wraps, so the order of
+accumulation is free. Values are narrowed only at the points listed below, and
+every narrowing rounds half to even and then saturates.
+
+Rounding and saturation
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``rne(x, s)`` divides the integer ``x`` by ``2^s`` (``s >= 0``) and rounds half
+to even: with ``q = floor(x / 2^s)`` and ``r = x - q * 2^s``, the result is
+``q + 1`` if ``r > 2^(s-1)``, or if ``r = 2^(s-1)`` and ``q`` is odd, and ``q``
+otherwise. ``rne(x, 0) = x``.
+
+``sat(x, w)`` limits ``x`` to the signed range ``[-2^(w-1), 2^(w-1) - 1]``, and
+``satu(x, w)`` to ``[0, 2^w - 1]``. A value *saturates* when the limit changes
+it. For a complex value each part is rounded and saturated separately.
+
+Complex products are written out as ``conj(a) * b`` with
+``re = a.re * b.re + a.im * b.im`` and ``im = a.re * b.im - a.im * b.re``.
+
+Sequence generator
+~~~~~~~~~~~~~~~~~~
+
+The settings of the occasion give the comb size ``K`` (2 or 4), the length
+``N`` of the Zadoff-Chu sequence (``N_ZC``, odd, ``3 <= N <= 2047``), the root
+``q`` (``0 <= q < N``), the conversion constant ``C`` (24 bits, normally
+``round(2^32 / N)``), and for the selected hypothesis a comb offset ``c``
+(``0 <= c < K``) and a cyclic shift ``a`` (``0 <= a < 8`` for K = 2,
+``0 <= a < 12`` for K = 4).
+
+The REs of a symbol are numbered ``k = 0 .. 3263``. RE ``k`` is *on the comb*
+when ``k mod K = c``, and it then carries sequence element ``n = (k - c) / K``.
+For each ``n`` from 0 upwards:
+
+- ``m`` counts ``n`` modulo ``N``. Two registers of 11 bits follow the
+  quadratic phase: ``D(0) = 0``, ``P(0) = 0``, and for ``n >= 1``,
+  ``D(n) = D(n-1) (+) q`` and ``P(n) = P(n-1) (+) D(n)``, where
+  ``x (+) y = x + y - N`` if ``x + y >= N`` and ``x + y`` otherwise. (For odd
+  ``N`` this gives ``P(n) = q * m(m+1)/2 mod N``, and both return to zero when
+  ``m`` wraps, so the recurrence needs no restart.)
+- The Zadoff-Chu phase in 32-bit turns is ``Z(n) = (P(n) * C) mod 2^32``.
+- The cyclic-shift increment is ``R = a * 2^29`` for K = 2 and
+  ``R = (a * 357913941) mod 2^32`` for K = 4 (``357913941 = round(2^32 / 12)``).
+  The ramp is ``S(n) = (n * R) mod 2^32``.
+- The phase is ``T(n) = (S(n) - Z(n)) mod 2^32`` turns, and its top ten bits
+  ``f = T(n) >> 22`` select the sample.
+
+The sample is taken from a quarter-wave table of 256 entries,
+``W[i] = round(2047 * sin(2 * pi * (i + 0.5) / 1024))`` for ``i = 0 .. 255``
+(values 6 to 2047). With ``u = f >> 8`` (quadrant) and ``i = f mod 256``:
+
+==========  ================  ================
+quadrant    sine ``s.im``     cosine ``s.re``
+==========  ================  ================
+0           ``W[i]``          ``W[255 - i]``
+1           ``W[255 - i]``    ``-W[i]``
+2           ``-W[i]``         ``-W[255 - i]``
+3           ``-W[255 - i]``   ``W[i]``
+==========  ================  ================
+
+The sequence sample ``s(n)`` is 12-bit signed I/Q. Because the table samples
+the middle of each of the 1,024 phase steps, the truncation of ``T`` to ten
+bits is a rounding to the nearest step, and no sample equals 1.0.
+
+Despreader and residuals
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Port ``p`` of RE ``k`` is ``x(p, k)``, 16-bit I/Q. For group ``g`` (REs
+``48g .. 48g + 47``) and each port, the despreader forms the exact sum over the
+REs of the group that are on the comb (24 of them for K = 2, 12 for K = 4)::
+
+    acc(p, g) = sum_k conj(s(n(k))) * x(p, k)
+
+(``re = s.re * x.re + s.im * x.im``, ``im = s.re * x.im - s.im * x.re``; 34
+bits suffice). The residual is ``r(p, g) = sat(rne(acc, B), 12)`` for each
+part, where ``B`` is the residual shift setting (0 to 31).
+
+Vector ``g`` of a symbol belongs to subband ``b = g div 17``. The despreader
+keeps, for each subband, the peak ``M(b)``: the largest ``|r.re|`` or
+``|r.im|`` over every port of every vector of the subband in the symbol
+(``|-2048| = 2048``). Its bit length ``L(b)`` is the number of bits of
+``M(b)`` as an unsigned number (0 for 0, 12 for 2048).
+
+Covariance and exponent
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The store holds, per subband, the 136 entries ``A(i, j)`` with
+``0 <= i <= j <= 15``, 16-bit I/Q each. Entry index ``e`` counts them row by
+row: ``(0,0), (0,1) .. (0,15), (1,1) .. (15,15)``, so row ``i`` starts at
+``e = 16i - i(i-1)/2``.
+
+Each subband has a 5-bit exponent ``E(b)`` for the occasion. For a symbol with
+bit lengths ``L(b)``, the symbol's own exponent is
+``F(b) = max(0, 2 L(b) - 7)``. The first symbol of an occasion sets
+``E(b) = F(b)``. Each later symbol sets ``E'(b) = max(E(b), F(b))`` and a
+rescale ``d(b) = E'(b) - E(b)``; the exponent never falls within an occasion.
+This bound keeps every product below ``2^8`` after the shift, so 68 vectors
+(four symbols) sum to less than ``2^15``.
+
+For each vector of subband ``b`` and each entry ``(i, j)``::
+
+    p = conj(r(j)) * r(i)      # re = r(i).re*r(j).re + r(i).im*r(j).im
+    t = sat(rne(p, E(b)), 16)
+    A(i, j) = sat(A0 + t, 16)
+
+where ``A0`` is
+
+- zero, for the subband's first vector in the first symbol of an occasion
+  (the old entry is not read);
+- ``rne(A_old, d(b))`` for the subband's first vector in a later symbol (the
+  rescale of the exponent rise, done inside this read-modify-write so that it
+  costs no cycles);
+- ``A_old`` otherwise.
+
+Factorization
+~~~~~~~~~~~~~
+
+After the covariance pass of the occasion's last symbol, each active subband
+is factored in place as ``A = U^H U``, ``U`` upper triangular. Stored values
+``V(i, j)`` of ``U`` carry a scale of ``2^7``. The steps for row ``i = 0 .. 15``
+are, on the entries as the earlier rows left them:
+
+1. Pivot: ``a = A(i, i).re``. If ``a <= 0`` the pivot is clamped to ``d = 1``
+   and the subband's non-positive pivot flag is set; otherwise ``d = a``.
+2. Normalize: the shift ``z`` (0 to 7) is the one that puts
+   ``m = d * 4^z`` in ``[2^13, 2^15)``.
+3. Table seed: ``y0 = G[m >> 9]``, where for ``j = 16 .. 63``
+   ``G[j] = round(2^22 / sqrt((j + 0.5) * 512))`` (values 23,262 to 45,633).
+4. One Newton step, on unsigned integers:
+   ``t1 = satu(rne(y0 * y0, 16), 16)``,
+   ``t2 = satu(rne(t1 * m, 14), 18)``,
+   ``t3 = 49152 - t2`` (signed),
+   ``y1 = satu(rne(y0 * t3, 15), 16)``.
+   Then ``1 / sqrt(d)`` is approximately ``y1 * 2^(z - 22)``. The pair
+   ``(y1, z)`` is the reciprocal diagonal of row ``i``, kept in registers.
+5. Scale: ``V(i, i) = (sat(rne(d * y1, 15 - z), 16), 0)`` and, for ``j > i``,
+   ``V(i, j) = sat(rne(A(i, j) * y1, 15 - z), 16)`` part by part. These replace
+   row ``i`` in the store.
+6. Update: for ``i < j <= l``,
+   ``A(j, l) = sat(A(j, l) - rne(conj(V(i, j)) * V(i, l), 14), 16)``.
+
+The four subbands are independent, so their rows are interleaved: the
+diagonal path of one subband (steps 1 to 5 of a pivot, from the store read to
+the store write) runs while the updates of the others proceed. That path takes
+at most 16 cycles, read and write included.
+
+Whitening
+~~~~~~~~~
+
+An estimate vector ``h`` holds 16 ports of 16-bit I/Q and names its subband
+``b``. With ``Y`` the whitening shift setting (0 to 7) and ``(y1_i, z_i)`` the
+reciprocal diagonals of ``b``, the outputs for ``i = 0 .. 15`` are::
+
+    acc_i = h_i * 2^(7 + Y) - sum_{k < i} conj(V(k, i)) * w_k
+    v_i   = sat(rne(acc_i, 7 + Y), 16)
+    w_i   = sat(rne(v_i * y1_i, 22 - z_i - Y), 16)
+
+``acc_i`` is exact (41 bits suffice). The chain is serial, since ``w_i`` needs
+every earlier ``w_k``. The output ``w`` solves ``U^H w = h`` for the stored
+factor with a gain of ``2^Y``. Against the true covariance
+``Rtrue = 2^E(b) * A`` the whitened vector is ``w * 2^(-Y - E(b)/2)``, where
+``E(b)`` is the subband's final exponent of the occasion (EXPONENT register).
+
+An estimate for a subband that is not active in the factor's occasion is not
+whitened. It yields a vector of zeros, in order with the other outputs, and is
+counted.
+
+Operation
+---------
+
+Settings
+~~~~~~~~
+
+The settings registers can be written at any time. The block copies them at
+the first beat of each occasion and uses the copy for the whole occasion, and
+the whitener uses the copy of the occasion whose factor it applies. A write
+during an occasion therefore takes effect at the next occasion, whatever the
+state of the block.
+
+Occasions and symbols
+~~~~~~~~~~~~~~~~~~~~~
+
+An SRS occasion has 1 to 4 symbols (setting). It starts only on a beat with
+``srs_tuser[1]`` set, which must also have ``srs_tuser[0]`` set, and only while
+the enable setting is 1. After a reset, while disabled, after a framing error
+and after an occasion's last symbol, the receiver drops symbols until the next
+occasion marker. Every dropped symbol is counted.
+
+A symbol is 26,112 beats: ``srs_tuser[0]`` on its first beat only and
+``srs_tlast`` on its last beat only. A symbol that breaks this rule is a
+framing error: it is dropped, counted, and ends its occasion, which is counted
+as abandoned. A beat with ``srs_tuser[0]`` always starts a new symbol; if the
+previous symbol was still incomplete, that symbol is a framing error. A marker
+beat (``srs_tuser[1]``) inside an occasion abandons the occasion in progress
+and starts a new one.
+
+``srs_tready`` is high in every cycle outside reset, so the SRS stream never
+stalls. The stall figure is measured at the ports as the number of cycles with
+``srs_tvalid`` high and ``srs_tready`` low.
+
+Covariance pass
+~~~~~~~~~~~~~~~
+
+Good symbols alternate between the two banks of the residual store. When the
+despreader has written the last group of a symbol, the covariance engine reads
+that bank: each vector once, held in a read register for ``136 / LANES``
+cycles while the lanes form its products. A pass takes ``68 * 136 / LANES``
+cycles (4,624 at two lanes), well inside the 26,112 cycles of the next symbol.
+
+The residual macros have one port each, shared by both banks. The despreader's
+once-per-group write goes through a one-word buffer that takes the port first,
+and a vector read that meets it slips by one cycle inside the read register's
+prefetch slack.
+
+A symbol that completes while its bank's previous pass has not finished would
+overwrite unread residuals. The block counts this as an overrun and drops the
+new symbol. With passes of at most 9,248 cycles this cannot happen in normal
+operation.
+
+Factor and whitening
+~~~~~~~~~~~~~~~~~~~~
+
+After the pass of the occasion's last symbol, the factor engine factors the
+active subbands. When it is done the factor becomes valid, the factor parity
+toggles (it is 1 for the first factor after reset), and the whitener takes
+estimate vectors. Each vector uses the factor that is valid when it starts,
+and carries that factor's parity in ``wht_tuser[2]``.
+
+When the first symbol of the next occasion is complete in its bank, the factor
+becomes invalid and the whitener starts no more vectors. The covariance pass
+waits for the vectors in flight, which always finish (a vector starts only
+when all eight beats are buffered and eight output FIFO entries are reserved
+for it). ``est_tready`` stays low while no factor is valid; vectors that were
+accepted but not started wait for the new factor.
+
+The whitener starts one vector every 68 cycles when estimates are waiting and
+the output stream is ready. The throughput figure is measured at the ports as
+the steady-state number of cycles between the last beats of consecutive
+whitened vectors, with ``est_tvalid`` and ``wht_tready`` held high.
+
+Estimate framing
+~~~~~~~~~~~~~~~~
+
+The estimate receiver collects beats up to each ``est_tlast``, starting with
+the first beat after reset. A group of exactly eight beats is a vector; its
+subband is ``est_tuser[1:0]`` of its first beat. A group of any other length
+is discarded and counted, so the receiver finds the vector boundary again at
+the next ``est_tlast`` after a reset of either side.
+
+Errors and status
+~~~~~~~~~~~~~~~~~
+
+Framing errors, dropped symbols, abandoned occasions, overruns, discarded
+estimate groups and estimates on inactive subbands are counted in 16-bit
+counters that stop at 65,535. Saturation at each narrowing stage (residual,
+covariance, factor, whitened output) sets a sticky flag. Non-positive pivots
+set a flag per subband for the current factor.
+
+Resets
+------
+
+Each reset input is asserted and released asynchronously by its source, and is
+synchronized on both edges (three flip-flops of its own domain) before any
+logic uses it. Only control state and valid bits are reset, synchronously from
+the synchronized reset; datapath registers and memory contents are not. While
+a domain's synchronized reset is asserted, its clock gates are held open, and
+its ready and valid outputs are low, driven by flip-flops that the reset
+clears, so no port accepts or offers a transfer from logic in reset.
+
+================  =====================  =====================================
+reset             minimum length         what it clears
+================  =====================  =====================================
+``rst_n``         64 ``clk`` cycles      every core-domain unit: the receivers
+                                         drop to their idle state, the factor
+                                         becomes invalid, the settings and
+                                         counters return to their reset
+                                         values, and the core side of the
+                                         register handshake returns to idle
+``cfg_rst_n``     8 ``cfg_clk`` cycles   the config side of the register
+                                         handshake: ``reg_ack`` falls and no
+                                         new request starts until the core
+                                         side has returned to idle
+================  =====================  =====================================
+
+The core reset's length covers its synchronizer (3 cycles), the deepest
+pipeline it clears, and the config side's view of the handshake returning to
+idle (3 ``cfg_clk`` cycles, about 30 ``clk`` cycles). The config reset's length
+covers its synchronizer and the round trip of the handshake through the core
+domain. A reset of one domain alone leaves the other running: what happens to a
+register access that meets a reset is given in the interface document.
+
+Clocking
+--------
+
+``clk`` enters at the southwest corner from the radio unit's clock spine. A
+trunk on the upper signal layers runs from the corner to the centre of the
+register mass, and the tree is built from its end. Insertion delay from the
+``clk`` pin to every register and macro clock pin is at most 350 ps and skew at
+most 80 ps, at SS. The macros' clock pins hang on the register tree.
+``cfg_clk`` enters at the north edge and clocks only the config side of the
+register bridge.
+
+Clock gates (the kit's ICG cell, test enable from ``scan_mode``) stop the
+despreader, the covariance lanes and the factor engine when idle.
+
+In shift mode both clocks run at 100 MHz, ``scan_en`` and ``scan_mode`` are 1,
+and eight chains run from ``scan_in[i]`` to ``scan_out[i]``: chains 0 to 6 on
+``clk``, balanced, and chain 7 on ``cfg_clk``. Every flip-flop but those of the
+two reset synchronizers is on a chain. No chain ends on a synchronizer's first
+stage. The scan ports have a budget of 2.5 ns each way in shift mode.
+
+Timing targets
+--------------
+
+======================================  ======================================
+item                                    target
+======================================  ======================================
+core clock                              983.04 MHz, SS 0.63 V 100 C, 5% OCV;
+                                        hold also at FF
+uncertainty                             30 ps setup, 8 ps hold
+config clock                            100 MHz, asynchronous to ``clk``
+SRS stream                              460 ps in and out
+estimate stream                         550 ps in and out
+whitened stream                         410 ps in and out
+register port                           5 ns each way on ``cfg_clk``
+insertion delay, skew                   350 ps, 80 ps
+SLVT share                              at most 32% of cells
+factor diagonal path                    at most 16 cycles, read to write
+======================================  ======================================
+
+A stream's budget applies to its ``tready`` too. Budgets count from the mean
+clock arrival at the registers. The macros have only a typical timing view,
+so they carry a 10% derate, and every figure that rests on them is an
+estimate.
