@@ -1,0 +1,108 @@
+# Synthesis, floorplan and placement
+
+SILKWORM_ROOT := $(CURDIR)
+FLOW_BUILD ?= build/flow
+LANES ?= 2
+DESIGN_SOURCE ?= $(if $(wildcard design.json),design.json,$(FLOW_BUILD)/files.txt)
+
+include tools/tools.mk
+
+# Inputs of each stage
+ifeq ($(suffix $(DESIGN_SOURCE)),.json)
+RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_SOURCE))
+else
+RTL_FILES := $(shell grep -v '^\#' $(DESIGN_SOURCE) 2>/dev/null)
+endif
+FLOW_SDC := constraints/silkworm_ice.layout.sdc
+SDC_FILES := $(wildcard constraints/*.sdc)
+FLOORPLAN_SCRIPTS := flow/config.mk flow/outline.tcl flow/scan_swap.tcl flow/pins.tcl flow/macros.tcl flow/taps.tcl flow/power.tcl
+PLACE_SCRIPTS := flow/config.mk flow/scan_stitch.tcl flow/dont_use.tcl
+
+# Outputs of each stage
+SYNTH_DIR := $(FLOW_BUILD)/synth
+NETLIST := $(SYNTH_DIR)/silkworm_ice.v
+ORFS_WORK := $(abspath $(FLOW_BUILD)/orfs)
+RESULTS := $(ORFS_WORK)/results/asap7/silkworm_ice/base
+REPORTS := $(FLOW_BUILD)/reports
+
+# The platform's views, for sessions outside the flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+FLOW_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach flavor,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+
+# The layout flow, one step at a time
+# The platform resets DONT_USE_CELLS, so the flops without a scan twin are barred on the command line.
+ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(SILKWORM_ROOT)/flow/config.mk WORK_HOME=$(ORFS_WORK) \
+  OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(TOOL_THREADS) \
+  SILKWORM_ROOT=$(SILKWORM_ROOT) SILKWORM_NETLIST=$(abspath $(NETLIST)) \
+  DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*'
+WRITE_DEF = SILKWORM_ODB=$(1).odb SILKWORM_DEF=$(1).def $(PNR_RUN) flow/write_def.tcl > $(1).def.log 2>&1
+
+.PHONY: synth floorplan place clean flow-clean flow-timing flow-image flow-check flow-check-bad
+
+synth: $(NETLIST)
+floorplan: $(RESULTS)/2_floorplan.odb
+place: $(RESULTS)/3_place.odb $(REPORTS)/timing_place.txt $(REPORTS)/silkworm_ice_placed.png
+
+# Note the lane count in a file that changes only with it, so that a new value resynthesizes
+LANES_FILE := $(SYNTH_DIR)/lanes.txt
+$(shell mkdir -p $(SYNTH_DIR) && test "`cat $(LANES_FILE) 2>/dev/null`" = "$(LANES)" || echo $(LANES) > $(LANES_FILE))
+
+$(NETLIST): $(RTL_FILES) $(DESIGN_SOURCE) $(LANES_FILE) tools/synth.tcl $(SDC_FILES)
+	mkdir -p $(SYNTH_DIR)
+	rm -f $@
+	$(SYNTH_RUN) design=$(DESIGN_SOURCE) out=$(SYNTH_DIR) lanes=$(LANES) sdc=$(FLOW_SDC) > $(SYNTH_DIR)/synth.log 2>&1 \
+	  || (tail -30 $(SYNTH_DIR)/synth.log; false)
+	cat $(SYNTH_DIR)/counts.txt
+
+$(RESULTS)/2_floorplan.odb: $(NETLIST) $(FLOORPLAN_SCRIPTS) $(SDC_FILES)
+	mkdir -p $(RESULTS)
+	rm -f $(RESULTS)/1_* $(RESULTS)/2_* $(RESULTS)/3_*
+	cp $(NETLIST) $(RESULTS)/1_2_yosys.v
+	cp $(FLOW_SDC) $(RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth do-2_1_floorplan do-2_2_floorplan_macro do-2_3_floorplan_tapcell \
+	  do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
+	$(call WRITE_DEF,$(RESULTS)/2_floorplan)
+
+# The pins are placed with the floorplan, so the flow's own pin step is left out.
+# Placement ends with a setup repair, whose database becomes the placed one.
+$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(PLACE_SCRIPTS)
+	rm -f $(RESULTS)/3_*
+	$(ORFS) do-3_1_place_gp_skip_io
+	cp $(RESULTS)/3_1_place_gp_skip_io.odb $(RESULTS)/3_2_place_iop.odb
+	$(ORFS) do-3_3_place_gp do-3_4_place_resized do-3_5_place_dp do-3_place.sdc do-3_6_place_repair_timing
+	cp $(RESULTS)/3_6_place_repair_timing.odb $(RESULTS)/3_place.odb
+	$(call WRITE_DEF,$(RESULTS)/3_1_place_gp_skip_io)
+	$(call WRITE_DEF,$(RESULTS)/3_place)
+
+$(REPORTS)/timing_place.txt: $(RESULTS)/3_place.odb constraints/silkworm_ice.func.sdc flow/report_timing.tcl
+	mkdir -p $(REPORTS)
+	SILKWORM_ODB=$(RESULTS)/3_place.odb SILKWORM_SDC=constraints/silkworm_ice.func.sdc SILKWORM_MODE=func \
+	  SILKWORM_REPORT=$@ $(PNR_RUN) flow/report_timing.tcl > $(REPORTS)/timing_place.log 2>&1 || (tail -20 $(REPORTS)/timing_place.log; false)
+
+$(REPORTS)/silkworm_ice_placed.png: $(RESULTS)/3_place.odb flow/image.tcl
+	mkdir -p $(REPORTS)
+	SILKWORM_LEFS="$(FLOW_LEFS)" SILKWORM_DEF=$(RESULTS)/3_place.def SILKWORM_IMAGE=$(abspath $@) \
+	  $(VIEW_RUN) flow/image.tcl > $(REPORTS)/image.log 2>&1 || (tail -20 $(REPORTS)/image.log; false)
+
+# Floorplan and scan check, at the floorplan and after placement
+CHECK_RUN = CHECK_LEFS="$(FLOW_LEFS)" CHECK_CONFIG=flow/config.mk CHECK_POWER=flow/power.tcl \
+  $(VIEW_RUN) scripts/check_floorplan.tcl
+flow-check: $(RESULTS)/2_floorplan.odb $(RESULTS)/3_place.odb
+	CHECK_STAGE=floorplan CHECK_DEF=$(RESULTS)/2_floorplan.def CHECK_COUNTS=$(SYNTH_DIR)/counts.txt $(CHECK_RUN)
+	CHECK_STAGE=placed CHECK_DEF=$(RESULTS)/3_place.def $(CHECK_RUN)
+
+# The check must fail on a floorplan with misplaced pins and a macro turned the wrong way
+flow-check-bad:
+	! CHECK_STAGE=floorplan CHECK_DEF=tests/cases/floorplan_bad/floorplan.def \
+	  CHECK_COUNTS=tests/cases/floorplan_bad/counts.txt $(CHECK_RUN)
+	@echo "flow-check-bad: the check failed on the bad floorplan, as it must"
+
+flow-timing: $(REPORTS)/timing_place.txt
+flow-image: $(REPORTS)/silkworm_ice_placed.png
+
+clean: flow-clean
+flow-clean:
+	rm -rf $(FLOW_BUILD)/synth $(FLOW_BUILD)/orfs $(REPORTS)

@@ -1,0 +1,11 @@
+# Timing after the clock tree
+
+# Read the constraints again, so that port budgets count from the built tree's mean arrival
+set ::clock_tree_built 1
+read_sdc $::env(SILKWORM_SDC)
+estimate_parasitics -placement
+
+# Repair against the propagated clocks
+repair_timing_helper
+detailed_placement
+estimate_parasitics -placement

@@ -1,0 +1,43 @@
+include = "signoff/silkworm_ice.limits.toml"
+design = "design.json"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/silkworm_ice.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/silkworm_ice.shift.sdc"]
+
+[files]
+synth = "build/flow/synth/silkworm_ice.v"
+def = "build/flow/orfs/results/asap7/silkworm_ice/base/3_place.def"
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.sv"]
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "cfg_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each sampled by its own three-flop synchronizer"
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added in the layout"
+
+# Shift mode gives every data port a quarter of the 10 ns period
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
