@@ -100,7 +100,8 @@ The register port is a four-phase request and acknowledge handshake on
 4. The block drops ``reg_ack``. The host raises ``reg_req`` again only after
    it has seen ``reg_ack`` low.
 
-An access takes about 3 ``cfg_clk`` cycles plus 6 ``clk`` cycles each way.
+A register access takes about ten ``cfg_clk`` cycles from ``reg_req`` rising
+to ``reg_ack`` falling.
 ``reg_ack`` is a flip-flop output and is low while the config domain is in
 reset.
 
@@ -119,11 +120,17 @@ core reset while a request is pending   The access is held. It is performed
 and not yet performed                   once after the core reset ends, and
                                         then acknowledged.
 core reset after the core performed     The registers return to their reset
-the access, before ``reg_req`` falls    values, and the access is performed
-                                        again after the reset ends, so a
-                                        write takes effect and a read returns
-                                        a value from after the reset. The host
-                                        sees one acknowledge.
+the access, before ``reg_req`` falls    values. The bridge keeps the request
+                                        level up for two ``cfg_clk`` cycles
+                                        after ``reg_req`` falls, so a reset
+                                        whose synchronized assertion comes
+                                        before that makes the core perform the
+                                        access again after the reset ends: a
+                                        write takes effect. A reset that comes
+                                        later acts as a reset after the access.
+                                        A read returns the value read before
+                                        the reset if ``reg_ack`` had already
+                                        risen. The host sees one acknowledge.
 core reset after the access completed   The registers return to their reset
                                         values; the host must load the
                                         settings again.
@@ -167,12 +174,12 @@ addr     name             access  reset        fields
 0x10     ``STATUS``       RO      0            [0] factor valid, [1] factor parity,
                                                [2] occasion in progress,
                                                [7:4] non-positive pivot per subband
-                                               (of the valid factor)
+                                               (of the most recent factor)
 0x11     ``FLAGS``        W1C     0            sticky saturation flags: [0] residual,
                                                [1] covariance, [2] factor,
                                                [3] whitened output
-0x12     ``EXPONENT``     RO      0            exponents E of the occasion whose factor
-                                               is valid: [4:0] subband 0, [12:8]
+0x12     ``EXPONENT``     RO      0            exponents E of the occasion of the most
+                                               recent factor: [4:0] subband 0, [12:8]
                                                subband 1, [20:16] subband 2,
                                                [28:24] subband 3
 0x13     ``SYM_DROP``     RO      0            symbols dropped (outside an occasion,

@@ -38,8 +38,9 @@ instance               module              owns
 ``u_despread``         ice_despread        despreader, residual rounding, peaks
 ``u_res_store``        ice_res_store       residual macros (``u_ram_0..2``, ice_res_ram),
                                            write buffer, vector prefetch
-``u_cov_engine``       ice_cov_engine      pass sequencing, lanes (``u_lane_0..``,
-                                           ice_cov_lane), read-modify-write
+``u_cov_engine``       ice_cov_engine      pass sequencing, lanes
+                                           (``g_lane[k].u_lane``, ice_cov_lane),
+                                           read-modify-write
 ``u_cov_store``        ice_cov_store       covariance macros (``u_ram_0..2``,
                                            ice_cov_ram), word mapping, port ownership
 ``u_factor``           ice_factor          Cholesky (diagonal path with ``u_rsqrt``,
@@ -118,16 +119,17 @@ Covariance pass
 ``ice_ctrl`` to ``ice_cov_engine``: ``pass_start`` (pulse), ``pass_bank``,
 ``pass_first`` (write without reading), ``pass_exp[3:0][4:0]`` (``E'(b)``),
 ``pass_rescale[3:0][4:0]`` (``d(b)``, zero when ``pass_first``). The engine
-answers ``pass_busy`` (level, from the cycle after ``pass_start`` until the
-last write has reached the store), ``pass_done`` (pulse) and
+answers ``pass_busy`` (level, from the cycle after ``pass_start`` through the
+cycle of the last write request), ``pass_done`` (pulse) and
 ``pass_cycles[15:0]`` (level, valid from ``pass_done``: the cycles from the
 first product issued to the last, inclusive). To
 ``ice_regs``: ``ev_sat_cov``.
 
 ``ice_cov_engine`` to ``ice_res_store``: ``vec_req`` (pulse), ``vec_bank``,
 ``vec_index[6:0]``; the store answers ``vec_valid`` (pulse) with
-``vec_data[383:0]`` within a bounded number of cycles, including the one-cycle
-slip when a residual write takes the port. The engine asks for the next vector
+``vec_data[383:0]`` three cycles after ``vec_req``, or four when a residual
+write takes the port, and holds ``vec_data`` until the next request's read
+lands. The engine asks for the next vector
 early enough that the lanes never wait.
 
 Covariance store
@@ -149,8 +151,8 @@ signal                 width    meaning
 =====================  =======  ================================================
 ``*_rd_en``            [1:0]    read request, per channel
 ``*_rd_addr``          [1:0][8] global word G, per channel
-``*_rd_data``          [1:0][64] read data, exactly ``STORE_RD_LAT`` = 3 cycles
-                                after the request
+``*_rd_data``          [1:0][64] read data, valid in cycle t + 3 for a request
+                                in cycle t (``STORE_RD_LAT``)
 ``*_wr_en``            [1:0]    write request, per channel
 ``*_wr_addr``          [1:0][8] global word G
 ``*_wr_data``          [1:0][64] write data
@@ -192,3 +194,41 @@ starts the factor after the pass of an occasion's last symbol. On
 whitening, and back for each pass. It drives ``ev_overrun`` and the status
 levels ``st_factor_valid``, ``st_factor_parity``, ``st_npp[3:0]`` and
 ``st_exp[3:0][4:0]`` to ``ice_regs``.
+
+Timing of the units
+-------------------
+
+These latencies are fixed by the RTL; a netlist simulation must show them
+unchanged.
+
+================================================  ===========================================
+event                                             cycles
+================================================  ===========================================
+SRS port transfer to ``beat_*``                   2 (port register, framing stage)
+``occ_start`` and the ``occ_`` copy               with ``beat_first``; ``occ_active`` and
+                                                  ``occ_wht_shift`` change 16 cycles later,
+                                                  so that the previous occasion's last
+                                                  ``sym_done`` still sees its own values
+``beat_last`` to ``sym_done``                     8, or 2 after the last residual write if
+                                                  that is later
+group's last on-comb beat to ``res_wr_valid``     6
+``sym_done`` to ``pass_start``                    4 (plus the whitener drain for a first
+                                                  symbol)
+``pass_start`` to the first product               4, or 5 with a residual write slip
+pass, ``pass_start`` to ``pass_done``             9,248 / LANES + 11
+``pass_done`` to ``factor_start``                 3
+product issue to its store read, write            1, 6
+================================================  ===========================================
+
+The RAM wrappers register the macro read next to the macro and hold it until
+the next read. ``ice_res_ram`` has ports ``clk``, ``ce``, ``we``,
+``addr[7:0]``, ``wr_data[127:0]`` and ``rd_data[127:0]``; ``u_ram_k`` holds
+bits ``128k + 127 .. 128k`` of the residual word, at address ``{bank, index}``.
+``ice_cov_ram`` has ports ``clk``, ``rd_en``, ``rd_addr[6:0]``,
+``rd_data[63:0]``, ``wr_en``, ``wr_addr[6:0]``, ``wr_data[63:0]`` and a per-bit
+``wr_mask[63:0]``, which the store widens from the entry mask.
+
+The register bridge gives ``ice_regs`` a one-cycle strobe ``acc_valid`` with
+``acc_we``, ``acc_addr`` and ``acc_wdata``; ``ice_regs`` answers with
+``acc_rdata`` in the same cycle, and the bridge holds it (0 for a write) until
+the request level falls.

@@ -237,6 +237,33 @@ previous symbol was still incomplete, that symbol is a framing error. A marker
 beat (``srs_tuser[1]``) inside an occasion abandons the occasion in progress
 and starts a new one.
 
+The receiver applies these rules beat by beat:
+
+======================================================  ==========================================
+beat                                                    outcome
+======================================================  ==========================================
+any beat before the first ``srs_tuser[0]`` after a      ignored, not counted
+reset or a framing error
+``srs_tuser[0]`` and ``srs_tuser[1]``, enabled          starts an occasion and its first symbol;
+                                                        an occasion in progress is abandoned
+``srs_tuser[0]`` and ``srs_tuser[1]``, disabled         the symbol is dropped; an occasion in
+                                                        progress is abandoned
+``srs_tuser[0]`` alone, inside an occasion              starts the occasion's next symbol
+``srs_tuser[0]`` alone, outside an occasion             the symbol is dropped
+``srs_tuser[0]`` before the previous symbol's           framing error for the previous symbol;
+26,112th beat                                           the new beat is judged as above
+a beat without ``srs_tuser[0]`` after a symbol's last   framing error and one dropped symbol;
+beat                                                    beats are then ignored until the next
+                                                        ``srs_tuser[0]``
+``srs_tuser[1]`` without ``srs_tuser[0]``, or           framing error
+``srs_tlast`` anywhere but the 26,112th beat, or
+no ``srs_tlast`` on it
+======================================================  ==========================================
+
+A framing error drops its symbol and abandons the occasion in progress. Each
+symbol is counted at most once as dropped. The beat that shows a framing error
+is not used.
+
 ``srs_tready`` is high in every cycle outside reset, so the SRS stream never
 stalls. The stall figure is measured at the ports as the number of cycles with
 ``srs_tvalid`` high and ``srs_tready`` low.
