@@ -334,8 +334,11 @@ synchronized on both edges (three flip-flops of its own domain) before any
 logic uses it. Only control state and valid bits are reset, synchronously from
 the synchronized reset; datapath registers and memory contents are not. While
 a domain's synchronized reset is asserted, its clock gates are held open, and
-its ready and valid outputs are low, driven by flip-flops that the reset
-clears, so no port accepts or offers a transfer from logic in reset.
+its ready and valid outputs are low, so no port accepts or offers a transfer
+from logic in reset. Those outputs are flip-flops cleared by the
+synchronizer's second stage, one cycle ahead of the reset that the logic sees,
+so they fall in the first cycle of reset and rise only in the cycle the reset
+ends.
 
 ================  =====================  =====================================
 reset             minimum length         what it clears

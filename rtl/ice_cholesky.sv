@@ -34,17 +34,17 @@ module ice_cholesky
   input  logic [1:0][31:0]          update_result,
   input  logic [1:0]                update_saturated,
 
-  // scaled row, kept in the whitener's output registers
+  // scaled row, kept in the whitener's w registers
   output logic [1:0]                row_write,
   output logic [3:0]                row_write_col,
   output logic [1:0][3:0]           row_read_col,
   input  logic [1:0][31:0]          row_value,
 
   // reciprocal diagonals
-  output logic [5:0]                recip_select,
-  input  logic [18:0]               recip_value,
-  output logic                      recip_write,
-  output logic [5:0]                recip_write_index,
+  output logic [5:0]                reciprocal_select,
+  input  logic [18:0]               reciprocal_value,
+  output logic                      reciprocal_write,
+  output logic [5:0]                reciprocal_write_index,
   output logic [14:0]               pivot,
   input  logic [15:0]               root,
   input  logic [2:0]                root_shift
@@ -120,21 +120,21 @@ module ice_cholesky
   logic [31:0]                     row_head_q;
   logic                            row_first;
 
-  // candidate operation
-  logic [3:0]                      cand_row;
-  logic [3:0]                      cand_col;
-  logic [7:0]                      cand_entry;
-  logic                            cand_pair;
-  logic                            cand_pivot;
-  logic [8:0]                      cand_word;
-  logic                            cand_second;
-  logic [3:0]                      cand_need;
-  logic                            cand_ready;
-  logic                            cand_last;
+  // next lane operation
+  logic [3:0]                      next_row;
+  logic [3:0]                      next_col;
+  logic [7:0]                      next_entry;
+  logic                            next_pair;
+  logic                            next_pivot;
+  logic [8:0]                      next_word;
+  logic                            next_second;
+  logic [3:0]                      next_need;
+  logic                            next_ready;
+  logic                            next_last;
   logic                            hazard;
   logic                            issue;
 
-  // diagonal candidate
+  // next diagonal
   logic                            diag_go;
   logic [1:0]                      diag_band;
   logic [3:0]                      diag_row;
@@ -150,8 +150,8 @@ module ice_cholesky
   logic                            diag_writes;
 
   // sequencer step
-  logic [1:0]                      next_band;
-  logic                            next_band_found;
+  logic [1:0]                      following_band;
+  logic                            following_band_found;
   logic [1:0]                      first_band;
   logic                            any_active;
   logic                            finished;
@@ -193,12 +193,12 @@ module ice_cholesky
 
   // Find the active subbands above and at the start
   always_comb begin
-    next_band = band_q;
-    next_band_found = 1'b0;
+    following_band = band_q;
+    following_band_found = 1'b0;
     for (int b = SUBBANDS - 1; b >= 0; b--) begin
       if (active_q[b] && 2'(b) > band_q) begin
-        next_band = 2'(b);
-        next_band_found = 1'b1;
+        following_band = 2'(b);
+        following_band_found = 1'b1;
       end
     end
   end
@@ -218,27 +218,27 @@ module ice_cholesky
 
   assign any_active = |fac_active;
 
-  // Describe the candidate: a scaling covers row i from column j, an update row j from column l
+  // Describe the next operation: a scaling covers row i from column j, an update row j from column l
   always_comb begin
     if (update_q) begin
-      cand_row = col_j_q;
-      cand_col = col_l_q;
+      next_row = col_j_q;
+      next_col = col_l_q;
     end
     else begin
-      cand_row = round_q;
-      cand_col = col_j_q;
+      next_row = round_q;
+      next_col = col_j_q;
     end
-    cand_entry = row_start(cand_row) + 8'(cand_col - cand_row);
-    cand_pair = (cand_col != 4'd15);
-    cand_pivot = update_q && (col_j_q == round_q + 4'd1) && (col_l_q == col_j_q);
-    cand_word = store_word(band_q, cand_entry[7:1]);
-    cand_second = cand_entry[0] && cand_pair;
-    cand_need = (cand_pair ? cand_col + 4'd1 : cand_col) - round_q;
+    next_entry = row_start(next_row) + 8'(next_col - next_row);
+    next_pair = (next_col != 4'd15);
+    next_pivot = update_q && (col_j_q == round_q + 4'd1) && (col_l_q == col_j_q);
+    next_word = store_word(band_q, next_entry[7:1]);
+    next_second = next_entry[0] && next_pair;
+    next_need = (next_pair ? next_col + 4'd1 : next_col) - round_q;
     if (update_q) begin
-      cand_last = (col_j_q == 4'd15);
+      next_last = (col_j_q == 4'd15);
     end
     else begin
-      cand_last = (col_j_q >= 4'd14);
+      next_last = (col_j_q >= 4'd14);
     end
   end
 
@@ -308,10 +308,10 @@ module ice_cholesky
   always_comb begin
     hazard = 1'b0;
     for (int channel = 0; channel < 2; channel++) begin
-      if (wr_en_next[channel] && wr_addr_next[channel] == cand_word) begin
+      if (wr_en_next[channel] && wr_addr_next[channel] == next_word) begin
         hazard = 1'b1;
       end
-      if (wr_en_next[channel] && cand_second && wr_addr_next[channel] == cand_word + 9'd1) begin
+      if (wr_en_next[channel] && next_second && wr_addr_next[channel] == next_word + 9'd1) begin
         hazard = 1'b1;
       end
     end
@@ -326,15 +326,15 @@ module ice_cholesky
       end
     end
     if (update_q) begin
-      cand_ready = ({1'b0, cand_need} <= scaled_q)
+      next_ready = ({1'b0, next_need} <= scaled_q)
                    && !(op_valid_q[2] && op_scale_q[2])
                    && !diag_valid_q[DIAG_BLOCKS_UPDATE];
     end
     else begin
-      cand_ready = pivot_ready_q[band_q]
+      next_ready = pivot_ready_q[band_q]
                    && !diag_valid_q[DIAG_BLOCKS_SCALE];
     end
-    issue = (state_q == RUN) && cand_ready && !hazard && !diag_go;
+    issue = (state_q == RUN) && next_ready && !hazard && !diag_go;
   end
 
   // Step through the jobs: per round, each active subband's scaling and then its update
@@ -373,7 +373,7 @@ module ice_cholesky
         end
         RUN: begin
           if (issue && !update_q) begin
-            if (cand_last) begin
+            if (next_last) begin
               pivot_ready_q[band_q] <= 1'b0;
               update_q <= 1'b1;
               col_j_q <= round_q + 4'd1;
@@ -383,7 +383,7 @@ module ice_cholesky
               col_j_q <= col_j_q + 4'd2;
             end
           end
-          else if (issue && !cand_last) begin
+          else if (issue && !next_last) begin
             if (col_l_q < 4'd14) begin
               col_l_q <= col_l_q + 4'd2;
             end
@@ -394,8 +394,8 @@ module ice_cholesky
           end
           else if (issue) begin
             update_q <= 1'b0;
-            if (next_band_found) begin
-              band_q <= next_band;
+            if (following_band_found) begin
+              band_q <= following_band;
               col_j_q <= round_q + 4'd1;
             end
             else if (round_q == 4'd14) begin
@@ -463,12 +463,12 @@ module ice_cholesky
 
   always_ff @(posedge clk) begin
     op_scale_q <= {op_scale_q[STAGES-2:0], !update_q};
-    op_pair_q <= {op_pair_q[STAGES-2:0], cand_pair};
-    op_pivot_q <= {op_pivot_q[STAGES-2:0], cand_pivot};
+    op_pair_q <= {op_pair_q[STAGES-2:0], next_pair};
+    op_pivot_q <= {op_pivot_q[STAGES-2:0], next_pivot};
     op_band_q <= {op_band_q[STAGES-2:0], band_q};
-    op_entry_q <= {op_entry_q[STAGES-2:0], cand_entry};
+    op_entry_q <= {op_entry_q[STAGES-2:0], next_entry};
     op_row_q <= {op_row_q[2:0], round_q};
-    op_col_q <= {op_col_q[STAGES-2:0], cand_col};
+    op_col_q <= {op_col_q[STAGES-2:0], next_col};
     op_j_q <= col_j_q;
     diag_band_q <= {diag_band_q[DIAG_STAGES-2:0], diag_band};
     diag_row_q <= {diag_row_q[DIAG_STAGES-2:0], diag_row};
@@ -485,7 +485,7 @@ module ice_cholesky
     end
     else begin
       rd_en[0] <= diag_go || issue;
-      rd_en[1] <= issue && cand_second;
+      rd_en[1] <= issue && next_second;
       wr_en <= wr_en_next;
       wr_pivot_q <= update_writes && op_pivot_q[UPDATE_WRITE];
       wr_diag_q <= diag_writes;
@@ -493,8 +493,8 @@ module ice_cholesky
   end
 
   always_ff @(posedge clk) begin
-    rd_addr[0] <= diag_go ? diag_word : cand_word;
-    rd_addr[1] <= cand_word + 9'd1;
+    rd_addr[0] <= diag_go ? diag_word : next_word;
+    rd_addr[1] <= next_word + 9'd1;
     wr_addr <= wr_addr_next;
     wr_data <= wr_data_next;
     wr_mask <= wr_mask_next;
@@ -518,13 +518,13 @@ module ice_cholesky
   end
 
   always_comb begin
-    recip_select = {op_band_q[3], op_row_q[3]};
-    scale_shift = 5'd15 - {2'd0, recip_value[2:0]};
+    reciprocal_select = {op_band_q[3], op_row_q[3]};
+    scale_shift = 5'd15 - {2'd0, reciprocal_value[2:0]};
     for (int lane = 0; lane < 2; lane++) begin
       update_old[lane] = stage3_entry[lane];
       if (op_valid_q[3] && op_scale_q[3]) begin
         operand_a[lane] = stage3_entry[lane];
-        operand_b_re[lane] = {1'b0, recip_value[18:3]};
+        operand_b_re[lane] = {1'b0, reciprocal_value[18:3]};
         operand_b_im[lane] = 16'd0;
       end
       else begin
@@ -573,8 +573,8 @@ module ice_cholesky
   end
 
   // Store the reciprocal diagonal as soon as it is known
-  assign recip_write = diag_valid_q[12];
-  assign recip_write_index = {diag_band_q[12], diag_row_q[12]};
+  assign reciprocal_write = diag_valid_q[12];
+  assign reciprocal_write_index = {diag_band_q[12], diag_row_q[12]};
 
   // Scale the diagonal: V(i,i) = rne(d * y1, 15 - z), at most 23,169 for any pivot
   always_ff @(posedge gated_clk) begin

@@ -3,6 +3,7 @@
 module ice_est_rx (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        rst_port_n,
 
   // estimate stream
   input  logic [63:0] est_tdata,
@@ -56,11 +57,11 @@ module ice_est_rx (
   logic                   credit_q;
 
   // channel stages along the south edge, forward and back
-  logic [STAGES-1:0]        fwd_valid_q;
-  logic [STAGES-1:0][63:0]  fwd_data_q;
-  logic [STAGES-1:0][2:0]   fwd_index_q;
-  logic [STAGES-1:0]        fwd_commit_q;
-  logic [STAGES-1:0][1:0]   fwd_subband_q;
+  logic [STAGES-1:0]        forward_valid_q;
+  logic [STAGES-1:0][63:0]  forward_data_q;
+  logic [STAGES-1:0][2:0]   forward_index_q;
+  logic [STAGES-1:0]        forward_commit_q;
+  logic [STAGES-1:0][1:0]   forward_subband_q;
   logic [STAGES-1:0]        back_free_q;
   logic [STAGES-1:0]        back_open_q;
 
@@ -154,7 +155,7 @@ module ice_est_rx (
   // Take a beat only if the buffer can hold it and the ones already on their way; count a
   // beat in every ready cycle, so that est_tvalid goes to nothing but its input register
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_port_n) begin
       est_tready <= 1'b0;
     end
     else begin
@@ -165,28 +166,28 @@ module ice_est_rx (
   // Carry the beats to the factor engine and the slot credit back
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      fwd_valid_q <= '0;
+      forward_valid_q <= '0;
       back_free_q <= '0;
       back_open_q <= '0;
     end
     else begin
-      fwd_valid_q <= {fwd_valid_q[STAGES-2:0], pop};
+      forward_valid_q <= {forward_valid_q[STAGES-2:0], pop};
       back_free_q <= {back_free_q[STAGES-2:0], est_slot_free};
       back_open_q <= {back_open_q[STAGES-2:0], est_open};
     end
   end
 
   always_ff @(posedge clk) begin
-    fwd_data_q <= {fwd_data_q[STAGES-2:0], fifo_data_q[read_q]};
-    fwd_index_q <= {fwd_index_q[STAGES-2:0], fifo_index_q[read_q]};
-    fwd_commit_q <= {fwd_commit_q[STAGES-2:0], fifo_commit_q[read_q]};
-    fwd_subband_q <= {fwd_subband_q[STAGES-2:0], fifo_subband_q[read_q]};
+    forward_data_q <= {forward_data_q[STAGES-2:0], fifo_data_q[read_q]};
+    forward_index_q <= {forward_index_q[STAGES-2:0], fifo_index_q[read_q]};
+    forward_commit_q <= {forward_commit_q[STAGES-2:0], fifo_commit_q[read_q]};
+    forward_subband_q <= {forward_subband_q[STAGES-2:0], fifo_subband_q[read_q]};
   end
 
-  assign est_beat_valid = fwd_valid_q[STAGES-1];
-  assign est_beat_data = fwd_data_q[STAGES-1];
-  assign est_beat_index = fwd_index_q[STAGES-1];
-  assign est_beat_commit = fwd_commit_q[STAGES-1];
-  assign est_beat_subband = fwd_subband_q[STAGES-1];
+  assign est_beat_valid = forward_valid_q[STAGES-1];
+  assign est_beat_data = forward_data_q[STAGES-1];
+  assign est_beat_index = forward_index_q[STAGES-1];
+  assign est_beat_commit = forward_commit_q[STAGES-1];
+  assign est_beat_subband = forward_subband_q[STAGES-1];
 
 endmodule

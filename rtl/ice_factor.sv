@@ -56,34 +56,34 @@ module ice_factor
   logic                             whiten_busy;
 
   // cholesky side
-  logic [1:0]                       chol_rd_en;
-  logic [1:0][8:0]                  chol_rd_addr;
-  logic [1:0][31:0]                 chol_operand_a;
-  logic [1:0][16:0]                 chol_operand_b_re;
-  logic [1:0][15:0]                 chol_operand_b_im;
-  logic [4:0]                       chol_scale_shift;
+  logic [1:0]                       cholesky_rd_en;
+  logic [1:0][8:0]                  cholesky_rd_addr;
+  logic [1:0][31:0]                 cholesky_operand_a;
+  logic [1:0][16:0]                 cholesky_operand_b_re;
+  logic [1:0][15:0]                 cholesky_operand_b_im;
+  logic [4:0]                       cholesky_scale_shift;
   logic [1:0][31:0]                 update_old;
-  logic [5:0]                       chol_recip_select;
+  logic [5:0]                       cholesky_reciprocal_select;
   logic [1:0]                       row_write;
   logic [3:0]                       row_write_col;
   logic [1:0][3:0]                  row_read_col;
   logic [1:0][31:0]                 row_value;
-  logic                             recip_write;
-  logic [5:0]                       recip_write_index;
+  logic                             reciprocal_write;
+  logic [5:0]                       reciprocal_write_index;
   logic [14:0]                      pivot;
   logic [15:0]                      root;
   logic [2:0]                       root_shift;
 
   // whitener side
-  logic [1:0]                       wht_rd_en;
-  logic [1:0][8:0]                  wht_rd_addr;
-  logic [1:0][31:0]                 wht_operand_a;
-  logic [1:0]                       wht_use_v;
-  logic [1:0][16:0]                 wht_operand_b_re;
-  logic [1:0][15:0]                 wht_operand_b_im;
-  logic [1:0][4:0]                  wht_scale_shift;
-  logic [5:0]                       wht_recip_select;
-  logic [1:0][73:0]                 wht_acc_operand;
+  logic [1:0]                       whiten_rd_en;
+  logic [1:0][8:0]                  whiten_rd_addr;
+  logic [1:0][31:0]                 whiten_operand_a;
+  logic [1:0]                       whiten_use_v;
+  logic [1:0][16:0]                 whiten_operand_b_re;
+  logic [1:0][15:0]                 whiten_operand_b_im;
+  logic [1:0][4:0]                  whiten_scale_shift;
+  logic [5:0]                       whiten_reciprocal_select;
+  logic [1:0][73:0]                 whiten_acc_operand;
   logic [1:0][73:0]                 acc_operand;
 
   // lanes
@@ -100,8 +100,8 @@ module ice_factor
   logic [1:0]                       v_saturated;
   logic [3:0]                       prescale_shift;
 
-  logic [RECIPROCALS-1:0][18:0]     recip_q;
-  logic [18:0]                      recip_value;
+  logic [RECIPROCALS-1:0][18:0]     reciprocal_q;
+  logic [18:0]                      reciprocal_value;
 
   // Gate the datapath clock while neither factoring nor whitening; open in reset
   ice_clock_gate u_clock_gate (
@@ -112,42 +112,42 @@ module ice_factor
   );
 
   ice_cholesky u_cholesky (
-    .clk               (clk),
-    .gated_clk         (gated_clk),
-    .rst_n             (rst_n),
-    .factor_start      (factor_start),
-    .fac_active        (fac_active),
-    .factor_busy       (factor_busy),
-    .factor_done       (factor_done),
-    .factor_npp        (factor_npp),
-    .ev_sat_fac        (ev_sat_fac),
-    .rd_en             (chol_rd_en),
-    .rd_addr           (chol_rd_addr),
-    .rd_data           (fac_rd_data),
-    .wr_en             (fac_wr_en),
-    .wr_addr           (fac_wr_addr),
-    .wr_data           (fac_wr_data),
-    .wr_mask           (fac_wr_mask),
-    .operand_a         (chol_operand_a),
-    .operand_b_re      (chol_operand_b_re),
-    .operand_b_im      (chol_operand_b_im),
-    .scale_shift       (chol_scale_shift),
-    .update_old        (update_old),
-    .scale_result      (scale_result),
-    .scale_saturated   (scale_saturated),
-    .update_result     (update_result),
-    .update_saturated  (update_saturated),
-    .row_write         (row_write),
-    .row_write_col     (row_write_col),
-    .row_read_col      (row_read_col),
-    .row_value         (row_value),
-    .recip_select      (chol_recip_select),
-    .recip_value       (recip_value),
-    .recip_write       (recip_write),
-    .recip_write_index (recip_write_index),
-    .pivot             (pivot),
-    .root              (root),
-    .root_shift        (root_shift)
+    .clk                    (clk),
+    .gated_clk              (gated_clk),
+    .rst_n                  (rst_n),
+    .factor_start           (factor_start),
+    .fac_active             (fac_active),
+    .factor_busy            (factor_busy),
+    .factor_done            (factor_done),
+    .factor_npp             (factor_npp),
+    .ev_sat_fac             (ev_sat_fac),
+    .rd_en                  (cholesky_rd_en),
+    .rd_addr                (cholesky_rd_addr),
+    .rd_data                (fac_rd_data),
+    .wr_en                  (fac_wr_en),
+    .wr_addr                (fac_wr_addr),
+    .wr_data                (fac_wr_data),
+    .wr_mask                (fac_wr_mask),
+    .operand_a              (cholesky_operand_a),
+    .operand_b_re           (cholesky_operand_b_re),
+    .operand_b_im           (cholesky_operand_b_im),
+    .scale_shift            (cholesky_scale_shift),
+    .update_old             (update_old),
+    .scale_result           (scale_result),
+    .scale_saturated        (scale_saturated),
+    .update_result          (update_result),
+    .update_saturated       (update_saturated),
+    .row_write              (row_write),
+    .row_write_col          (row_write_col),
+    .row_read_col           (row_read_col),
+    .row_value              (row_value),
+    .reciprocal_select      (cholesky_reciprocal_select),
+    .reciprocal_value       (reciprocal_value),
+    .reciprocal_write       (reciprocal_write),
+    .reciprocal_write_index (reciprocal_write_index),
+    .pivot                  (pivot),
+    .root                   (root),
+    .root_shift             (root_shift)
   );
 
   ice_rsqrt u_rsqrt (
@@ -158,76 +158,76 @@ module ice_factor
   );
 
   ice_whiten u_whiten (
-    .clk             (clk),
-    .gated_clk       (gated_clk),
-    .rst_n           (rst_n),
-    .whiten_enable   (whiten_enable),
-    .fac_active      (fac_active),
-    .fac_wht_shift   (fac_wht_shift),
-    .factor_parity   (factor_parity),
-    .whiten_idle     (whiten_idle),
-    .whiten_busy     (whiten_busy),
-    .beat_valid      (est_beat_valid),
-    .beat_index      (est_beat_index),
-    .beat_data       (est_beat_data),
-    .beat_commit     (est_beat_commit),
-    .beat_subband    (est_beat_subband),
-    .slot_free       (est_slot_free),
-    .est_open        (est_open),
-    .out_valid       (wht_beat_valid),
-    .out_data        (wht_beat_data),
-    .out_last        (wht_beat_last),
-    .out_user        (wht_beat_user),
-    .out_reserve     (wht_reserve),
-    .out_room        (wht_room),
-    .rd_en           (wht_rd_en),
-    .rd_addr         (wht_rd_addr),
-    .rd_data         (fac_rd_data),
-    .factor_mode     (factor_busy),
-    .row_write       (row_write),
-    .row_write_col   (row_write_col),
-    .row_read_col    (row_read_col),
-    .row_value       (row_value),
-    .operand_a       (wht_operand_a),
-    .use_v           (wht_use_v),
-    .operand_b_re    (wht_operand_b_re),
-    .operand_b_im    (wht_operand_b_im),
-    .scale_shift     (wht_scale_shift),
-    .acc_operand     (wht_acc_operand),
-    .acc_next        (acc_next),
-    .scale_result    (scale_result),
-    .scale_saturated (scale_saturated),
-    .v_saturated     (v_saturated),
-    .recip_select    (wht_recip_select),
-    .recip_value     (recip_value),
-    .ev_sat_wht      (ev_sat_wht),
-    .ev_est_inactive (ev_est_inactive)
+    .clk               (clk),
+    .gated_clk         (gated_clk),
+    .rst_n             (rst_n),
+    .whiten_enable     (whiten_enable),
+    .fac_active        (fac_active),
+    .fac_wht_shift     (fac_wht_shift),
+    .factor_parity     (factor_parity),
+    .whiten_idle       (whiten_idle),
+    .whiten_busy       (whiten_busy),
+    .beat_valid        (est_beat_valid),
+    .beat_index        (est_beat_index),
+    .beat_data         (est_beat_data),
+    .beat_commit       (est_beat_commit),
+    .beat_subband      (est_beat_subband),
+    .slot_free         (est_slot_free),
+    .est_open          (est_open),
+    .out_valid         (wht_beat_valid),
+    .out_data          (wht_beat_data),
+    .out_last          (wht_beat_last),
+    .out_user          (wht_beat_user),
+    .out_reserve       (wht_reserve),
+    .out_room          (wht_room),
+    .rd_en             (whiten_rd_en),
+    .rd_addr           (whiten_rd_addr),
+    .rd_data           (fac_rd_data),
+    .factor_mode       (factor_busy),
+    .row_write         (row_write),
+    .row_write_col     (row_write_col),
+    .row_read_col      (row_read_col),
+    .row_value         (row_value),
+    .operand_a         (whiten_operand_a),
+    .use_v             (whiten_use_v),
+    .operand_b_re      (whiten_operand_b_re),
+    .operand_b_im      (whiten_operand_b_im),
+    .scale_shift       (whiten_scale_shift),
+    .acc_operand       (whiten_acc_operand),
+    .acc_next          (acc_next),
+    .scale_result      (scale_result),
+    .scale_saturated   (scale_saturated),
+    .v_saturated       (v_saturated),
+    .reciprocal_select (whiten_reciprocal_select),
+    .reciprocal_value  (reciprocal_value),
+    .ev_sat_wht        (ev_sat_wht),
+    .ev_est_inactive   (ev_est_inactive)
   );
 
   // Keep the reciprocal diagonals of all rows
   always_ff @(posedge gated_clk) begin
-    if (recip_write) begin
-      recip_q[recip_write_index] <= {root, root_shift};
+    if (reciprocal_write) begin
+      reciprocal_q[reciprocal_write_index] <= {root, root_shift};
     end
   end
 
   // Share the lanes and the store port; factoring and whitening never overlap. An update
   // accumulates onto 2^13, its rounding half. The whitener never scales on both lanes at once.
-  assign recip_value = recip_q[factor_busy ? chol_recip_select : wht_recip_select];
+  assign reciprocal_value = reciprocal_q[factor_busy ? cholesky_reciprocal_select : whiten_reciprocal_select];
 
   always_comb begin
     for (int lane = 0; lane < 2; lane++) begin
-      acc_operand[lane] = factor_busy ? {37'sd8192, 37'sd8192} : wht_acc_operand[lane];
-      operand_a[lane] = factor_busy ? chol_operand_a[lane] : wht_operand_a[lane];
-      use_v[lane] = !factor_busy && wht_use_v[lane];
-      operand_b_re[lane] = factor_busy ? chol_operand_b_re[lane] : wht_operand_b_re[lane];
-      operand_b_im[lane] = factor_busy ? chol_operand_b_im[lane] : wht_operand_b_im[lane];
-      scale_shift[lane] = factor_busy ? chol_scale_shift : wht_scale_shift[lane];
-      fac_rd_addr[lane] = factor_busy ? chol_rd_addr[lane] : wht_rd_addr[lane];
+      acc_operand[lane] = factor_busy ? {37'sd8192, 37'sd8192} : whiten_acc_operand[lane];
+      operand_a[lane] = factor_busy ? cholesky_operand_a[lane] : whiten_operand_a[lane];
+      use_v[lane] = !factor_busy && whiten_use_v[lane];
+      operand_b_re[lane] = factor_busy ? cholesky_operand_b_re[lane] : whiten_operand_b_re[lane];
+      operand_b_im[lane] = factor_busy ? cholesky_operand_b_im[lane] : whiten_operand_b_im[lane];
+      scale_shift[lane] = factor_busy ? cholesky_scale_shift : whiten_scale_shift[lane];
+      fac_rd_addr[lane] = factor_busy ? cholesky_rd_addr[lane] : whiten_rd_addr[lane];
     end
   end
 
-  assign fac_rd_en = chol_rd_en | wht_rd_en;
+  assign fac_rd_en = cholesky_rd_en | whiten_rd_en;
   assign prescale_shift = 4'd7 + {1'b0, fac_wht_shift};
 
   ice_factor_lane u_lane_0 (

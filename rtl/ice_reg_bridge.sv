@@ -4,6 +4,7 @@ module ice_reg_bridge (
   // config side
   input  logic        cfg_clk,
   input  logic        cfg_rst_n,
+  input  logic        cfg_rst_port_n,
   input  logic        reg_req,
   input  logic        reg_we,
   input  logic [7:0]  reg_addr,
@@ -68,7 +69,6 @@ module ice_reg_bridge (
       request_q <= 1'b0;
       linger_q <= 2'd0;
       answered_q <= 1'b0;
-      reg_ack <= 1'b0;
     end
     else begin
       if (start) begin
@@ -93,12 +93,19 @@ module ice_reg_bridge (
         answered_q <= 1'b1;
       end
 
-      if (answer_new) begin
-        reg_ack <= 1'b1;
-      end
-      else if (!request_q && !core_answer && !reg_req) begin
-        reg_ack <= 1'b0;
-      end
+    end
+  end
+
+  // Acknowledge the host
+  always_ff @(posedge cfg_clk) begin
+    if (!cfg_rst_port_n) begin
+      reg_ack <= 1'b0;
+    end
+    else if (answer_new) begin
+      reg_ack <= 1'b1;
+    end
+    else if (!request_q && !core_answer && !reg_req) begin
+      reg_ack <= 1'b0;
     end
   end
 

@@ -3,7 +3,8 @@
 module ice_reset_sync (
   input  logic clk,
   input  logic rst_in_n,
-  output logic rst_out_n
+  output logic rst_out_n,
+  output logic rst_port_n
 );
 
   logic stage1_q;
@@ -18,5 +19,9 @@ module ice_reset_sync (
   end
 
   assign rst_out_n = stage3_q;
+
+  // Clear the port handshake flops one edge early, so that they are already low
+  // in the first cycle of reset and rise only as the reset ends
+  assign rst_port_n = stage2_q;
 
 endmodule

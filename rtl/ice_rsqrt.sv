@@ -9,8 +9,8 @@ module ice_rsqrt
   output logic [2:0]  shift
 );
 
-  // Every 15-bit pivot keeps t1, t2, t3 and y1 inside the ranges used below (t3 is 32,274 to
-  // 33,265 and y1 at most 46,325), so none of the specification's saturations can act here.
+  // Every 15-bit pivot keeps t1, t2, t3 and y1 inside the widths used below (t3 is 32,274 to
+  // 33,265 and y1 at most 46,325), so no step saturates and none is built.
 
   logic [2:0]  normal_shift;
   logic [14:0] normal;

@@ -5,6 +5,7 @@ module ice_srs_rx
 (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            rst_port_n,
 
   input  logic [63:0]     srs_tdata,
   input  logic            srs_tvalid,
@@ -65,11 +66,17 @@ module ice_srs_rx
   logic [1:0]  in_user;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_port_n) begin
       srs_tready <= 1'b0;
-      in_valid <= 1'b0;
     end else begin
       srs_tready <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_valid <= 1'b0;
+    end else begin
       in_valid <= srs_tvalid && srs_tready;
     end
   end

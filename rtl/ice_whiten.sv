@@ -2,6 +2,7 @@
 
 module ice_whiten
   import ice_pkg::*;
+  import ice_whiten_schedule::*;
 (
   input  logic                      clk,
   input  logic                      gated_clk,
@@ -55,8 +56,8 @@ module ice_whiten
   input  logic [1:0][31:0]          scale_result,
   input  logic [1:0]                scale_saturated,
   input  logic [1:0]                v_saturated,
-  output logic [5:0]                recip_select,
-  input  logic [18:0]               recip_value,
+  output logic [5:0]                reciprocal_select,
+  input  logic [18:0]               reciprocal_value,
 
   output logic                      ev_sat_wht,
   output logic                      ev_est_inactive
@@ -66,9 +67,6 @@ module ice_whiten
   // schedule is read LOOKAHEAD cycles ahead of each slot. Within a lane, a slot at offset t
   // reads the store at t-4, loads its operands at the end of t-1, accumulates in t+1 and
   // delivers a scaling result in t+2.
-  localparam int PERIOD = 68;
-  localparam int START_PHASE = 62;
-  localparam int LOOKAHEAD = 5;
   localparam int BEATS = 8;
   localparam int PIPE = 7;
   localparam int READ = 0;
@@ -76,7 +74,7 @@ module ice_whiten
   localparam int SLOT = 4;
   localparam int ACCUMULATE = 5;
   localparam int RESULT = 6;
-  localparam int SHARED = 5;
+  localparam int SHARED = SHARED_ROWS / 2;
   localparam int PRIVATE = BEATS - SHARED;
 
   // frame and contexts
@@ -100,6 +98,7 @@ module ice_whiten
   logic                            look_next;
   logic                            look_young;
   logic [1:0]                      look_valid;
+  logic [48:0]                     look_entry;
   logic [1:0][21:0]                lane_op;
   logic [4:0]                      push;
 
@@ -122,13 +121,13 @@ module ice_whiten
 
   logic [1:0]                      look_ctx;
   logic [1:0][8:0]                 look_word;
-  logic [4:0]                      look_shift;
+  logic [4:0]                      whiten_shift_base;
   logic [1:0]                      unload_lane;
   logic [2:0]                      unload_beat;
   logic                            unloading;
   logic [63:0]                     unload_data;
   logic [1:0][73:0]                unload_value;
-  logic                            recip_lane;
+  logic                            reciprocal_lane;
   logic                            look_push_ctx;
   logic                            look_push_valid;
   logic [LOOKAHEAD-1:0]            push_valid_q;
@@ -144,11 +143,9 @@ module ice_whiten
   assign look_residue = look_next ? phase_q - 7'(PERIOD - LOOKAHEAD) : phase_q + 7'(LOOKAHEAD);
   assign look_young = look_next ? !young_q : young_q;
 
-  ice_whiten_schedule u_schedule (
-    .residue (look_residue),
-    .lane_op (lane_op),
-    .push    (push)
-  );
+  assign look_entry = schedule_entry(look_residue);
+  assign lane_op = look_entry[43:0];
+  assign push = look_entry[48:44];
 
   // Resolve each lane's vector to its context
   always_comb begin
@@ -282,10 +279,10 @@ module ice_whiten
   end
 
   // Load the operands: a MAC takes V(k,i) from the store and w_k, a scaling v_i and y1_i
-  assign look_shift = 5'd22 - {2'd0, fac_wht_shift};
+  assign whiten_shift_base = 5'd22 - {2'd0, fac_wht_shift};
 
-  assign recip_lane = op_scale_q[LOAD][1];
-  assign recip_select = {ctx_band_q[op_ctx_q[LOAD][recip_lane]], op_i_q[LOAD][recip_lane]};
+  assign reciprocal_lane = op_scale_q[LOAD][1];
+  assign reciprocal_select = {ctx_band_q[op_ctx_q[LOAD][reciprocal_lane]], op_i_q[LOAD][reciprocal_lane]};
 
   always_comb begin
     for (int lane = 0; lane < 2; lane++) begin
@@ -294,7 +291,7 @@ module ice_whiten
       logic [31:0] w;
       k = op_k_q[LOAD][lane][1:0];
       i = op_i_q[LOAD][lane];
-      scale_shift[lane] = look_shift - {2'd0, recip_value[2:0]};
+      scale_shift[lane] = whiten_shift_base - {2'd0, reciprocal_value[2:0]};
       use_v[lane] = op_scale_q[LOAD][lane] && (i != 4'd0);
       if (op_w_bypass_q[LOAD][lane]) begin
         w = scale_result[(k[1] ^ k[0]) ? 1 : 0];
@@ -304,7 +301,7 @@ module ice_whiten
       end
       if (op_scale_q[LOAD][lane]) begin
         operand_a[lane] = slot_q[0][31:0];
-        operand_b_re[lane] = {1'b0, recip_value[18:3]};
+        operand_b_re[lane] = {1'b0, reciprocal_value[18:3]};
         operand_b_im[lane] = 16'd0;
       end
       else begin

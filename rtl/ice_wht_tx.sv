@@ -3,6 +3,7 @@
 module ice_wht_tx (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        rst_port_n,
 
   // channel from the whitener
   input  logic        wht_beat_valid,
@@ -43,7 +44,6 @@ module ice_wht_tx (
       write_q <= 4'd0;
       read_q <= 4'd0;
       stored_q <= 5'd0;
-      wht_tvalid <= 1'b0;
     end
     else begin
       if (wht_beat_valid) begin
@@ -53,12 +53,19 @@ module ice_wht_tx (
         read_q <= read_q + 4'd1;
       end
       stored_q <= stored_q + 5'(wht_beat_valid) - 5'(load);
-      if (load) begin
-        wht_tvalid <= 1'b1;
-      end
-      else if (leave) begin
-        wht_tvalid <= 1'b0;
-      end
+    end
+  end
+
+  // Offer a beat
+  always_ff @(posedge clk) begin
+    if (!rst_port_n) begin
+      wht_tvalid <= 1'b0;
+    end
+    else if (load) begin
+      wht_tvalid <= 1'b1;
+    end
+    else if (leave) begin
+      wht_tvalid <= 1'b0;
     end
   end
 

@@ -53,7 +53,9 @@ module silkworm_ice
 
   // resets
   logic                     core_reset_n;
+  logic                     core_port_reset_n;
   logic                     cfg_reset_n;
+  logic                     cfg_port_reset_n;
 
   // register access
   logic                     acc_valid;
@@ -203,20 +205,23 @@ module silkworm_ice
   // Synchronize the resets
   ice_reset_sync u_core_reset_sync (
     .clk       (clk),
-    .rst_in_n  (rst_n),
-    .rst_out_n (core_reset_n)
+    .rst_in_n   (rst_n),
+    .rst_out_n  (core_reset_n),
+    .rst_port_n (core_port_reset_n)
   );
 
   ice_reset_sync u_cfg_reset_sync (
     .clk       (cfg_clk),
-    .rst_in_n  (cfg_rst_n),
-    .rst_out_n (cfg_reset_n)
+    .rst_in_n   (cfg_rst_n),
+    .rst_out_n  (cfg_reset_n),
+    .rst_port_n (cfg_port_reset_n)
   );
 
   // Registers
   ice_reg_bridge u_reg_bridge (
     .cfg_clk   (cfg_clk),
     .cfg_rst_n (cfg_reset_n),
+    .cfg_rst_port_n (cfg_port_reset_n),
     .reg_req   (reg_req),
     .reg_we    (reg_we),
     .reg_addr  (reg_addr),
@@ -277,6 +282,7 @@ module silkworm_ice
   ice_srs_rx u_srs_rx (
     .clk            (clk),
     .rst_n          (core_reset_n),
+    .rst_port_n     (core_port_reset_n),
     .srs_tdata      (srs_tdata),
     .srs_tvalid     (srs_tvalid),
     .srs_tready     (srs_tready),
@@ -478,6 +484,7 @@ module silkworm_ice
   ice_est_rx u_est_rx (
     .clk              (clk),
     .rst_n            (core_reset_n),
+    .rst_port_n       (core_port_reset_n),
     .est_tdata        (est_tdata),
     .est_tvalid       (est_tvalid),
     .est_tready       (est_tready),
@@ -534,6 +541,7 @@ module silkworm_ice
   ice_wht_tx u_wht_tx (
     .clk            (clk),
     .rst_n          (core_reset_n),
+    .rst_port_n     (core_port_reset_n),
     .wht_beat_valid (wht_beat_valid),
     .wht_beat_data  (wht_beat_data),
     .wht_beat_last  (wht_beat_last),
