@@ -22,7 +22,7 @@ file mkdir $out
 # Read a small JSON document into nested dicts and lists
 proc json_value {text indexName} {
   upvar 1 $indexName index
-  regexp -start $index {\A\s*} [string range $text $index end] blank
+  regexp {\A\s*} [string range $text $index end] blank
   incr index [string length $blank]
   set head [string index $text $index]
   switch -- $head {
@@ -30,7 +30,7 @@ proc json_value {text indexName} {
       set result [dict create]
       incr index
       while 1 {
-        regexp -start $index {\A\s*} [string range $text $index end] blank
+        regexp {\A\s*} [string range $text $index end] blank
         incr index [string length $blank]
         if {[string index $text $index] eq "\}"} { incr index; return $result }
         set key [json_value $text index]
