@@ -3,7 +3,7 @@
 module silkworm_ice
   import ice_pkg::*;
 #(
-  parameter int LANES = 2
+  parameter int LANES = 1
 ) (
   input  logic        clk,
   input  logic        rst_n,
