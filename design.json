@@ -66,12 +66,14 @@
   "seconds": 30,
   "plusargs": [
    "+test=workload",
+   "+test=random +seed=1",
+   "+test=random +seed=2",
+   "+test=random +seed=3",
    "+test=exponent",
    "+test=framing",
    "+test=resets",
    "+test=backpressure",
-   "+test=saturation",
-   "+test=random +seed=1"
+   "+test=saturation"
   ],
   "timescale": "1ns/1ps"
  },

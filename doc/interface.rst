@@ -120,17 +120,18 @@ core reset while a request is pending   The access is held. It is performed
 and not yet performed                   once after the core reset ends, and
                                         then acknowledged.
 core reset after the core performed     The registers return to their reset
-the access, before ``reg_req`` falls    values. The bridge keeps the request
-                                        level up for two ``cfg_clk`` cycles
-                                        after ``reg_req`` falls, so a reset
-                                        whose synchronized assertion comes
-                                        before that makes the core perform the
-                                        access again after the reset ends: a
-                                        write takes effect. A reset that comes
-                                        later acts as a reset after the access.
-                                        A read returns the value read before
-                                        the reset if ``reg_ack`` had already
-                                        risen. The host sees one acknowledge.
+the access, before ``reg_req`` falls    values. If ``rst_n`` falls at least one
+                                        ``cfg_clk`` cycle before ``reg_req``
+                                        falls, the core performs the access
+                                        again after the reset ends, so a write
+                                        takes effect. If it falls four
+                                        ``cfg_clk`` cycles or more after
+                                        ``reg_req``, it acts as a reset after
+                                        the access. In between, either outcome
+                                        can occur. A read returns the value
+                                        read before the reset if ``reg_ack``
+                                        had already risen. The host sees one
+                                        acknowledge.
 core reset after the access completed   The registers return to their reset
                                         values; the host must load the
                                         settings again.

@@ -380,10 +380,8 @@ package ice_model;
     int wht_shift;
     bit saturated;
     int parity;
-    settings_t settings;
 
     function new(ice_covariance c, settings_t s);
-      settings = s;
       active = active_subbands(s);
       wht_shift = whitening_shift(s);
       npp = 0;
@@ -514,7 +512,8 @@ package ice_model;
   typedef enum int {
     SYMBOL_COUNTED,
     SYMBOL_DROPPED,
-    SYMBOL_FRAME_ERROR
+    SYMBOL_FRAME_ERROR,
+    SYMBOL_IGNORED
   } outcome_t;
 
   // Occasion framing of the SRS receiver, symbol by symbol in stream order
@@ -550,21 +549,32 @@ package ice_model;
       last_residuals = null;
     endfunction
 
-    // A symbol as sent: marker on its first beat, good or malformed, and the
-    // settings in force at its first beat. made is the factor it completes.
-    function outcome_t symbol(bit marker, bit good, settings_t current, ice_symbol_data x,
+    // A symbol as sent: marker on its first beat, good or malformed, whether a
+    // stray beat follows its last beat, and the settings in force at its first
+    // beat. made is the factor it completes.
+    function outcome_t symbol(bit marker, bit good, bit stray_beat, settings_t current, ice_symbol_data x,
                               output bit first_of_occasion, output ice_factor made);
       made = null;
       first_of_occasion = 0;
-      if (marker && enabled(current)) begin
+      if (marker) begin
         if (in_occasion) occ_abort++;
-        in_occasion = 1;
-        occasion_settings = current;
-        symbols_wanted = symbols_per_occasion(current);
-        covariance = new();
+        in_occasion = 0;
+        if (enabled(current)) begin
+          in_occasion = 1;
+          occasion_settings = current;
+          symbols_wanted = symbols_per_occasion(current);
+          covariance = new();
+        end
       end
+
+      // A dropped symbol that is also malformed is counted once as dropped
       if (!in_occasion) begin
         sym_drop++;
+        if (!good) frame_err++;
+        if (stray_beat) begin
+          frame_err++;
+          sym_drop++;
+        end
         return SYMBOL_DROPPED;
       end
       if (!good) begin
@@ -584,6 +594,14 @@ package ice_model;
         factors_made++;
         made.parity = factors_made % 2;
         factor_saturated |= made.saturated;
+        in_occasion = 0;
+      end
+
+      // A beat after the symbol's last one is a framing error of its own
+      if (stray_beat) begin
+        frame_err++;
+        sym_drop++;
+        if (in_occasion) occ_abort++;
         in_occasion = 0;
       end
       return SYMBOL_COUNTED;

@@ -314,7 +314,7 @@ module ice_cov_engine
   end
 
   // Check that passes do not overlap
-  pass_start_idle: assert property (@(posedge clk) disable iff (!rst_n)
+  pass_start_idle: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(pass_start && pass_busy));
 
 endmodule

@@ -193,11 +193,11 @@ module ice_cov_store
   assign fac_rd_data = rd_data;
 
   // Check the client rules
-  read_macros_differ: assert property (@(posedge clk) disable iff (!rst_n)
+  read_macros_differ: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(&rd_en_q) || rd_macro_q[0] != rd_macro_q[1]);
-  write_macros_differ: assert property (@(posedge clk) disable iff (!rst_n)
+  write_macros_differ: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(&wr_en_q) || wr_macro_q[0] != wr_macro_q[1]);
-  read_write_words_differ: assert property (@(posedge clk) disable iff (!rst_n)
+  read_write_words_differ: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(rd_en_q[0] && wr_en_q[0] && rd_macro_q[0] == wr_macro_q[0] && rd_row[0] == wr_row[0]) &&
     !(rd_en_q[0] && wr_en_q[1] && rd_macro_q[0] == wr_macro_q[1] && rd_row[0] == wr_row[1]) &&
     !(rd_en_q[1] && wr_en_q[0] && rd_macro_q[1] == wr_macro_q[0] && rd_row[1] == wr_row[0]) &&

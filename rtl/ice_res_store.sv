@@ -97,9 +97,9 @@ module ice_res_store
   );
 
   // Check the request spacing
-  write_spacing: assert property (@(posedge clk) disable iff (!rst_n)
+  write_spacing: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(res_wr_valid && write_pending_q));
-  read_spacing: assert property (@(posedge clk) disable iff (!rst_n)
+  read_spacing: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(vec_req && read_pending_q));
 
 endmodule

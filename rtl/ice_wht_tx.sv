@@ -93,6 +93,6 @@ module ice_wht_tx (
   end
 
   // Check that no beat arrives without its reserved entry
-  no_overflow: assert property (@(posedge clk) disable iff (!rst_n) reserved_q <= 5'(DEPTH));
+  no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) reserved_q <= 5'(DEPTH));
 
 endmodule

@@ -130,11 +130,20 @@ package ice_tb_pkg;
     endfunction
   endclass
 
+  // Symbol shapes: good; srs_tlast early; cut short by the next symbol; a
+  // beat with srs_tuser[1] alone, 50 beats before the end; no srs_tlast on
+  // beat 26,112; good and followed by stray beats; beats with no start
   typedef enum int {
     SHAPE_GOOD,
     SHAPE_SHORT,
-    SHAPE_CUT
+    SHAPE_CUT,
+    SHAPE_LONE_MARKER,
+    SHAPE_NO_LAST,
+    SHAPE_STRAY,
+    SHAPE_HEADLESS
   } shape_t;
+
+  localparam int STRAY_BEATS = 5;
 
   // One SRS symbol as the source sends it
   class srs_symbol extends ice_symbol_data;
@@ -150,7 +159,6 @@ package ice_tb_pkg;
     bit abandoned;
     outcome_t outcome;
     bit first_of_occasion;
-    bit last_of_occasion;
     ice_factor made;
 
     function new(int index);
@@ -166,22 +174,42 @@ package ice_tb_pkg;
       done = 0;
       abandoned = 0;
       first_of_occasion = 0;
-      last_of_occasion = 0;
       made = null;
     endfunction
 
     function bit [63:0] beat_data(int beat);
-      int re_index = beat / BEATS_PER_RE;
+      int re_index = (beat % BEATS_PER_SYMBOL) / BEATS_PER_RE;
       int pair = beat % BEATS_PER_RE;
       int base = re_index * PORTS + 2 * pair;
       return {16'(im[base + 1]), 16'(re[base + 1]), 16'(im[base]), 16'(re[base])};
     endfunction
 
-    function void clear();
-      for (int i = 0; i < SUBCARRIERS * PORTS; i++) begin
-        re[i] = 0;
-        im[i] = 0;
-      end
+    function bit [1:0] beat_user(int beat);
+      if (shape == SHAPE_HEADLESS) return 2'b00;
+      if (beat == 0) return {marker, 1'b1};
+      if (shape == SHAPE_LONE_MARKER && beat == beats - 50) return 2'b10;
+      return 2'b00;
+    endfunction
+
+    function bit beat_last(int beat);
+      case (shape)
+        SHAPE_GOOD, SHAPE_STRAY: return beat == BEATS_PER_SYMBOL - 1;
+        SHAPE_SHORT: return beat == beats - 1;
+        default: return 0;
+      endcase
+    endfunction
+
+    function bit well_formed();
+      return shape == SHAPE_GOOD || shape == SHAPE_STRAY;
+    endfunction
+
+    function void set_shape(shape_t new_shape, int length);
+      shape = new_shape;
+      case (new_shape)
+        SHAPE_GOOD, SHAPE_NO_LAST: beats = BEATS_PER_SYMBOL;
+        SHAPE_STRAY: beats = BEATS_PER_SYMBOL + STRAY_BEATS;
+        default: beats = length;
+      endcase
     endfunction
   endclass
 
@@ -316,8 +344,6 @@ package ice_tb_pkg;
 
   // Accepted estimate vector waiting for its output
   class est_vector extends ice_vector;
-    longint first_cycle;
-    longint last_cycle;
     int number;
   endclass
 

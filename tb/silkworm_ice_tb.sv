@@ -99,24 +99,25 @@ module silkworm_ice_tb;
   end
 
   longint cycle = 0;
-  longint cfg_cycle = 0;
 
   always @(posedge clk) cycle <= cycle + 1;
-  always @(posedge cfg_clk) cfg_cycle <= cfg_cycle + 1;
 
   // Reset state as seen from each domain's edges
   int core_low_edges = 0;
   int core_high_edges = 0;
+  int core_last_low = 0;
   bit core_reset_seen = 0;
   int cfg_low_edges = 0;
   int cfg_high_edges = 0;
+  int cfg_last_low = 0;
   bit cfg_reset_seen = 0;
 
   always @(posedge clk) begin
     if (rst_n !== 1'b1) begin
       core_low_edges <= core_low_edges + 1;
+      core_last_low <= core_low_edges + 1;
       core_high_edges <= 0;
-      if (core_low_edges >= 4) core_reset_seen <= 1;
+      if (core_low_edges >= 3) core_reset_seen <= 1;
     end else begin
       core_low_edges <= 0;
       if (core_high_edges < 1000000) core_high_edges <= core_high_edges + 1;
@@ -126,31 +127,35 @@ module silkworm_ice_tb;
   always @(posedge cfg_clk) begin
     if (cfg_rst_n !== 1'b1) begin
       cfg_low_edges <= cfg_low_edges + 1;
+      cfg_last_low <= cfg_low_edges + 1;
       cfg_high_edges <= 0;
-      if (cfg_low_edges >= 4) cfg_reset_seen <= 1;
+      if (cfg_low_edges >= 3) cfg_reset_seen <= 1;
     end else begin
       cfg_low_edges <= 0;
       if (cfg_high_edges < 1000000) cfg_high_edges <= cfg_high_edges + 1;
     end
   end
 
-  // The reset reaches the logic through three synchronizer flops, and the
-  // port flops clear one edge later, so a port must be quiet from the fifth
-  // edge after the reset input falls until it rises again
+  // The synchronized reset is asserted from the third edge after the reset
+  // input falls and released from the third edge after it rises. Ports are
+  // quiet for the handshakes from the fourth edge after the fall to the third
+  // edge after the rise, and srs_tready is high from then on.
   function automatic bit core_quiet();
-    return rst_n === 1'b0 && core_low_edges >= 4;
+    return (rst_n === 1'b0 && core_low_edges >= 3)
+        || (rst_n === 1'b1 && core_last_low >= 3 && core_high_edges < 3);
   endfunction
 
   function automatic bit core_running();
-    return core_reset_seen && rst_n === 1'b1 && core_high_edges >= 4;
+    return core_reset_seen && rst_n === 1'b1 && core_high_edges >= 3;
   endfunction
 
   function automatic bit cfg_quiet();
-    return cfg_rst_n === 1'b0 && cfg_low_edges >= 4;
+    return (cfg_rst_n === 1'b0 && cfg_low_edges >= 3)
+        || (cfg_rst_n === 1'b1 && cfg_last_low >= 3 && cfg_high_edges < 3);
   endfunction
 
   function automatic bit cfg_running();
-    return cfg_reset_seen && cfg_rst_n === 1'b1 && cfg_high_edges >= 4;
+    return cfg_reset_seen && cfg_rst_n === 1'b1 && cfg_high_edges >= 3;
   endfunction
 
   // Reporting
@@ -217,6 +222,7 @@ module silkworm_ice_tb;
     case (sym.outcome)
       SYMBOL_COUNTED: kind = sym.made != null ? "counted, completes the occasion" : "counted";
       SYMBOL_DROPPED: kind = "dropped";
+      SYMBOL_IGNORED: kind = "ignored";
       default: kind = "framing error";
     endcase
     note($sformatf("SRS symbol %0d sent (%0d beats, %s)", sym.number, sym.beats, kind));
@@ -234,8 +240,8 @@ module silkworm_ice_tb;
     if (present) begin
       srs_tvalid <= 1'b1;
       srs_tdata <= srs_current.beat_data(srs_beat);
-      srs_tuser <= (srs_beat == 0) ? {srs_current.marker, 1'b1} : 2'b00;
-      srs_tlast <= (srs_beat == srs_current.beats - 1) && srs_current.shape != SHAPE_CUT;
+      srs_tuser <= srs_current.beat_user(srs_beat);
+      srs_tlast <= srs_current.beat_last(srs_beat);
       if (srs_tready === 1'b1) begin
         srs_holding = 0;
         srs_beats_accepted++;
@@ -300,7 +306,6 @@ module silkworm_ice_tb;
     if (last) begin
       if (est_rx_beats.size() == 8) begin
         est_vector v = vector_from_beats(est_rx_beats, est_rx_subband);
-        v.last_cycle = cycle + 1;
         v.number = est_vectors_accepted;
         est_vectors_accepted++;
         expected_vectors.push_back(v);
@@ -457,17 +462,14 @@ module silkworm_ice_tb;
 
   // Register handshake checker, run by the host before it drives
   logic ack_before = 1'b0;
-  int acks_seen = 0;
 
   function automatic void check_handshake();
     if (cfg_quiet() && reg_ack !== 1'b0)
       mismatch("reg_ack is not low while the config reset is asserted (interface, Register port)");
     if (cfg_running()) begin
       if ($isunknown(reg_ack)) mismatch("reg_ack is unknown after reset (specification, Resets)");
-      if (reg_ack === 1'b1 && ack_before === 1'b0) begin
-        acks_seen++;
-        if (reg_req !== 1'b1) mismatch("reg_ack rose with no request (interface, Register port)");
-      end
+      if (reg_ack === 1'b1 && ack_before === 1'b0 && reg_req !== 1'b1)
+        mismatch("reg_ack rose with no request (interface, Register port)");
       if (reg_ack === 1'b0 && ack_before === 1'b1 && reg_req !== 1'b0)
         mismatch("reg_ack fell while the request was still high (interface, Register port)");
     end
@@ -482,7 +484,6 @@ module silkworm_ice_tb;
     bit [31:0] read_data;
     bit done;
     bit aborted;
-    longint request_cycle;
     real request_ns;
     real ack_ns;
     real drop_ns;
@@ -521,7 +522,6 @@ module silkworm_ice_tb;
             reg_we <= host_command.write;
             reg_wdata <= host_command.write ? host_command.data : host_rng.next();
             reg_req <= 1'b1;
-            host_command.request_cycle = cfg_cycle;
             host_command.request_ns = $realtime / 1ns;
             host_waited = 0;
             host_state = HOST_WAIT_ACK;
@@ -746,7 +746,12 @@ module silkworm_ice_tb;
   task automatic enqueue_symbol(srs_symbol sym);
     bit first;
     ice_factor made;
-    sym.outcome = receiver.symbol(sym.marker, sym.shape == SHAPE_GOOD, shadow, sym, first, made);
+    if (sym.shape == SHAPE_HEADLESS) begin
+      sym.outcome = SYMBOL_IGNORED;
+      srs_queue.push_back(sym);
+      return;
+    end
+    sym.outcome = receiver.symbol(sym.marker, sym.well_formed(), sym.shape == SHAPE_STRAY, shadow, sym, first, made);
     sym.first_of_occasion = first;
     sym.made = made;
     if (made != null) begin
@@ -888,8 +893,7 @@ module silkworm_ice_tb;
 
   function automatic srs_symbol malformed_symbol(bit marker, shape_t shape, int beats);
     srs_symbol sym = new_symbol(marker);
-    sym.shape = shape;
-    sym.beats = beats;
+    sym.set_shape(shape, beats);
     for (int i = 0; i < SUBCARRIERS * PORTS; i++) begin
       sym.re[i] = rng.range(-200, 200);
       sym.im[i] = rng.range(-200, 200);
@@ -910,47 +914,52 @@ module silkworm_ice_tb;
     check_pass_cycles();
   endtask
 
-  // Sustained workload: two one-symbol occasions, then whitening at full rate
+  // Sustained workload: two two-symbol occasions back to back, whitening at
+  // full rate from the end of the first
   task automatic test_workload();
     settings_t s;
     srs_scene scene;
-    srs_symbol first;
-    srs_symbol second;
+    srs_symbol first[2];
+    srs_symbol second[2];
     longint window_start;
     longint window_first = -1;
     longint window_last = -1;
     int window_vectors = 0;
     bit [31:0] pass_cycles;
     int whiten_cycles = 0;
-    watchdog_cycles = 120000;
+    watchdog_cycles = 180000;
     power_on_reset();
     check_reset_values();
     s = reset_settings();
     s.ctrl = 1;
+    s.occasion = 'h10F;
     s.scale = (2 << 8) | 16;
     load_settings(s);
     scene = new(rng);
     for (int b = 0; b < SUBBANDS; b++) scene.set_peak(b, 1400.0, s);
-    est_auto = 1;
     est_auto_subbands = 4'hF;
     est_amplitude = 3000;
     est_gap_per_mille = 0;
     wht_ready_per_mille = 1000;
     srs_count_stalls = 1;
-    first = make_symbol(1, scene, s, 1.0, 0);
-    enqueue_symbol(first);
-    second = make_symbol(1, scene, s, 1.0, 0);
-    enqueue_symbol(second);
-    wait_symbol(first);
-    wait_factor(first.made, 40000);
+    for (int n = 0; n < 2; n++) begin
+      first[n] = make_symbol(n == 0, scene, s, 1.0, 0);
+      enqueue_symbol(first[n]);
+    end
+    for (int n = 0; n < 2; n++) begin
+      second[n] = make_symbol(n == 0, scene, s, 1.0, 0);
+      enqueue_symbol(second[n]);
+    end
+    wait_symbol(first[1]);
+    est_auto = 1;
+    wait_factor(first[1].made, 40000);
     reg_read(REG_PASS_CYCLES, pass_cycles);
     window_start = cycle + 1000;
-    wait_symbol(second);
-    srs_count_stalls = 0;
+    wait_symbol(second[0]);
 
     // Measure the steady state while the first factor is valid
     foreach (tlast_cycles[i]) begin
-      if (tlast_cycles[i] >= window_start && tlast_cycles[i] <= second.done_cycle) begin
+      if (tlast_cycles[i] >= window_start && tlast_cycles[i] <= second[0].done_cycle) begin
         if (window_first < 0) window_first = tlast_cycles[i];
         window_last = tlast_cycles[i];
         window_vectors++;
@@ -964,7 +973,9 @@ module silkworm_ice_tb;
       note($sformatf("%0d vectors from cycle %0d to %0d", window_vectors, window_first, window_last));
     end
 
-    wait_factor(second.made, 40000);
+    wait_symbol(second[1]);
+    srs_count_stalls = 0;
+    wait_factor(second[1].made, 40000);
     repeat (2000) @(posedge clk);
     est_auto = 0;
     wait_drain(20000);
@@ -986,7 +997,8 @@ module silkworm_ice_tb;
   endtask
 
   // Random settings; seed 1 gives a four-symbol occasion at comb 2, seed 2 two
-  // one-symbol occasions at comb 4 with a settings write in the first
+  // one-symbol occasions at comb 4, and every seed writes settings during its
+  // first occasion
   task automatic test_random(int seed);
     settings_t s;
     settings_t next;
@@ -1056,14 +1068,15 @@ module silkworm_ice_tb;
     end
     wait_symbol(last);
     if (made.size() > 0) wait_factor(made[made.size() - 1], 40000);
-    repeat (3000) @(posedge clk);
+    repeat (6000) @(posedge clk);
     est_auto = 0;
     wait_drain(30000);
     finish_checks();
     check_occasion_bit(0, "after the last occasion");
   endtask
 
-  // Back-to-back symbols with a weak first symbol and stronger later ones
+  // Back-to-back symbols, so residual writes meet vector reads (R1), with a
+  // weak first symbol and stronger later ones (R3)
   task automatic test_exponent();
     settings_t s;
     srs_scene scene;
@@ -1094,7 +1107,7 @@ module silkworm_ice_tb;
     est_auto = 1;
     wait_symbol(sym);
     wait_factor(sym.made, 40000);
-    repeat (3000) @(posedge clk);
+    repeat (6000) @(posedge clk);
     est_auto = 0;
     wait_drain(30000);
     finish_checks();
@@ -1102,19 +1115,23 @@ module silkworm_ice_tb;
       mismatch("the model saturated the covariance although the exponent rises (specification, Covariance and exponent)");
   endtask
 
-  // Malformed symbols, an abandoned occasion and a core reset mid-occasion,
-  // then a clean two-symbol occasion
+  // Every kind of malformed symbol, abandoned occasions and a core reset
+  // mid-occasion, then a clean two-symbol occasion (R2)
   task automatic test_framing();
     settings_t s;
     srs_scene scene;
+    srs_symbol outside;
     srs_symbol a1;
     srs_symbol a2;
     srs_symbol b1;
     srs_symbol b2;
-    srs_symbol dropped;
+    srs_symbol headless;
+    srs_symbol h1;
+    srs_symbol disabled;
+    srs_symbol no_last;
     srs_symbol f1;
     srs_symbol f2;
-    watchdog_cycles = 200000;
+    watchdog_cycles = 240000;
     s = random_settings(1'(rng.range(0, 1)), 2, 4'hF);
     power_on_reset();
     check_reset_values();
@@ -1122,10 +1139,13 @@ module silkworm_ice_tb;
     scene = new(rng);
     for (int b = 0; b < SUBBANDS; b++) scene.set_peak(b, 1200.0, s);
 
-    // Symbol 2 of the first occasion is cut short by the next occasion's marker
+    // A symbol outside any occasion, cut short by the next occasion's marker;
+    // the occasion's second symbol then ends on a beat with srs_tuser[1] alone
+    outside = malformed_symbol(0, SHAPE_CUT, 500);
+    enqueue_symbol(outside);
     a1 = make_symbol(1, scene, s, 1.0, 0);
     enqueue_symbol(a1);
-    a2 = malformed_symbol(0, SHAPE_CUT, 1000);
+    a2 = malformed_symbol(0, SHAPE_LONE_MARKER, 700);
     enqueue_symbol(a2);
     b1 = make_symbol(1, scene, s, 1.0, 10);
     enqueue_symbol(b1);
@@ -1147,12 +1167,28 @@ module silkworm_ice_tb;
     check_counters();
     load_settings(s);
 
-    // A symbol without a marker after the reset is dropped
-    dropped = make_symbol(0, scene, s, 1.0, 0);
-    enqueue_symbol(dropped);
+    // Beats with no symbol start after the reset are ignored
+    headless = malformed_symbol(0, SHAPE_HEADLESS, 300);
+    enqueue_symbol(headless);
+
+    // A marker while disabled abandons the occasion in progress, and ends early
+    h1 = make_symbol(1, scene, s, 1.0, 0);
+    enqueue_symbol(h1);
+    wait_started(h1);
+    reg_write(REG_CTRL, 0);
+    disabled = malformed_symbol(1, SHAPE_SHORT, 600);
+    enqueue_symbol(disabled);
+    wait_started(disabled);
+    reg_write(REG_CTRL, 1);
+
+    // A symbol without srs_tlast, then a clean occasion whose last symbol is
+    // followed by a stray beat
+    no_last = malformed_symbol(0, SHAPE_NO_LAST, 0);
+    enqueue_symbol(no_last);
     f1 = make_symbol(1, scene, s, 1.0, 0);
     enqueue_symbol(f1);
     f2 = make_symbol(0, scene, s, 0.7, 0);
+    f2.set_shape(SHAPE_STRAY, 0);
     enqueue_symbol(f2);
     est_gap_per_mille = 30;
     est_amplitude = 5000;
@@ -1160,13 +1196,14 @@ module silkworm_ice_tb;
     est_auto = 1;
     wait_symbol(f2);
     wait_factor(f2.made, 40000);
-    repeat (3000) @(posedge clk);
+    repeat (6000) @(posedge clk);
     est_auto = 0;
     wait_drain(30000);
     finish_checks();
   endtask
 
-  // Long backpressure on the whitened stream across an occasion boundary
+  // Long backpressure on the whitened stream across an occasion boundary (R5),
+  // with estimates waiting for the first factor and for each new one
   task automatic test_backpressure();
     settings_t s;
     srs_scene scene;
@@ -1292,10 +1329,21 @@ module silkworm_ice_tb;
   // of a register transfer (R4, R12)
   localparam bit [7:0] WITNESS = REG_ZC_ROOT;
 
-  // Neither side of the bridge can order a reset against a handshake edge
-  // better than a crossing (three cfg_clk cycles and a few clk cycles), so
-  // within this distance of the request falling either outcome stands
-  localparam real CROSSING_NS = 50.0;
+  // A core reset at least one cfg_clk cycle before reg_req falls must let a
+  // write take effect; one after the second bound acts as a reset after the
+  // access. Between them either stands.
+  function automatic real performed_until_ns(real drop_ns);
+    return drop_ns - cfg_period_ns;
+  endfunction
+
+  function automatic real lost_after_ns(real drop_ns);
+    return drop_ns + 4.0 * cfg_period_ns;
+  endfunction
+
+  // A reset this early takes hold before the request can reach the core
+  function automatic bit before_request(real reset_ns, real request_ns);
+    return reset_ns < request_ns + cfg_period_ns / 2.0 - clk_period_ns;
+  endfunction
   localparam bit [31:0] WITNESS_RESET = 1;
 
   // Queue an access so that the host raises reg_req at the next cfg_clk
@@ -1338,12 +1386,6 @@ module silkworm_ice_tb;
     cfg_rst_n = 1'b1;
   endtask
 
-  function automatic string outcome_text(bit [31:0] got, bit [31:0] performed, bit [31:0] other);
-    if (got == performed) return "performed";
-    if (got == other) return "lost";
-    return "neither";
-  endfunction
-
   task automatic sweep_core_reset(real transfer_ns);
     int steps = int'(transfer_ns / clk_period_ns) + 4;
     int write_either = 0;
@@ -1352,9 +1394,9 @@ module silkworm_ice_tb;
 
     // Every clk cycle of the transfer, then a few points after it has ended
     for (int k = -4; k <= steps; k++) offsets.push_back((real'(k) + 0.3) * clk_period_ns);
-    offsets.push_back(transfer_ns + CROSSING_NS + 10.0);
-    offsets.push_back(transfer_ns + CROSSING_NS + 25.0);
-    offsets.push_back(transfer_ns + CROSSING_NS + 40.0);
+    offsets.push_back(transfer_ns + 20.0);
+    offsets.push_back(transfer_ns + 35.0);
+    offsets.push_back(transfer_ns + 50.0);
     foreach (offsets[k]) begin
       reg_command write = make_command(1, WITNESS, 32'h100 + k);
       reg_command read = make_command(0, WITNESS, 0);
@@ -1378,18 +1420,18 @@ module silkworm_ice_tb;
       reg_read(WITNESS, got);
       // A reset that starts before the request can have crossed holds the
       // access until the reset ends
-      early = reset_ns < request_ns + 1.0;
+      early = before_request(reset_ns, request_ns);
       if (early && write.ack_ns < core_release_ns)
         mismatch($sformatf("write acknowledged at %0.1f ns, before the core reset that held it ended at %0.1f ns (interface, Resets and the register handshake)",
                            write.ack_ns, core_release_ns));
-      if (early || reset_ns < write.drop_ns - CROSSING_NS) begin
+      if (reset_ns < performed_until_ns(write.drop_ns)) begin
         if (got !== write.data)
-          mismatch($sformatf("write with core reset %0.1f ns into the transfer: witness %h, want %h (interface, Resets and the register handshake)",
-                             reset_ns - request_ns, got, write.data));
-      end else if (reset_ns > write.done_ns + CROSSING_NS) begin
+          mismatch($sformatf("write with core reset %0.1f ns into the transfer, reg_req fell at %0.1f ns: witness %h, want %h (interface, Resets and the register handshake)",
+                             reset_ns - request_ns, write.drop_ns - request_ns, got, write.data));
+      end else if (reset_ns > lost_after_ns(write.drop_ns)) begin
         if (got !== WITNESS_RESET)
-          mismatch($sformatf("write completed before a core reset: witness %h, want the reset value (interface, Resets and the register handshake)",
-                             got));
+          mismatch($sformatf("write with core reset %0.1f ns into the transfer, reg_req fell at %0.1f ns: witness %h, want the reset value (interface, Resets and the register handshake)",
+                             reset_ns - request_ns, write.drop_ns - request_ns, got));
       end else begin
         write_either++;
         if (got !== write.data && got !== WITNESS_RESET)
@@ -1406,17 +1448,18 @@ module silkworm_ice_tb;
         core_reset_at(reset_ns, after);
       join
       finish_access(after);
-      early = reset_ns < request_ns + 1.0;
+      early = before_request(reset_ns, request_ns);
       if (early && read.ack_ns < core_release_ns)
         mismatch($sformatf("read acknowledged at %0.1f ns, before the core reset that held it ended at %0.1f ns (interface, Resets and the register handshake)",
                            read.ack_ns, core_release_ns));
-      if (early || reset_ns < read.ack_ns - CROSSING_NS) begin
+      if (early) begin
         if (read.read_data !== WITNESS_RESET)
-          mismatch($sformatf("read with core reset %0.1f ns into the transfer returned %h, want the value after the reset (interface, Resets and the register handshake)",
-                             reset_ns - request_ns, read.read_data));
+          mismatch($sformatf("read held by a core reset returned %h, want the value after the reset (interface, Resets and the register handshake)",
+                             read.read_data));
       end else if (reset_ns > read.ack_ns) begin
         if (read.read_data !== 32'h7AB)
-          mismatch($sformatf("read completed before a core reset returned %h (interface, Register port)", read.read_data));
+          mismatch($sformatf("read acknowledged before a core reset returned %h, want the value before it (interface, Resets and the register handshake)",
+                             read.read_data));
       end else begin
         read_either++;
         if (read.read_data !== 32'h7AB && read.read_data !== WITNESS_RESET)
@@ -1588,7 +1631,6 @@ module silkworm_ice_tb;
   endtask
 
   // Watchdog
-
   initial begin
     forever begin
       repeat (1000) @(posedge clk);

@@ -1,0 +1,128 @@
+Verification
+============
+
+The block is verified by a self-checking top-level testbench and a bit-exact
+reference model, both written from the specification and the interface
+document without reference to the RTL. The sign-off command runs the bench
+on the RTL and on the netlists, measures coverage and draws mutants.
+
+Reference model
+---------------
+
+``model/ice_model.sv`` is a SystemVerilog package that follows the
+specification's Numerics section step by step: the sequence generator with a
+quarter-wave table computed from the formula, the despreader and residual
+rounding, peaks and exponents, the covariance with its rescale, the
+factorization with table seed and Newton step, and the forward substitution.
+It also applies the receiver's framing table, so that it knows which symbols
+count. Every narrowing in it calls one rounding and one saturation function.
+
+Testbench runs
+--------------
+
+``tb/silkworm_ice_tb.sv`` drives the register port with the four-phase
+handshake on ``cfg_clk``, the SRS stream with every kind of framing, the
+estimate stream and a whitened-stream sink, and compares every whitened beat
+with the model, choosing the model's factor by ``wht_tuser[2]``. It also
+checks the counters, flags, STATUS, EXPONENT and PASS_CYCLES registers, that
+no beat is accepted or offered while a reset is in effect, and that output
+data holds while ``tvalid`` is high and ``tready`` low. Each run ends with
+``BENCH PASS`` or ``BENCH FAIL``.
+
+=============================  ===========================================================
+run                            covers
+=============================  ===========================================================
+``test=workload``              two 2-symbol occasions back to back, then whitening at
+                               full rate; prints the throughput figures
+``test=random``, seeds 1 to 3  random settings, 1 to 4 symbols per occasion, both comb
+                               sizes, settings written during an occasion
+``test=exponent``              back-to-back symbols with a residual write meeting a
+                               vector read (R1); a weak first symbol and a full-scale
+                               second one (R3)
+``test=framing``               a core reset and every row of the framing table
+                               mid-occasion, then a clean occasion (R2)
+``test=resets``                each reset alone and both together in mid-traffic at their
+                               minimum lengths, swept over every cycle of a register
+                               transfer, with an access in the first cycle after each
+                               reset ends (R4, R12, S2, S3)
+``test=backpressure``          long ``wht_tready`` low across an occasion boundary with
+                               back-to-back symbols (R5, S1); estimates before any factor
+                               and during re-factorization (S6)
+``test=saturation``            residual, factor and output saturation, clamped pivots,
+                               groups of 1, 7 and 9 beats, an inactive subband (S4, S5),
+                               flag clearing
+=============================  ===========================================================
+
+Throughput figures
+------------------
+
+The workload run measures the throughput at the ports and prints each result
+as ``FIGURE name value``. It loads the reset settings with the block
+enabled, two symbols per occasion, all four subbands active, B = 16 and
+Y = 2, and sends two such occasions back to back with no gaps in the SRS
+stream. From the last beat of the first occasion on, ``est_tvalid`` stays
+high with vectors for random subbands, and ``wht_tready`` is high for the
+whole run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 58 16
+
+   * - figure
+     - how it is measured at the ports
+     - limit
+   * - ``whiten_cycles_per_vector``
+     - The cycle of every transfer with ``wht_tlast`` is recorded. From 1,000
+       cycles after STATUS first shows the first occasion's factor valid, to
+       the last SRS beat of the second occasion's first symbol, the number of
+       cycles from the first such transfer to the last is divided by the number
+       of intervals between them and rounded up. At least 16 vectors must fall
+       in this window.
+     - at most 68
+   * - ``srs_stall_cycles``
+     - The number of cycles, from the first SRS beat offered to the last beat
+       of the second occasion, in which ``srs_tvalid`` is high and
+       ``srs_tready`` is low.
+     - 0
+   * - ``cov_cycles_per_symbol``
+     - The PASS_CYCLES register, read once the first occasion's factor is
+       valid: the cycles of that occasion's last covariance pass, from its
+       first product issued to its last, inclusive.
+     - times ``cov_lanes``, at most 9,248
+   * - ``cov_lanes``
+     - The lane count in HWCFG[2:0].
+     - 1 to 4
+
+The run fails when a figure misses its limit. The same run gives the
+switching activity for power, since the SRS stream, the covariance pass, the
+factorization and whitening at full rate all take place in it.
+
+What the bench does not check
+-----------------------------
+
+- Internal latencies: the diagonal path's 16-cycle bound, the read slip and
+  clock gating. A unit bench of the factor engine is still to be written.
+- The exact cycle in which ``est_tready`` rises or falls, and buffer depths;
+  only the windows in which no estimate may be taken.
+- OVERRUN above 0 (unreachable with passes of at most 9,248 cycles) and
+  counters stopping at 65,535.
+- Events timed to the same cycle across clock domains: a setting written as
+  an occasion's first beat arrives, a flag cleared in the cycle it is set.
+- A disabled marker with no occasion in progress, and a stray beat after a
+  dropped symbol.
+- Resets shorter than the minimum lengths.
+- Scan: the bench holds ``scan_en`` and ``scan_mode`` at 0.
+
+Known weaknesses
+----------------
+
+- The covariance saturation flag cannot be set by any input: the
+  specification's exponent bounds every product to 256 and 68 of them to
+  17,408. The logic is kept because the specification asks for the flag, and
+  coverage and mutants in it are expected to survive.
+- Mutants: a first draw at commit a0a5446 (two lanes) left two survivors, the occasion
+  admission condition in the SRS receiver and bit 14 of a 16-bit counter's
+  increment, which no run of this length reaches.
+- The RTL's own assertions are disabled until the synchronized reset is
+  known and high; from a random two-state start they can still fire in the
+  first three cycles, before the reset reaches them.
