@@ -119,7 +119,7 @@ set_flatten_separator .
 
 # Read the constraints and build
 read_sdc -read_dir /opt/signoff -read_dir [file dirname [dict get $options sdc]] [dict get $options sdc]
-synthesize -effort high
+synthesize -effort high -stages $out/stages
 
 # Write the netlist and reports
 write_netlist -flat $out/silkworm_ice.v

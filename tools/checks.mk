@@ -1,0 +1,15 @@
+# Tools of the checks
+
+# RTL lint
+LINT_EXE ?= verilator
+LINT_RUN = $(LINT_EXE) --lint-only -Wall -Wno-PINCONNECTEMPTY -Wno-SPECIFYIGN --timescale 1ns/1ps --top-module silkworm_ice tools/lint.vlt
+
+# Sign-off groups, each into a folder of its own
+SIGNOFF_EXE ?= signoff
+SIGNOFF_RUN = $(SIGNOFF_EXE) run -j $(TOOL_THREADS) $(SIGNOFF_CONFIG)
+SIGNOFF_BENCH = $(SIGNOFF_RUN) --only lock,design,bench --out $(SIGNOFF_BUILD)/bench
+SIGNOFF_FUNCTION = $(SIGNOFF_RUN) --only lock,design,bench,mutants --out $(SIGNOFF_BUILD)/function
+SIGNOFF_EARLY = $(SIGNOFF_RUN) --early $(PLACED_DEF) --out $(SIGNOFF_BUILD)/early
+
+# Every program that the build calls
+BUILD_TOOLS = python3 $(SYNTH_EXE) $(PNR_EXE) $(VIEW_EXE) $(EQUIV_EXE) $(LINT_EXE) $(SIGNOFF_EXE)
