@@ -1,0 +1,88 @@
+# Silkworm-ICE
+
+.DEFAULT_GOAL := help
+
+# A bare environment, as in CI, has no path to the installed flow
+export FLOW_HOME ?= /opt/orfs/flow
+
+include flow/flow.mk
+include tools/checks.mk
+include tools/equiv.mk
+
+SIGNOFF_CONFIG := signoff/silkworm_ice.toml
+SIGNOFF_BUILD ?= build/signoff
+PLACED_DEF := $(RESULTS)/3_place.def
+
+# Kit model of the clock-gate cell that the RTL instantiates
+KIT_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+MACRO_MODELS := $(wildcard models/*.sv)
+
+.PHONY: help lint bench function early ci tools-check
+
+help:
+	@echo "Targets:"
+	@echo "  lint           lint the RTL"
+	@echo "  bench          run the testbench under the sign-off command"
+	@echo "  function       the testbench and its mutants"
+	@echo "  synth          synthesize the netlist"
+	@echo "  floorplan      floorplan, pins, macros, taps and power grid"
+	@echo "  place          place, with scan chains, and report timing"
+	@echo "  flow-check     hold the floorplan and the placed design to their targets"
+	@echo "  flow-check-bad see the floorplan check fail on a bad floorplan"
+	@echo "  early          sign-off's early check of the constraints and taps on the placed design"
+	@echo "  equivalence    prove the placed netlist equal to the RTL"
+	@echo "  ci             everything that CI runs"
+	@echo "  tools-check    fail unless every tool of the build is installed"
+	@echo "  clean          remove the flow's build folders"
+	@echo "Settings: LANES=$(LANES) FLOW_BUILD=$(FLOW_BUILD) EQUIV_BUILD=$(EQUIV_BUILD) SIGNOFF_BUILD=$(SIGNOFF_BUILD)"
+
+lint:
+	@echo "lint: $(words $(RTL_FILES)) RTL files, $(words $(MACRO_MODELS)) macro models"
+	$(LINT_RUN) $(RTL_FILES) $(MACRO_MODELS) $(KIT_CELLS)
+	@echo "lint: PASS"
+
+bench:
+	@echo "bench: the testbench under sign-off, into $(SIGNOFF_BUILD)/bench"
+	$(SIGNOFF_BENCH)
+
+function:
+	@echo "function: the testbench and its mutants under sign-off, into $(SIGNOFF_BUILD)/function"
+	$(SIGNOFF_FUNCTION)
+
+early: place
+	@echo "early: constraints and taps of $(PLACED_DEF), into $(SIGNOFF_BUILD)/early"
+	$(SIGNOFF_EARLY)
+
+# Run every step even after a failure, so that one run reports them all
+# The steps on the placed design are not tried again when placement has failed.
+CI_STEPS := function place flow-check flow-check-bad early equivalence
+CI_PLACED_STEPS := flow-check early equivalence
+ci:
+	@failed=""; begin=$$(date +%s); \
+	for step in $(CI_STEPS); do \
+	  case " $$failed : $(CI_PLACED_STEPS) " in \
+	    *" place "*:*" $$step "*) echo "ci: $$step not run, since placement failed"; failed="$$failed $$step"; continue;; \
+	  esac; \
+	  echo "ci: $$step started at $$(date +%T)"; start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    echo "ci: $$step passed in $$(( $$(date +%s) - start )) s"; \
+	  else \
+	    echo "ci: $$step FAILED after $$(( $$(date +%s) - start )) s"; failed="$$failed $$step"; \
+	  fi; \
+	done; \
+	echo "ci: $$(( $$(date +%s) - begin )) s in all"; \
+	if [ -n "$$failed" ]; then echo "ci: FAIL:$$failed"; exit 1; fi; \
+	echo "ci: PASS"
+
+tools-check:
+	@missing=""; \
+	for tool in $(BUILD_TOOLS); do \
+	  if path=$$(command -v $$tool); then echo "tools-check: $$tool is $$path"; \
+	  else echo "tools-check: $$tool is not installed"; missing="$$missing $$tool"; fi; \
+	done; \
+	for file in $(FLOW_HOME)/Makefile $(KIT_CELLS); do \
+	  if [ -f $$file ]; then echo "tools-check: found $$file"; \
+	  else echo "tools-check: $$file is missing"; missing="$$missing $$file"; fi; \
+	done; \
+	if [ -n "$$missing" ]; then echo "tools-check: FAIL:$$missing"; exit 1; fi; \
+	echo "tools-check: PASS"
