@@ -28,6 +28,8 @@ export SILKWORM_MARGIN = 2.16
 export SILKWORM_HALO = 1.08
 export SILKWORM_GROWTH = 1.15
 export SILKWORM_MAX_DENSITY = 0.60
+export SILKWORM_PIN_STRIP = 4.32
+export SILKWORM_COLUMN_RISE = 6.48
 export PRE_FLOORPLAN_TCL = $(SILKWORM_ROOT)/flow/outline.tcl
 export POST_FLOORPLAN_TCL = $(SILKWORM_ROOT)/flow/scan_swap.tcl
 export IO_CONSTRAINTS = $(SILKWORM_ROOT)/flow/pins.tcl
@@ -46,12 +48,10 @@ export MAX_ROUTING_LAYER = M7
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(SILKWORM_ROOT)/flow/scan_stitch.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(SILKWORM_ROOT)/flow/dont_use.tcl
 export PLACE_DENSITY = 0.62
+export SILKWORM_SCAN_BAND = 8.64
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
-# Clock tree and repair
-export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(SILKWORM_ROOT)/flow/post_cts.tcl
-export HOLD_SLACK_MARGIN = 10
-export SETUP_SLACK_MARGIN = 0
-export SKIP_REPORT_METRICS = 1
+# Later stages, in files of their own so that a change reruns only those stages
+include $(SILKWORM_ROOT)/flow/clock.mk
+include $(SILKWORM_ROOT)/flow/route.mk

@@ -1,8 +1,8 @@
-# Synthesis, floorplan and placement
+# Synthesis, floorplan, placement, clock tree, routing and views
 
 SILKWORM_ROOT := $(CURDIR)
 FLOW_BUILD ?= build/flow
-LANES ?= 2
+LANES ?= 1
 DESIGN_SOURCE ?= $(if $(wildcard design.json),design.json,$(FLOW_BUILD)/files.txt)
 
 include tools/tools.mk
@@ -17,6 +17,10 @@ FLOW_SDC := constraints/silkworm_ice.layout.sdc
 SDC_FILES := $(wildcard constraints/*.sdc)
 FLOORPLAN_SCRIPTS := flow/config.mk flow/outline.tcl flow/scan_swap.tcl flow/pins.tcl flow/macros.tcl flow/taps.tcl flow/power.tcl
 PLACE_SCRIPTS := flow/config.mk flow/scan_stitch.tcl flow/dont_use.tcl
+CLOCK_SCRIPTS := flow/clock.mk flow/clock_trunk.tcl flow/post_cts.tcl
+ROUTE_SCRIPTS := flow/clock.mk flow/route.mk
+DETAIL_SCRIPTS := flow/route.mk tools/route_repair.tcl
+FINISH_SCRIPTS := flow/route.mk flow/final_rc.tcl
 
 # Outputs of each stage
 SYNTH_DIR := $(FLOW_BUILD)/synth
@@ -40,11 +44,16 @@ ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*'
 WRITE_DEF = SILKWORM_ODB=$(1).odb SILKWORM_DEF=$(1).def $(PNR_RUN) flow/write_def.tcl > $(1).def.log 2>&1
 
-.PHONY: synth floorplan place clean flow-clean flow-timing flow-image flow-check flow-check-bad
+.PHONY: synth floorplan place cts grt route final views clean flow-clean flow-timing flow-image flow-check flow-check-bad \
+  clock-report clock-report-bad
 
 synth: $(NETLIST)
 floorplan: $(RESULTS)/2_floorplan.odb
 place: $(RESULTS)/3_place.odb $(REPORTS)/timing_place.txt $(REPORTS)/silkworm_ice_placed.png
+cts: place $(RESULTS)/4_cts.odb $(REPORTS)/timing_cts_setup.txt $(REPORTS)/timing_cts_hold.txt
+grt: cts $(RESULTS)/5_1_grt.odb $(REPORTS)/timing_grt_setup.txt $(REPORTS)/timing_grt_hold.txt
+route: grt $(RESULTS)/5_route.odb $(REPORTS)/timing_route_setup.txt $(REPORTS)/timing_route_hold.txt
+final: route $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds $(REPORTS)/silkworm_ice_routed.png
 
 # Note the lane count in a file that changes only with it, so that a new value resynthesizes
 LANES_FILE := $(SYNTH_DIR)/lanes.txt
@@ -77,6 +86,98 @@ $(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(PLACE_SCRIPTS)
 	$(call WRITE_DEF,$(RESULTS)/3_1_place_gp_skip_io)
 	$(call WRITE_DEF,$(RESULTS)/3_place)
 
+# Clock tree: a trunk from the southwest corner, trees from its end, then repair at both corners
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(CLOCK_SCRIPTS) $(SDC_FILES)
+	rm -f $(RESULTS)/4_*
+	$(ORFS) do-4_1_cts do-4_cts
+	$(call WRITE_DEF,$(RESULTS)/4_cts)
+
+# Global route, with repair on its parasitics
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(ROUTE_SCRIPTS)
+	rm -f $(RESULTS)/5_*
+	$(ORFS) do-5_1_grt
+	$(call WRITE_DEF,$(RESULTS)/5_1_grt)
+
+# Detailed route and fill cells
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb $(DETAIL_SCRIPTS)
+	rm -f $(RESULTS)/5_2_* $(RESULTS)/5_3_* $(RESULTS)/5_route.*
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call WRITE_DEF,$(RESULTS)/5_2_route)
+	$(call WRITE_DEF,$(RESULTS)/5_route)
+
+# Final database, DEF, netlist and the merged GDS
+$(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb $(FINISH_SCRIPTS)
+	rm -f $(RESULTS)/6_*
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
+	$(ORFS) do-gds
+
+# Hand-off views
+# The timing models are written from a copy of the functional constraints without set_driving_cell, since the
+# model would count the driver into every arc, each corner in a session of its own.
+VIEWS := $(FLOW_BUILD)/views
+VIEW_FILES := $(addprefix $(VIEWS)/silkworm_ice,.gds .lef .v .sdc _ss.lib _ff.lib _ss.spef _ff.spef)
+VIEW_SDC := $(VIEWS)/sdc/constraints
+VIEW_RUN_ARGS = SILKWORM_ODB=$(RESULTS)/6_final.odb SILKWORM_VIEWS=$(abspath $(VIEWS)) FLOW_HOME=$(FLOW_HOME)
+views: $(VIEW_FILES)
+
+$(VIEW_SDC)/silkworm_ice.func.sdc: constraints/silkworm_ice.func.sdc constraints/silkworm_ice.common.sdc
+	mkdir -p $(VIEW_SDC)
+	sed '/^set_driving_cell/d' constraints/silkworm_ice.common.sdc > $(VIEW_SDC)/silkworm_ice.common.sdc
+	! grep -q set_driving_cell $(VIEW_SDC)/silkworm_ice.common.sdc
+	! cmp -s constraints/silkworm_ice.common.sdc $(VIEW_SDC)/silkworm_ice.common.sdc
+	cp constraints/silkworm_ice.func.sdc $@
+
+$(VIEWS)/silkworm_ice.gds: $(RESULTS)/6_final.gds
+	mkdir -p $(VIEWS)
+	cp $< $@
+$(VIEWS)/silkworm_ice.v: $(RESULTS)/6_final.odb
+	mkdir -p $(VIEWS)
+	cp $(RESULTS)/6_final.v $@
+$(VIEWS)/silkworm_ice.lef $(VIEWS)/silkworm_ice.sdc &: $(RESULTS)/6_final.odb flow/write_views.tcl $(SDC_FILES)
+	mkdir -p $(VIEWS)
+	$(VIEW_RUN_ARGS) SILKWORM_VIEW=layout SILKWORM_CORNER=slow SILKWORM_SDC=constraints/silkworm_ice.func.sdc \
+	  $(PNR_RUN) flow/write_views.tcl > $(VIEWS)/layout.log 2>&1 || (tail -20 $(VIEWS)/layout.log; false)
+$(VIEWS)/silkworm_ice_ss.lib $(VIEWS)/silkworm_ice_ss.spef &: $(RESULTS)/6_final.odb flow/write_views.tcl $(VIEW_SDC)/silkworm_ice.func.sdc
+	cd $(VIEWS)/sdc && $(VIEW_RUN_ARGS) SILKWORM_VIEW=timing SILKWORM_CORNER=slow SILKWORM_SDC=constraints/silkworm_ice.func.sdc \
+	  $(PNR_RUN) $(SILKWORM_ROOT)/flow/write_views.tcl > ../ss.log 2>&1 || (tail -20 ../ss.log; false)
+$(VIEWS)/silkworm_ice_ff.lib $(VIEWS)/silkworm_ice_ff.spef &: $(RESULTS)/6_final.odb flow/write_views.tcl $(VIEW_SDC)/silkworm_ice.func.sdc
+	cd $(VIEWS)/sdc && $(VIEW_RUN_ARGS) SILKWORM_VIEW=timing SILKWORM_CORNER=fast SILKWORM_SDC=constraints/silkworm_ice.func.sdc \
+	  $(PNR_RUN) $(SILKWORM_ROOT)/flow/write_views.tcl > ../ff.log 2>&1 || (tail -20 ../ff.log; false)
+
+# Clock insertion delay, skew and port registers at SS, on the tree's estimate and on the routed SPEF
+CLOCK_REPORT = CLOCK_SDC=constraints/silkworm_ice.func.sdc FLOW_HOME=$(FLOW_HOME) $(PNR_RUN) scripts/clock_report.tcl
+clock-report: $(RESULTS)/4_cts.odb $(RESULTS)/6_final.odb $(VIEWS)/silkworm_ice_ss.spef
+	CLOCK_ODB=$(RESULTS)/4_cts.odb $(CLOCK_REPORT) > $(REPORTS)/clock_cts.txt 2>&1; status=$$?; grep '^clock report' $(REPORTS)/clock_cts.txt; exit $$status
+	CLOCK_ODB=$(RESULTS)/6_final.odb CLOCK_SPEF=$(VIEWS)/silkworm_ice_ss.spef $(CLOCK_REPORT) > $(REPORTS)/clock_final.txt 2>&1; \
+	  status=$$?; grep '^clock report' $(REPORTS)/clock_final.txt; exit $$status
+
+# The report must fail on a missing database and on a skew bound tightened to 5 ps
+clock-report-bad: | $(RESULTS)/4_cts.odb
+	! CLOCK_ODB=$(RESULTS)/missing.odb $(CLOCK_REPORT)
+	! CLOCK_ODB=$(RESULTS)/4_cts.odb CLOCK_MAX_SKEW=5 $(CLOCK_REPORT) > $(REPORTS)/clock_bad.txt 2>&1
+	grep '^clock report' $(REPORTS)/clock_bad.txt
+	@echo "clock-report-bad: the report failed on both bad inputs, as it must"
+
+# Timing of a stage: setup at SS and hold at FF, each in a session of its own
+STAGE_TIMING = SILKWORM_ODB=$(1) SILKWORM_SDC=constraints/silkworm_ice.func.sdc SILKWORM_CORNER=$(2) SILKWORM_CHECK=$(3) \
+  SILKWORM_PARASITICS=$(4) SILKWORM_CLOCKS=propagated SILKWORM_REPORT=$(5) \
+  $(PNR_RUN) flow/stage_timing.tcl > $(5:.txt=.log) 2>&1 || (tail -20 $(5:.txt=.log); false)
+
+$(REPORTS)/timing_cts_setup.txt: $(RESULTS)/4_cts.odb flow/stage_timing.tcl $(SDC_FILES)
+	$(call STAGE_TIMING,$<,slow,setup,placement,$@)
+$(REPORTS)/timing_cts_hold.txt: $(RESULTS)/4_cts.odb flow/stage_timing.tcl $(SDC_FILES)
+	$(call STAGE_TIMING,$<,fast,hold,placement,$@)
+$(REPORTS)/timing_grt_setup.txt: $(RESULTS)/5_1_grt.odb flow/stage_timing.tcl $(SDC_FILES)
+	$(call STAGE_TIMING,$<,slow,setup,global_routing,$@)
+$(REPORTS)/timing_grt_hold.txt: $(RESULTS)/5_1_grt.odb flow/stage_timing.tcl $(SDC_FILES)
+	$(call STAGE_TIMING,$<,fast,hold,global_routing,$@)
+$(REPORTS)/timing_route_setup.txt: $(RESULTS)/5_route.odb flow/stage_timing.tcl $(SDC_FILES)
+	$(call STAGE_TIMING,$<,slow,setup,extraction,$@)
+$(REPORTS)/timing_route_hold.txt: $(RESULTS)/5_route.odb flow/stage_timing.tcl $(SDC_FILES)
+	$(call STAGE_TIMING,$<,fast,hold,extraction,$@)
+
 $(REPORTS)/timing_place.txt: $(RESULTS)/3_place.odb constraints/silkworm_ice.func.sdc flow/report_timing.tcl
 	mkdir -p $(REPORTS)
 	SILKWORM_ODB=$(RESULTS)/3_place.odb SILKWORM_SDC=constraints/silkworm_ice.func.sdc SILKWORM_MODE=func \
@@ -86,6 +187,11 @@ $(REPORTS)/silkworm_ice_placed.png: $(RESULTS)/3_place.odb flow/image.tcl
 	mkdir -p $(REPORTS)
 	SILKWORM_LEFS="$(FLOW_LEFS)" SILKWORM_DEF=$(RESULTS)/3_place.def SILKWORM_IMAGE=$(abspath $@) \
 	  $(VIEW_RUN) flow/image.tcl > $(REPORTS)/image.log 2>&1 || (tail -20 $(REPORTS)/image.log; false)
+
+$(REPORTS)/silkworm_ice_routed.png: $(RESULTS)/6_final.odb flow/image.tcl
+	mkdir -p $(REPORTS)
+	SILKWORM_LEFS="$(FLOW_LEFS)" SILKWORM_DEF=$(RESULTS)/6_final.def SILKWORM_IMAGE=$(abspath $@) \
+	  $(VIEW_RUN) flow/image.tcl > $(REPORTS)/image_routed.log 2>&1 || (tail -20 $(REPORTS)/image_routed.log; false)
 
 # Floorplan and scan check, at the floorplan and after placement
 CHECK_RUN = CHECK_LEFS="$(FLOW_LEFS)" CHECK_CONFIG=flow/config.mk CHECK_POWER=flow/power.tcl \
@@ -105,4 +211,4 @@ flow-image: $(REPORTS)/silkworm_ice_placed.png
 
 clean: flow-clean
 flow-clean:
-	rm -rf $(FLOW_BUILD)/synth $(FLOW_BUILD)/orfs $(REPORTS)
+	rm -rf $(FLOW_BUILD)/synth $(FLOW_BUILD)/orfs $(REPORTS) $(VIEWS)

@@ -46,7 +46,9 @@ set ram1_x [snap [expr {$ram0_x + $residual_width + $lane_channel}] 0.432]
 set ram2_x [snap [expr {$ram1_x + $residual_width + $narrow_channel}] 0.432]
 set column_x [snap [expr {$ram2_x + $residual_width + $column_gap}] 0.432]
 set ram_y [snap [expr {$core_bottom + ($core_height - $residual_height) / 2}] 2.16]
-set column_y [snap [expr {$core_bottom + ($core_height - 3 * $covariance_height) / 2}] 2.16]
+# The column stands above the core's middle, because the lanes sit low in their channel and their
+# read-modify-write traffic passes below the column to the store's pins on its east face.
+set column_y [snap [expr {$core_bottom + ($core_height - 3 * $covariance_height) / 2 + $::env(SILKWORM_COLUMN_RISE)}] 2.16]
 
 # Place the residual row and the register-file column
 # The first residual macro is mirrored, so that its pins face the second across the lane channel.
@@ -71,9 +73,20 @@ set gap_right [expr {round($column_x * $units)}]
 set gap_bottom [expr {round($ram_y * $units)}]
 set gap_top [expr {round(($ram_y + $residual_height) * $units)}]
 set blockages [list [list $gap_left $gap_bottom $gap_right $gap_top]]
+
+# Keep the placer off a strip along the column's pin edge
+# Global routing overflowed on the horizontal layers right at the bottom register file's pins, so their
+# wires get this strip to fan out in. It is soft, because the row-end cells stand at its west edge.
+set strip_left [expr {round(($column_x + $covariance_width + $halo) * $units)}]
+set strip_right [expr {$strip_left + round($::env(SILKWORM_PIN_STRIP) * $units)}]
+set strip_bottom [expr {round(($column_y - $halo) * $units)}]
+set strip_top [expr {round(($column_y + 3 * $covariance_height + $halo) * $units)}]
+set strip [list $strip_left $strip_bottom $strip_right $strip_top]
 foreach box $blockages {
   odb::dbBlockage_create $block {*}$box
 }
+[odb::dbBlockage_create $block {*}$strip] setSoft
+lappend blockages $strip
 
 # Check the placeable density after growth
 # Count the union of macro halos and blockages once, on a grid of their edges.

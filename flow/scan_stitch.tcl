@@ -49,11 +49,41 @@ foreach inst [$block getInsts] {
 }
 
 # Order flops up the west half of a stripe and down its east half, so a chain starts and ends at the south edge
-proc u_order {flops} {
+# A stripe that holds the register-file column turns at the column, and each half runs to and fro across
+# bands of rows. Sorted by height alone, a half that spanned the column crossed it at almost every link,
+# and those links overflowed global routing at the column's pins.
+set scan_band [expr {round($::env(SILKWORM_SCAN_BAND) * $units)}]
+set column_x ""
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeregfile_128x64"} {
+    set box [$inst getBBox]
+    set column_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  }
+}
+proc serpentine {flops band direction} {
+  set rows [dict create]
+  foreach flop $flops {
+    dict lappend rows [expr {[lindex $flop 2] / $band}] $flop
+  }
+  set order [lsort -integer [dict keys $rows]]
+  if {$direction eq "down"} { set order [lreverse $order] }
+  set result {}
+  set east 0
+  foreach row $order {
+    lappend result {*}[lsort -integer {*}[expr {$east ? "-decreasing" : ""}] -index 1 [dict get $rows $row]]
+    set east [expr {!$east}]
+  }
+  return $result
+}
+proc u_order {flops band column_x} {
   set by_x [lsort -integer -index 1 $flops]
   set half [expr {[llength $by_x] / 2}]
-  set up [lsort -integer -index 2 [lrange $by_x 0 [expr {$half - 1}]]]
-  set down [lsort -integer -decreasing -index 2 [lrange $by_x $half end]]
+  if {$column_x ne ""} {
+    set west [expr {[lsearch -bisect -integer -index 1 $by_x $column_x] + 1}]
+    if {$west > 0 && $west < [llength $by_x]} { set half $west }
+  }
+  set up [serpentine [lrange $by_x 0 [expr {$half - 1}]] $band up]
+  set down [serpentine [lrange $by_x $half end] $band down]
   return [concat $up $down]
 }
 
@@ -64,9 +94,9 @@ set chains {}
 for {set chain 0} {$chain < 7} {incr chain} {
   set first [expr {$chain * $count / 7}]
   set last [expr {($chain + 1) * $count / 7 - 1}]
-  lappend chains [u_order [lrange $core_flops $first $last]]
+  lappend chains [u_order [lrange $core_flops $first $last] $scan_band $column_x]
 }
-lappend chains [u_order [dict get $domains cfg_clk]]
+lappend chains [u_order [dict get $domains cfg_clk] $scan_band $column_x]
 
 # Put each synchronizer's first stage right ahead of its second
 # The first stage then feeds only the second, on D and SI, and never ends a chain.

@@ -11,7 +11,8 @@ sdc = ["constraints/silkworm_ice.shift.sdc"]
 
 [files]
 synth = "build/flow/synth/silkworm_ice.v"
-def = "build/flow/orfs/results/asap7/silkworm_ice/base/3_place.def"
+def = "build/flow/orfs/results/asap7/silkworm_ice/base/6_final.def"
+gds = "build/flow/orfs/results/asap7/silkworm_ice/base/6_final.gds"
 
 [[macro]]
 name = "fakeram_256x128"
