@@ -17,7 +17,7 @@ PLACED_DEF := $(RESULTS)/3_place.def
 KIT_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 MACRO_MODELS := $(wildcard models/*.sv)
 
-.PHONY: help lint bench function early ci tools-check
+.PHONY: help lint bench function early ci tools-check signoff
 
 help:
 	@echo "Targets:"
@@ -32,6 +32,11 @@ help:
 	@echo "  early          sign-off's early check of the constraints and taps on the placed design"
 	@echo "  equivalence    prove the placed netlist equal to the RTL"
 	@echo "  ci             everything that CI runs"
+	@echo "  cts, grt       clock tree, global route"
+	@echo "  route, final   detailed route, then fill, GDS merge and final reports"
+	@echo "  views          hand-off views: GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC"
+	@echo "  clock-report   insertion delay and skew at SS on the routed design"
+	@echo "  signoff        the whole sign-off run on the final layout, and the own checks"
 	@echo "  tools-check    fail unless every tool of the build is installed"
 	@echo "  clean          remove the flow's build folders"
 	@echo "Settings: LANES=$(LANES) FLOW_BUILD=$(FLOW_BUILD) EQUIV_BUILD=$(EQUIV_BUILD) SIGNOFF_BUILD=$(SIGNOFF_BUILD)"
@@ -86,3 +91,13 @@ tools-check:
 	done; \
 	if [ -n "$$missing" ]; then echo "tools-check: FAIL:$$missing"; exit 1; fi; \
 	echo "tools-check: PASS"
+
+# The whole sign-off run and the own checks on the final layout
+signoff: final views
+	@echo "signoff: the whole sign-off run, into $(SIGNOFF_BUILD)/silkworm_ice"
+	@failed=""; \
+	$(SIGNOFF_WHOLE) || failed="$$failed sign-off"; \
+	$(MAKE) --no-print-directory clock-report || failed="$$failed clock-report"; \
+	$(MAKE) --no-print-directory flow-check || failed="$$failed flow-check"; \
+	if [ -n "$$failed" ]; then echo "signoff: FAIL:$$failed"; exit 1; fi; \
+	echo "signoff: own checks passed; the sign-off verdict is the last line of its run"

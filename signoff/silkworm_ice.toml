@@ -42,3 +42,20 @@ input_ns = [0.0, 2.5]
 output_ns = [0.0, 2.5]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
+
+# Register bridge: request and acknowledge levels, and the core reset seen by the config side
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_bridge.request_q", "u_reg_bridge.answer_q", "u_core_reset_sync.stage3_q"]
+reason = "four-phase handshake levels and the core's reset state, each through a two-flop synchronizer"
+
+# Register bridge: held access and read data, stable while the handshake level is high
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_bridge.hold_we_q", "u_reg_bridge.hold_addr_q", "u_reg_bridge.hold_wdata_q", "u_reg_bridge.hold_rdata_q"]
+reason = "held by the sending side while its handshake level is high; the receiving side loads them only on the synchronized level"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "no register has a writable field above bit 23"
