@@ -29,7 +29,7 @@ Findings of the first review
      - Each vector is read once into a held read register; the group write
        goes through a one-word buffer that takes the port first, and a read
        that meets it slips one cycle inside the prefetch slack.
-     - bench ``test=backtoback``, bit-exact against the model, with no gap
+     - bench ``test=exponent``, bit-exact against the model, with no gap
        between symbols
    * - R2
      - Without an occasion marker, a reset or a dropped symbol during an
@@ -37,8 +37,8 @@ Findings of the first review
      - serious
      - ``srs_tuser[1]`` marks an occasion's first symbol; occasions start only
        on it, and symbols are dropped and counted until the next marker.
-     - bench ``test=recovery``: core reset and malformed symbol mid-occasion,
-       then a clean occasion matched to the model
+     - bench ``test=framing``: core reset and every kind of malformed symbol
+       mid-occasion, then a clean occasion matched to the model
    * - R3
      - An exponent fixed from the first symbol's peak saturated when a later
        symbol was stronger.
@@ -55,8 +55,8 @@ Findings of the first review
      - Gates held open in reset; ready and valid outputs are flip-flops
        cleared by the synchronized reset; only control state is reset; each
        reset's minimum length is specified.
-     - bench ``test=resets``; four-state simulation with no unknown control
-       output after reset
+     - bench ``test=resets``; own four-state simulation (``make xcheck``) with
+       no unknown control output after reset
    * - R5
      - The pass waited for a whitener vector that ``wht_tready`` could stall
        without bound, until the next symbol overwrote an unread bank.
@@ -72,8 +72,8 @@ Findings of the first review
      - serious
      - Two vectors in flight (three with 4-cycle MACs) on a static issue
        schedule, reciprocal diagonals in registers.
-     - workload figure ``whiten_cycles_per_vector`` at most 68; netlist
-       latency simulation
+     - workload figure ``whiten_cycles_per_vector`` (68); whitener unit
+       bench; netlist latency simulation
    * - R7
      - The quadratic phase modulo N_ZC cannot be folded at a quarter turn or
        take a ramp of 1/8 or 1/12 turn.
@@ -90,8 +90,8 @@ Findings of the first review
      - First macro mirrored facing east, second facing west into the lane
        channel, third facing west into a second narrow channel; the pin
        channels are free of blockages.
-     - floorplan check script (orientation, channels); placed timing of the
-       read-register-to-lane paths
+     - floorplan check (``make flow-check``: orientation, channels); placed
+       and routed timing
    * - R9
      - The first outline was 51.8% utilized, and halos of 5 or 10 um did not
        fit the 100.8 um column of covariance macros.
@@ -99,19 +99,19 @@ Findings of the first review
      - Outline derived for exactly 54%; halos at most 3 um; the floorplan
        script checks the column height and a placeable density of at most
        0.60 after growth.
-     - floorplan check script, seen to fail on a bad outline
+     - floorplan check, seen to fail on a bad outline (``make flow-check-bad``)
    * - R10
      - Choosing LANES by synthesized cells counts 15 to 25% low, and three
        lanes cannot do 136 entries in 136/3 cycles.
      - moderate
      - LANES is chosen by the placed cell count; 3 is rejected at
        elaboration.
-     - runs/ record of the placed cell counts per lane count
+     - run 001 (placed cell counts for 1, 2 and 4 lanes)
    * - R11
      - A synchronous reset on every datapath flop costs about 2,500 cells.
      - moderate
      - Only control state and valid bits are reset.
-     - gate simulation from random start states (sign-off gatesim)
+     - sign-off gatesim from random start states (run 002)
    * - R12
      - A toggle-based bridge completed a pending write that the core never
        performed, after a core reset alone.
@@ -172,18 +172,18 @@ Second reading
      - serious
      - Beats are collected up to each ``est_tlast``; a group of exactly eight
        is a vector, any other is discarded and counted.
-     - bench ``test=estframe``
+     - bench ``test=saturation``
    * - S5
      - An estimate for an inactive subband either blocked the stream or was
        whitened with a stale factor.
      - serious
      - Only active subbands are factored; an estimate for an inactive subband
        yields eight zero beats in order and is counted.
-     - bench ``test=estframe``
+     - bench ``test=saturation``
    * - S6
      - The user could not tell which occasion's factor an accepted estimate
        was whitened with.
      - moderate
      - A vector uses the factor valid when it starts, and ``wht_tuser[2]``
        carries that factor's parity.
-     - bench ``test=refactor``
+     - bench ``test=backpressure``

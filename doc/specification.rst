@@ -362,6 +362,52 @@ covers its synchronizer and the round trip of the handshake through the core
 domain. A reset of one domain alone leaves the other running: what happens to a
 register access that meets a reset is given in the interface document.
 
+Floorplan
+---------
+
+Data flows west to east, and the floorplan follows it. The SRS receiver,
+sequence generator and despreader sit in the west band beside the ``srs_``
+pins. The three residual macros stand upright (84 um tall, pins on one long
+edge on M4) in a row across the middle: the first mirrored with its pins
+facing east into the lane channel, the second facing west into the same
+channel, and the third facing west into a narrow second channel that holds
+only its read and write registers. The three register-file macros form one
+column between the lanes and the factor engine, with their pins facing east.
+The factor engine, whitener and output FIFO fill the east band beside the
+``wht_`` pins, and the estimate channel runs along the south edge. The
+register bridge sits at the north edge.
+
+The outline is sized from the first synthesis at one lane (run 001):
+
+======================================  =====================================
+item                                    value
+======================================  =====================================
+synthesized cell area                   9,384.8 um2
+macro area                              5,056.1 um2 (3 x 16.72 x 84.0,
+                                        3 x 8.36 x 33.6)
+core area at 54%                        14,440.9 / 0.54 = 26,742 um2
+core at 1.4:1                           193.428 x 138.240 um (26,739.5 um2,
+                                        ratio 1.399, 54.01%), on the row and
+                                        site grid
+die                                     197.748 x 142.560 um, a 2.16 um
+                                        margin all round
+register-file column                    3 x 33.6 = 100.8 um, 102.96 um with
+                                        halos, in a 138.24 um core
+placeable density after 15% growth      0.588 (at most 0.60)
+======================================  =====================================
+
+Halos are 1.08 um. Placement blockages fill the gaps between macros, except
+the two pin channels. A soft keep-out strip of 4.32 um runs along the
+register-file column's pin face, and the column stands 6.48 um above the
+core's middle, so that the lanes' write traffic passes under it; both came
+from the congestion map of the first global route (run 002).
+
+The power grid has M1 and M2 rails, M5 and M6 straps at a 5.4 um pitch, and
+a mesh of M7, M8 and M9 straps at a 21.6 um pitch (M6 and M8 both run
+horizontally in this kit, so M7 joins them). The block is fed through its M9
+pins. A macro grid joins each macro's M4 supply pins to M5. Signals route on
+M1 to M7.
+
 Clocking
 --------
 
@@ -372,6 +418,13 @@ register mass, and the tree is built from its end. Insertion delay from the
 most 80 ps, at SS. The macros' clock pins hang on the register tree.
 ``cfg_clk`` enters at the north edge and clocks only the config side of the
 register bridge.
+
+The trunk is three BUFx16f buffers from the ``clk`` pin toward the centre of
+the register mass, routed on M5 to M7. The tree is built below it in LVT
+buffers with a skew bound of 50 ps. The macros' clock pins are taken off
+before the tree and each is then driven by a buffer of its own, fed from two
+levels above the nearest leaf buffer, which brings them 10 to 32 ps ahead of
+the mean arrival and helps the 50 ps of hold at the fakeram inputs.
 
 Clock gates (the kit's ICG cell, test enable from ``scan_mode``) stop the
 despreader, the covariance lanes and the factor engine when idle.
