@@ -74,7 +74,18 @@ module ice_wht_tx (
       fifo_q[write_q] <= {wht_beat_user, wht_beat_last, wht_beat_data};
     end
     if (load) begin
-      {wht_tuser, wht_tlast, wht_tdata} <= fifo_q[read_q];
+      wht_tdata <= fifo_q[read_q][63:0];
+    end
+  end
+
+  // Reset the sideband outputs too, since they are control outputs that a neighbour may sample
+  always_ff @(posedge clk) begin
+    if (!rst_port_n) begin
+      wht_tlast <= 1'b0;
+      wht_tuser <= 3'd0;
+    end
+    else if (load) begin
+      {wht_tuser, wht_tlast} <= fifo_q[read_q][67:64];
     end
   end
 
