@@ -8,6 +8,8 @@ export FLOW_HOME ?= /opt/orfs/flow
 include flow/flow.mk
 include tools/checks.mk
 include tools/equiv.mk
+include flow/own.mk
+include flow/stage.mk
 
 SIGNOFF_CONFIG := signoff/silkworm_ice.toml
 SIGNOFF_BUILD ?= build/signoff
@@ -37,6 +39,12 @@ help:
 	@echo "  views          hand-off views: GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC"
 	@echo "  clock-report   insertion delay and skew at SS on the routed design"
 	@echo "  signoff        the whole sign-off run on the final layout, and the own checks"
+	@echo "  scan-sim       shift a pattern through every scan chain of the final netlist"
+	@echo "  xcheck         four-state simulation: no control output unknown after reset"
+	@echo "  cell-shares    threshold-voltage shares and utilization of the final layout"
+	@echo "  stage-slack    factor engine's worst setup slack per diagonal-path stage"
+	@echo "  latency-sim    whitening and factor latencies, RTL against the final netlist"
+	@echo "  own-checks     all of the above own checks; each has a -bad target that must fail"
 	@echo "  tools-check    fail unless every tool of the build is installed"
 	@echo "  clean          remove the flow's build folders"
 	@echo "Settings: LANES=$(LANES) FLOW_BUILD=$(FLOW_BUILD) EQUIV_BUILD=$(EQUIV_BUILD) SIGNOFF_BUILD=$(SIGNOFF_BUILD)"
@@ -98,6 +106,9 @@ signoff: final views
 	@failed=""; \
 	$(SIGNOFF_WHOLE) || failed="$$failed sign-off"; \
 	$(MAKE) --no-print-directory clock-report || failed="$$failed clock-report"; \
+	for check in scan-sim xcheck cell-shares stage-slack latency-sim; do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
 	$(MAKE) --no-print-directory flow-check || failed="$$failed flow-check"; \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL:$$failed"; exit 1; fi; \
 	echo "signoff: own checks passed; the sign-off verdict is the last line of its run"

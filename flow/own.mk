@@ -1,0 +1,83 @@
+# Own checks on the final layout and the RTL
+
+include tools/own.mk
+
+OWN_BUILD ?= build/own
+FLOW_LOGS := $(ORFS_WORK)/logs/asap7/silkworm_ice/base
+CELL_MODELS := $(addprefix $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_, \
+  AO_RVT_TT_201020.v INVBUF_RVT_TT_201020.v OA_RVT_TT_201020.v SIMPLE_RVT_TT_201020.v SEQ_RVT_TT_220101.v)
+
+.PHONY: own-checks scan-sim scan-sim-bad xcheck xcheck-bad cell-shares cell-shares-bad
+
+# These read the layout as it stands and never rebuild it.
+own-checks: scan-sim xcheck cell-shares stage-slack latency-sim
+
+# Scan shift through every chain of the final netlist
+SCAN_BUILD := $(OWN_BUILD)/scan
+SCAN_TRACE = python3 scripts/scan_chains.py $(1) --report $(FLOW_LOGS)/3_1_place_gp_skip_io.log \
+  --models $(CELL_MODELS) --flavours $(SCAN_BUILD)/flavours.v --plusargs $(2) --list $(SCAN_BUILD)/chains.txt
+SCAN_SHIFT = $(OWN_SIM) $(CELL_MODELS) $(SCAN_BUILD)/flavours.v $(MACRO_MODELS) $(1) tests/scan_shift_tb.sv \
+  $(OWN_SIM_TOP) scan_shift_tb $$(cat $(2)) > $(3) 2>&1; status=$$?; grep '^scan shift: chain .*wrong\|FAIL\|PASS' $(3); \
+  test $$status -eq 0 && grep -q '^scan shift: PASS' $(3)
+
+scan-sim:
+	mkdir -p $(SCAN_BUILD)
+	$(call SCAN_TRACE,$(RESULTS)/6_final.v,$(SCAN_BUILD)/chains.args)
+	@echo "scan-sim: shifting every chain, log in $(SCAN_BUILD)/shift.log"
+	@$(call SCAN_SHIFT,$(RESULTS)/6_final.v,$(SCAN_BUILD)/chains.args,$(SCAN_BUILD)/shift.log)
+	@echo "scan-sim: PASS"
+
+# Break chain 3 at its input, then expect the trace and the shift to fail
+# The shift is also run on the good netlist with chain 2's inversion and chain 5's length given wrong.
+scan-sim-bad:
+	mkdir -p $(SCAN_BUILD)/bad
+	$(call SCAN_TRACE,$(RESULTS)/6_final.v,$(SCAN_BUILD)/bad/good.args)
+	sed "s/(scan_in\[3\])/(1'b0)/" $(RESULTS)/6_final.v > $(SCAN_BUILD)/bad/broken.v
+	! $(call SCAN_TRACE,$(SCAN_BUILD)/bad/broken.v,$(SCAN_BUILD)/bad/broken.args) > $(SCAN_BUILD)/bad/trace.log
+	grep 'chain 3 is broken' $(SCAN_BUILD)/bad/trace.log
+	! ($(call SCAN_SHIFT,$(SCAN_BUILD)/bad/broken.v,$(SCAN_BUILD)/bad/good.args,$(SCAN_BUILD)/bad/broken.log))
+	grep -q '^scan shift: chain 3: [1-9]' $(SCAN_BUILD)/bad/broken.log
+	awk '{ for (i = 1; i <= NF; i++) { split($$i, pair, "="); \
+	  if (pair[1] == "+invert2") $$i = "+invert2=" (1 - pair[2]); if (pair[1] == "+delay5") $$i = "+delay5=" (pair[2] + 1) } print }' \
+	  $(SCAN_BUILD)/bad/good.args > $(SCAN_BUILD)/bad/wrong.args
+	! ($(call SCAN_SHIFT,$(RESULTS)/6_final.v,$(SCAN_BUILD)/bad/wrong.args,$(SCAN_BUILD)/bad/wrong.log))
+	grep -q '^scan shift: chain 2: [1-9]' $(SCAN_BUILD)/bad/wrong.log
+	grep -q '^scan shift: chain 5: [1-9]' $(SCAN_BUILD)/bad/wrong.log
+	@echo "scan-sim-bad: the broken chain and the wrong lengths and inversion failed, as they must"
+
+# Unknown control outputs after reset, on the RTL
+XCHECK_BUILD := $(OWN_BUILD)/xcheck
+XCHECK_SIM = $(OWN_SIM) $(1) $(MACRO_MODELS) $(CELL_MODELS) tests/xcheck_tb.sv $(OWN_SIM_TOP) xcheck_tb > $(2) 2>&1; \
+  status=$$?; grep '^xcheck' $(2); test $$status -eq 0 && grep -q '^xcheck: PASS' $(2)
+
+xcheck:
+	mkdir -p $(XCHECK_BUILD)
+	@echo "xcheck: $(words $(RTL_FILES)) RTL files from X, log in $(XCHECK_BUILD)/xcheck.log"
+	@$(call XCHECK_SIM,$(RTL_FILES),$(XCHECK_BUILD)/xcheck.log)
+	@echo "xcheck: PASS"
+
+# Leave reg_ack out of the config reset, then expect it to be reported unknown
+XCHECK_BAD_BRIDGE := $(XCHECK_BUILD)/bad/ice_reg_bridge.sv
+xcheck-bad:
+	mkdir -p $(XCHECK_BUILD)/bad
+	sed '0,/reg_ack <= 1.b0;/s//reg_ack <= reg_ack;/' rtl/ice_reg_bridge.sv > $(XCHECK_BAD_BRIDGE)
+	! cmp -s rtl/ice_reg_bridge.sv $(XCHECK_BAD_BRIDGE)
+	! ($(call XCHECK_SIM,$(patsubst rtl/ice_reg_bridge.sv,$(XCHECK_BAD_BRIDGE),$(RTL_FILES)),$(XCHECK_BUILD)/bad/xcheck.log))
+	grep 'reg_ack was unknown' $(XCHECK_BUILD)/bad/xcheck.log
+	@echo "xcheck-bad: the unreset reg_ack was reported unknown, as it must"
+
+# Threshold-voltage shares and utilization
+CELL_SHARES = python3 scripts/cell_shares.py $(1) --lef $(FLOW_LEFS) --outline-log $(2)
+
+cell-shares:
+	$(call CELL_SHARES,$(RESULTS)/6_final.def,$(FLOW_LOGS)/2_1_floorplan.log)
+
+# A small layout with half its cells SLVT, and an outline at 55.2%
+cell-shares-bad:
+	mkdir -p $(OWN_BUILD)
+	! $(call CELL_SHARES,tests/cases/cell_shares_bad/final.def,tests/cases/cell_shares_bad/outline.log) \
+	  > $(OWN_BUILD)/cell_shares_bad.log
+	cat $(OWN_BUILD)/cell_shares_bad.log
+	grep -q 'SLVT is 50.00% of cells' $(OWN_BUILD)/cell_shares_bad.log
+	grep -q 'floorplan utilization 55.20% is not within' $(OWN_BUILD)/cell_shares_bad.log
+	@echo "cell-shares-bad: both misses were found, as they must"
