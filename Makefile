@@ -25,7 +25,7 @@ help:
 	@echo "Targets:"
 	@echo "  lint           lint the RTL"
 	@echo "  bench          run the testbench under the sign-off command"
-	@echo "  function       the testbench and its mutants"
+	@echo "  function       the testbench, its coverage and its mutants"
 	@echo "  synth          synthesize the netlist"
 	@echo "  floorplan      floorplan, pins, macros, taps and power grid"
 	@echo "  place          place, with scan chains, and report timing"
@@ -59,7 +59,7 @@ bench:
 	$(SIGNOFF_BENCH)
 
 function:
-	@echo "function: the testbench and its mutants under sign-off, into $(SIGNOFF_BUILD)/function"
+	@echo "function: the testbench, coverage and mutants under sign-off, into $(SIGNOFF_BUILD)/function"
 	$(SIGNOFF_FUNCTION)
 
 early: place

@@ -55,18 +55,24 @@ grt: cts $(RESULTS)/5_1_grt.odb $(REPORTS)/timing_grt_setup.txt $(REPORTS)/timin
 route: grt $(RESULTS)/5_route.odb $(REPORTS)/timing_route_setup.txt $(REPORTS)/timing_route_hold.txt
 final: route $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds $(REPORTS)/silkworm_ice_routed.png
 
+# Stamp each stage's source files by content, so that a new checkout of the
+# same files redoes nothing: a stamp is rewritten only when its files' hash changes
+STAMPS := $(FLOW_BUILD)/stamps
+by_content = $(shell mkdir -p $(STAMPS); hash=$$(sha256sum $(2) 2>&1 | sha256sum | cut -d' ' -f1); \
+  test "$$(cat $(STAMPS)/$(1) 2>/dev/null)" = "$$hash" || echo $$hash > $(STAMPS)/$(1); echo $(STAMPS)/$(1))
+
 # Note the lane count in a file that changes only with it, so that a new value resynthesizes
 LANES_FILE := $(SYNTH_DIR)/lanes.txt
 $(shell mkdir -p $(SYNTH_DIR) && test "`cat $(LANES_FILE) 2>/dev/null`" = "$(LANES)" || echo $(LANES) > $(LANES_FILE))
 
-$(NETLIST): $(RTL_FILES) $(DESIGN_SOURCE) $(LANES_FILE) tools/synth.tcl $(SDC_FILES)
+$(NETLIST): $(call by_content,synth,$(RTL_FILES) $(DESIGN_SOURCE) tools/synth.tcl $(SDC_FILES)) $(LANES_FILE)
 	mkdir -p $(SYNTH_DIR)
 	rm -f $@
 	$(SYNTH_RUN) design=$(DESIGN_SOURCE) out=$(SYNTH_DIR) lanes=$(LANES) sdc=$(FLOW_SDC) > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || (tail -30 $(SYNTH_DIR)/synth.log; false)
 	cat $(SYNTH_DIR)/counts.txt
 
-$(RESULTS)/2_floorplan.odb: $(NETLIST) $(FLOORPLAN_SCRIPTS) $(SDC_FILES)
+$(RESULTS)/2_floorplan.odb: $(NETLIST) $(call by_content,floorplan,$(FLOORPLAN_SCRIPTS) $(SDC_FILES))
 	mkdir -p $(RESULTS)
 	rm -f $(RESULTS)/1_* $(RESULTS)/2_* $(RESULTS)/3_*
 	cp $(NETLIST) $(RESULTS)/1_2_yosys.v
@@ -77,7 +83,7 @@ $(RESULTS)/2_floorplan.odb: $(NETLIST) $(FLOORPLAN_SCRIPTS) $(SDC_FILES)
 
 # The pins are placed with the floorplan, so the flow's own pin step is left out.
 # Placement ends with a setup repair, whose database becomes the placed one.
-$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(PLACE_SCRIPTS)
+$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(call by_content,place,$(PLACE_SCRIPTS))
 	rm -f $(RESULTS)/3_*
 	$(ORFS) do-3_1_place_gp_skip_io
 	cp $(RESULTS)/3_1_place_gp_skip_io.odb $(RESULTS)/3_2_place_iop.odb
@@ -87,26 +93,26 @@ $(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(PLACE_SCRIPTS)
 	$(call WRITE_DEF,$(RESULTS)/3_place)
 
 # Clock tree: a trunk from the southwest corner, trees from its end, then repair at both corners
-$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(CLOCK_SCRIPTS) $(SDC_FILES)
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(call by_content,cts,$(CLOCK_SCRIPTS) $(SDC_FILES))
 	rm -f $(RESULTS)/4_*
 	$(ORFS) do-4_1_cts do-4_cts
 	$(call WRITE_DEF,$(RESULTS)/4_cts)
 
 # Global route, with repair on its parasitics
-$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(ROUTE_SCRIPTS)
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(call by_content,grt,$(ROUTE_SCRIPTS))
 	rm -f $(RESULTS)/5_*
 	$(ORFS) do-5_1_grt
 	$(call WRITE_DEF,$(RESULTS)/5_1_grt)
 
 # Detailed route and fill cells
-$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb $(DETAIL_SCRIPTS)
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb $(call by_content,route,$(DETAIL_SCRIPTS))
 	rm -f $(RESULTS)/5_2_* $(RESULTS)/5_3_* $(RESULTS)/5_route.*
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(call WRITE_DEF,$(RESULTS)/5_2_route)
 	$(call WRITE_DEF,$(RESULTS)/5_route)
 
 # Final database, DEF, netlist and the merged GDS
-$(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb $(FINISH_SCRIPTS)
+$(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb $(call by_content,final,$(FINISH_SCRIPTS))
 	rm -f $(RESULTS)/6_*
 	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 
@@ -122,7 +128,7 @@ VIEW_SDC := $(VIEWS)/sdc/constraints
 VIEW_RUN_ARGS = SILKWORM_ODB=$(RESULTS)/6_final.odb SILKWORM_VIEWS=$(abspath $(VIEWS)) FLOW_HOME=$(FLOW_HOME)
 views: $(VIEW_FILES)
 
-$(VIEW_SDC)/silkworm_ice.func.sdc: constraints/silkworm_ice.func.sdc constraints/silkworm_ice.common.sdc
+$(VIEW_SDC)/silkworm_ice.func.sdc: $(call by_content,views,flow/write_views.tcl $(SDC_FILES))
 	mkdir -p $(VIEW_SDC)
 	sed '/^set_driving_cell/d' constraints/silkworm_ice.common.sdc > $(VIEW_SDC)/silkworm_ice.common.sdc
 	! grep -q set_driving_cell $(VIEW_SDC)/silkworm_ice.common.sdc
@@ -135,14 +141,14 @@ $(VIEWS)/silkworm_ice.gds: $(RESULTS)/6_final.gds
 $(VIEWS)/silkworm_ice.v: $(RESULTS)/6_final.odb
 	mkdir -p $(VIEWS)
 	cp $(RESULTS)/6_final.v $@
-$(VIEWS)/silkworm_ice.lef $(VIEWS)/silkworm_ice.sdc &: $(RESULTS)/6_final.odb flow/write_views.tcl $(SDC_FILES)
+$(VIEWS)/silkworm_ice.lef $(VIEWS)/silkworm_ice.sdc &: $(RESULTS)/6_final.odb $(call by_content,views,flow/write_views.tcl $(SDC_FILES))
 	mkdir -p $(VIEWS)
 	$(VIEW_RUN_ARGS) SILKWORM_VIEW=layout SILKWORM_CORNER=slow SILKWORM_SDC=constraints/silkworm_ice.func.sdc \
 	  $(PNR_RUN) flow/write_views.tcl > $(VIEWS)/layout.log 2>&1 || (tail -20 $(VIEWS)/layout.log; false)
-$(VIEWS)/silkworm_ice_ss.lib $(VIEWS)/silkworm_ice_ss.spef &: $(RESULTS)/6_final.odb flow/write_views.tcl $(VIEW_SDC)/silkworm_ice.func.sdc
+$(VIEWS)/silkworm_ice_ss.lib $(VIEWS)/silkworm_ice_ss.spef &: $(RESULTS)/6_final.odb $(VIEW_SDC)/silkworm_ice.func.sdc $(call by_content,views,flow/write_views.tcl $(SDC_FILES))
 	cd $(VIEWS)/sdc && $(VIEW_RUN_ARGS) SILKWORM_VIEW=timing SILKWORM_CORNER=slow SILKWORM_SDC=constraints/silkworm_ice.func.sdc \
 	  $(PNR_RUN) $(SILKWORM_ROOT)/flow/write_views.tcl > ../ss.log 2>&1 || (tail -20 ../ss.log; false)
-$(VIEWS)/silkworm_ice_ff.lib $(VIEWS)/silkworm_ice_ff.spef &: $(RESULTS)/6_final.odb flow/write_views.tcl $(VIEW_SDC)/silkworm_ice.func.sdc
+$(VIEWS)/silkworm_ice_ff.lib $(VIEWS)/silkworm_ice_ff.spef &: $(RESULTS)/6_final.odb $(VIEW_SDC)/silkworm_ice.func.sdc $(call by_content,views,flow/write_views.tcl $(SDC_FILES))
 	cd $(VIEWS)/sdc && $(VIEW_RUN_ARGS) SILKWORM_VIEW=timing SILKWORM_CORNER=fast SILKWORM_SDC=constraints/silkworm_ice.func.sdc \
 	  $(PNR_RUN) $(SILKWORM_ROOT)/flow/write_views.tcl > ../ff.log 2>&1 || (tail -20 ../ff.log; false)
 
@@ -165,30 +171,30 @@ STAGE_TIMING = SILKWORM_ODB=$(1) SILKWORM_SDC=constraints/silkworm_ice.func.sdc 
   SILKWORM_PARASITICS=$(4) SILKWORM_CLOCKS=propagated SILKWORM_REPORT=$(5) \
   $(PNR_RUN) flow/stage_timing.tcl > $(5:.txt=.log) 2>&1 || (tail -20 $(5:.txt=.log); false)
 
-$(REPORTS)/timing_cts_setup.txt: $(RESULTS)/4_cts.odb flow/stage_timing.tcl $(SDC_FILES)
+$(REPORTS)/timing_cts_setup.txt: $(RESULTS)/4_cts.odb $(call by_content,timing,flow/stage_timing.tcl $(SDC_FILES))
 	$(call STAGE_TIMING,$<,slow,setup,placement,$@)
-$(REPORTS)/timing_cts_hold.txt: $(RESULTS)/4_cts.odb flow/stage_timing.tcl $(SDC_FILES)
+$(REPORTS)/timing_cts_hold.txt: $(RESULTS)/4_cts.odb $(call by_content,timing,flow/stage_timing.tcl $(SDC_FILES))
 	$(call STAGE_TIMING,$<,fast,hold,placement,$@)
-$(REPORTS)/timing_grt_setup.txt: $(RESULTS)/5_1_grt.odb flow/stage_timing.tcl $(SDC_FILES)
+$(REPORTS)/timing_grt_setup.txt: $(RESULTS)/5_1_grt.odb $(call by_content,timing,flow/stage_timing.tcl $(SDC_FILES))
 	$(call STAGE_TIMING,$<,slow,setup,global_routing,$@)
-$(REPORTS)/timing_grt_hold.txt: $(RESULTS)/5_1_grt.odb flow/stage_timing.tcl $(SDC_FILES)
+$(REPORTS)/timing_grt_hold.txt: $(RESULTS)/5_1_grt.odb $(call by_content,timing,flow/stage_timing.tcl $(SDC_FILES))
 	$(call STAGE_TIMING,$<,fast,hold,global_routing,$@)
-$(REPORTS)/timing_route_setup.txt: $(RESULTS)/5_route.odb flow/stage_timing.tcl $(SDC_FILES)
+$(REPORTS)/timing_route_setup.txt: $(RESULTS)/5_route.odb $(call by_content,timing,flow/stage_timing.tcl $(SDC_FILES))
 	$(call STAGE_TIMING,$<,slow,setup,extraction,$@)
-$(REPORTS)/timing_route_hold.txt: $(RESULTS)/5_route.odb flow/stage_timing.tcl $(SDC_FILES)
+$(REPORTS)/timing_route_hold.txt: $(RESULTS)/5_route.odb $(call by_content,timing,flow/stage_timing.tcl $(SDC_FILES))
 	$(call STAGE_TIMING,$<,fast,hold,extraction,$@)
 
-$(REPORTS)/timing_place.txt: $(RESULTS)/3_place.odb constraints/silkworm_ice.func.sdc flow/report_timing.tcl
+$(REPORTS)/timing_place.txt: $(RESULTS)/3_place.odb $(call by_content,place_timing,constraints/silkworm_ice.func.sdc flow/report_timing.tcl)
 	mkdir -p $(REPORTS)
 	SILKWORM_ODB=$(RESULTS)/3_place.odb SILKWORM_SDC=constraints/silkworm_ice.func.sdc SILKWORM_MODE=func \
 	  SILKWORM_REPORT=$@ $(PNR_RUN) flow/report_timing.tcl > $(REPORTS)/timing_place.log 2>&1 || (tail -20 $(REPORTS)/timing_place.log; false)
 
-$(REPORTS)/silkworm_ice_placed.png: $(RESULTS)/3_place.odb flow/image.tcl
+$(REPORTS)/silkworm_ice_placed.png: $(RESULTS)/3_place.odb $(call by_content,image,flow/image.tcl)
 	mkdir -p $(REPORTS)
 	SILKWORM_LEFS="$(FLOW_LEFS)" SILKWORM_DEF=$(RESULTS)/3_place.def SILKWORM_IMAGE=$(abspath $@) \
 	  $(VIEW_RUN) flow/image.tcl > $(REPORTS)/image.log 2>&1 || (tail -20 $(REPORTS)/image.log; false)
 
-$(REPORTS)/silkworm_ice_routed.png: $(RESULTS)/6_final.odb flow/image.tcl
+$(REPORTS)/silkworm_ice_routed.png: $(RESULTS)/6_final.odb $(call by_content,image,flow/image.tcl)
 	mkdir -p $(REPORTS)
 	SILKWORM_LEFS="$(FLOW_LEFS)" SILKWORM_DEF=$(RESULTS)/6_final.def SILKWORM_IMAGE=$(abspath $@) \
 	  $(VIEW_RUN) flow/image.tcl > $(REPORTS)/image_routed.log 2>&1 || (tail -20 $(REPORTS)/image_routed.log; false)

@@ -8,7 +8,7 @@ LINT_RUN = $(LINT_EXE) --lint-only -Wall -Wno-PINCONNECTEMPTY -Wno-SPECIFYIGN --
 SIGNOFF_EXE ?= signoff
 SIGNOFF_RUN = $(SIGNOFF_EXE) run -j $(TOOL_THREADS) $(SIGNOFF_CONFIG)
 SIGNOFF_BENCH = $(SIGNOFF_RUN) --only lock,design,bench --out $(SIGNOFF_BUILD)/bench
-SIGNOFF_FUNCTION = $(SIGNOFF_RUN) --only lock,design,bench,mutants --out $(SIGNOFF_BUILD)/function
+SIGNOFF_FUNCTION = $(SIGNOFF_RUN) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_BUILD)/function
 SIGNOFF_WHOLE = $(SIGNOFF_EXE) run -j 4 $(SIGNOFF_CONFIG) --out $(SIGNOFF_BUILD)/silkworm_ice
 SIGNOFF_EARLY = $(SIGNOFF_RUN) --early $(PLACED_DEF) --out $(SIGNOFF_BUILD)/early
 
