@@ -92,7 +92,8 @@ signal               width  meaning
 ===================  =====  =====================================================
 
 ``ice_srs_rx`` to ``ice_ctrl`` and ``ice_regs``: ``occ_start`` (pulse, an
-occasion begins; the ``occ_`` copy is valid from the next cycle), ``occ_busy``
+occasion begins; the ``occ_`` copy changes in the same cycle as
+``beat_first``), ``occ_busy``
 (level, occasion in progress), and the event pulses ``ev_sym_drop``,
 ``ev_frame_err`` and ``ev_occ_abort``.
 

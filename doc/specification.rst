@@ -185,7 +185,9 @@ are, on the entries as the earlier rows left them:
 The four subbands are independent, so their rows are interleaved: the
 diagonal path of one subband (steps 1 to 5 of a pivot, from the store read to
 the store write) runs while the updates of the others proceed. That path takes
-at most 16 cycles, read and write included.
+at most 16 cycles, read and write included: counting both ends, so that a
+store read requested in cycle t and the write requested in cycle t + 15 make
+16 cycles.
 
 Whitening
 ~~~~~~~~~
