@@ -69,7 +69,7 @@ early: place
 
 # Run every step even after a failure, so that one run reports them all
 # The steps on the placed design are not tried again when placement has failed.
-CI_STEPS := function place flow-check flow-check-bad early equivalence
+CI_STEPS := function unit-benches xcheck place flow-check flow-check-bad early equivalence
 CI_PLACED_STEPS := flow-check early equivalence
 ci:
 	@failed=""; begin=$$(date +%s); \

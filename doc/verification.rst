@@ -100,8 +100,8 @@ factorization and whitening at full rate all take place in it.
 What the bench does not check
 -----------------------------
 
-- Internal latencies: the diagonal path's 16-cycle bound, the read slip and
-  clock gating. A unit bench of the factor engine is still to be written.
+- Internal latencies: the read slip and clock gating. The diagonal path's
+  bound is checked by the factor engine's unit bench instead.
 - The exact cycle in which ``est_tready`` rises or falls, and buffer depths;
   only the windows in which no estimate may be taken.
 - OVERRUN above 0 (unreachable with passes of at most 9,248 cycles) and
@@ -113,8 +113,30 @@ What the bench does not check
 - Resets shorter than the minimum lengths.
 - Scan: the bench holds ``scan_en`` and ``scan_mode`` at 0.
 
+Unit benches and own checks
+---------------------------
+
+``make unit-benches`` runs three benches from the same documents and model:
+the sequence generator against the model for both comb sizes, three
+Zadoff-Chu lengths, fifteen roots and every offset and shift (R7); the factor
+engine on nine kinds of subband, comparing the whole store and the pivot
+flags, and measuring each pivot's diagonal path on the store ports (16 cycles
+counting both ends); and the whitener, with vectors 68 cycles apart and two
+in flight (R6). ``make unit-benches-faults`` plants one fault for each bench
+in a copy of the RTL and expects it to fail.
+
+The own checks of the layout and the RTL are ``make scan-sim``, ``xcheck``,
+``cell-shares``, ``stage-slack`` and ``latency-sim``; each has a ``-bad``
+target that must fail.
+
 Known weaknesses
 ----------------
+
+- The factor bench's 16-cycle check has not been seen to fail by itself: the
+  planted fault that moved the diagonal write one stage late was caught first
+  by the bit-exact comparison and a store assertion.
+- The sequence generator's planted fault (a modulo add off by one) showed only
+  in the K = 2 symbols.
 
 - The covariance saturation flag cannot be set by any input: the
   specification's exponent bounds every product to 256 and 68 of them to
