@@ -14,9 +14,12 @@ run     commit      LANES   stage       WNS ps    TNS ps    hold ps   overflow  
 001     a0a5446     4       placement   +30.5     0         n/a       n/a       n/a    78,098 / 10,479 um2 synth
 002     65a1980     1       route       +19.8     0         +13.6     1 edge    0      72,541 / 11,118 um2 placed
 002     65a1980     1       sign-off    +26.0     0         +13.2     n/a       0      SIGNOFF PASS
+003     ee99786     1       route       +21.3     0         +15.1     1 edge    0      72,494 placed
+003     ee99786     1       sign-off    +27.6     0         +14.7     n/a       0      SIGNOFF PASS
 ======  ==========  ======  ==========  ========  ========  ========  ========  =====  =========================
 
 Records: ``001-lanes.rst`` (choice of LANES), ``002-first-layout.rst``
-(first routed layout, sign-off runs and own checks). The flow's figures are
+(first routed layout, sign-off runs and own checks), ``003-reset-outputs.rst``
+(the layout after the output reset fix). The flow's figures are
 from its own timing reports, the sign-off rows from the sign-off command;
 overflow is gcell edges over capacity after the first global-route pass.

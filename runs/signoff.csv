@@ -3,17 +3,17 @@ silkworm_ice,bench_cov_cycles_per_symbol,9248
 silkworm_ice,bench_cov_lanes,1
 silkworm_ice,bench_srs_stall_cycles,0
 silkworm_ice,bench_whiten_cycles_per_vector,68
-silkworm_ice,cell_area_um2,11118.2
-silkworm_ice,core_area_um2,26739.5
+silkworm_ice,cell_area_um2,11135.4
+silkworm_ice,core_area_um2,26620.2
 silkworm_ice,cov_lane_cycles_per_symbol,9248
-silkworm_ice,die_area_um2,28191
+silkworm_ice,die_area_um2,28068.4
 silkworm_ice,excepted_endpoints,296
 silkworm_ice,exceptions,10
-silkworm_ice,hold_slack_ns,0.013216
+silkworm_ice,hold_slack_ns,0.014742
 silkworm_ice,max_delays_ns,1.01725
 silkworm_ice,period_ns,1.01725
-silkworm_ice,power_mw,50.8562
-silkworm_ice,setup_slack_ns,0.026039
-silkworm_ice,synth_cells,64357
+silkworm_ice,power_mw,50.8126
+silkworm_ice,setup_slack_ns,0.02764
+silkworm_ice,synth_cells,63297
 silkworm_ice,timed_endpoints,56816
-silkworm_ice,wire_length_um,463183
+silkworm_ice,wire_length_um,457556
