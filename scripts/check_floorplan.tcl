@@ -112,8 +112,11 @@ set core [$block getCoreArea]
 set core_width [um [$core dx]]
 set core_height [um [$core dy]]
 puts "-- outline"
-set ratio [expr {$core_width / $core_height}]
-need {abs($ratio - [dict get $settings SILKWORM_ASPECT]) < 0.01} [format "core %.2f x %.2f um, ratio %.3f" $core_width $core_height $ratio]
+set die [$block getDieArea]
+set die_width [um [$die dx]]
+set die_height [um [$die dy]]
+set ratio [expr {$die_width / $die_height}]
+need {abs($ratio - [dict get $settings SILKWORM_ASPECT]) < 0.002} [format "die %.3f x %.3f um, ratio %.4f" $die_width $die_height $ratio]
 need {[dict get $settings SILKWORM_UTILIZATION] == 54} "the settings size the outline for 54% utilization"
 set macros {}
 set macro_area 0.0
