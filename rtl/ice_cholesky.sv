@@ -107,7 +107,9 @@ module ice_cholesky
   logic [14:0]                     diag_s10_d;
   logic [14:0]                     diag_s11_d;
   logic [14:0]                     diag_s12_d;
-  logic [30:0]                     diag_s13_product;
+  logic [22:0]                     diag_s13_product_low;
+  logic [22:0]                     diag_s13_product_high;
+  logic [31:0]                     diag_product;
   logic [2:0]                      diag_s13_z;
   logic [31:0]                     diag_s14_round;
   logic [2:0]                      diag_s14_z;
@@ -578,15 +580,18 @@ module ice_cholesky
 
   // Scale the diagonal: V(i,i) = rne(d * y1, 15 - z), at most 23,169 for any pivot
   always_ff @(posedge gated_clk) begin
-    diag_s13_product <= 31'(diag_s12_d * root);
+    diag_s13_product_low <= diag_s12_d * root[7:0];
+    diag_s13_product_high <= diag_s12_d * root[15:8];
     diag_s13_z <= root_shift;
   end
+
+  assign diag_product = 32'(diag_s13_product_low) + {1'b0, diag_s13_product_high, 8'd0};
 
   assign diag_scale_shift = 5'd15 - {2'd0, diag_s13_z};
 
   always_ff @(posedge gated_clk) begin
-    diag_s14_round <= 32'(diag_s13_product) + ((32'd1 << (diag_scale_shift - 5'd1)) - 32'd1)
-                      + 32'(diag_s13_product[diag_scale_shift]);
+    diag_s14_round <= diag_product + ((32'd1 << (diag_scale_shift - 5'd1)) - 32'd1)
+                      + 32'(diag_product[diag_scale_shift]);
     diag_s14_z <= diag_s13_z;
   end
 

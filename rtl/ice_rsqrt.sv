@@ -25,7 +25,9 @@ module ice_rsqrt
   logic [15:0] diag_s6_y0;
   logic [14:0] diag_s6_m;
   logic [2:0]  diag_s6_z;
-  logic [30:0] diag_s7_square;
+  logic [30:0] square;
+  logic [23:0] diag_s7_square_low;
+  logic [23:0] diag_s7_square_high;
   logic [15:0] diag_s7_y0;
   logic [14:0] diag_s7_m;
   logic [2:0]  diag_s7_z;
@@ -33,13 +35,17 @@ module ice_rsqrt
   logic [15:0] diag_s8_y0;
   logic [14:0] diag_s8_m;
   logic [2:0]  diag_s8_z;
-  logic [29:0] diag_s9_product;
+  logic [29:0] product;
+  logic [22:0] diag_s9_product_low;
+  logic [21:0] diag_s9_product_high;
   logic [15:0] diag_s9_y0;
   logic [2:0]  diag_s9_z;
   logic [15:0] diag_s10_t3;
   logic [15:0] diag_s10_y0;
   logic [2:0]  diag_s10_z;
-  logic [30:0] diag_s11_product;
+  logic [30:0] root_product;
+  logic [23:0] diag_s11_product_low;
+  logic [23:0] diag_s11_product_high;
   logic [2:0]  diag_s11_z;
   logic [15:0] diag_s12_y1;
   logic [2:0]  diag_s12_z;
@@ -86,17 +92,19 @@ module ice_rsqrt
     diag_s6_z <= diag_s5_z;
   end
 
-  // Square the seed
+  // Square the seed, in two halves that the next stage adds
   always_ff @(posedge clk) begin
-    diag_s7_square <= 31'(diag_s6_y0 * diag_s6_y0);
+    diag_s7_square_low <= diag_s6_y0 * diag_s6_y0[7:0];
+    diag_s7_square_high <= diag_s6_y0 * diag_s6_y0[15:8];
     diag_s7_y0 <= diag_s6_y0;
     diag_s7_m <= diag_s6_m;
     diag_s7_z <= diag_s6_z;
   end
 
   // Round t1 = rne(y0 * y0, 16)
-  assign square_up = diag_s7_square[15] && ((diag_s7_square[14:0] != 15'd0) || diag_s7_square[16]);
-  assign square_rounded = diag_s7_square[30:16] + 15'(square_up);
+  assign square = 31'(diag_s7_square_low) + 31'({diag_s7_square_high, 8'd0});
+  assign square_up = square[15] && ((square[14:0] != 15'd0) || square[16]);
+  assign square_rounded = square[30:16] + 15'(square_up);
 
   always_ff @(posedge clk) begin
     diag_s8_t1 <= square_rounded;
@@ -105,16 +113,18 @@ module ice_rsqrt
     diag_s8_z <= diag_s7_z;
   end
 
-  // Multiply t1 by m
+  // Multiply t1 by m, in two halves that the next stage adds
   always_ff @(posedge clk) begin
-    diag_s9_product <= 30'(diag_s8_t1 * diag_s8_m);
+    diag_s9_product_low <= diag_s8_t1 * diag_s8_m[7:0];
+    diag_s9_product_high <= diag_s8_t1 * diag_s8_m[14:8];
     diag_s9_y0 <= diag_s8_y0;
     diag_s9_z <= diag_s8_z;
   end
 
   // Form t3 = 49152 - rne(t1 * m, 14) in one subtraction
-  assign product_up = diag_s9_product[13] && ((diag_s9_product[12:0] != 13'd0) || diag_s9_product[14]);
-  assign correction = 16'd49152 - diag_s9_product[29:14] - 16'(product_up);
+  assign product = 30'(diag_s9_product_low) + {diag_s9_product_high, 8'd0};
+  assign product_up = product[13] && ((product[12:0] != 13'd0) || product[14]);
+  assign correction = 16'd49152 - product[29:14] - 16'(product_up);
 
   always_ff @(posedge clk) begin
     diag_s10_t3 <= correction;
@@ -122,17 +132,19 @@ module ice_rsqrt
     diag_s10_z <= diag_s9_z;
   end
 
-  // Multiply y0 by t3
+  // Multiply y0 by t3, in two halves that the next stage adds
   always_ff @(posedge clk) begin
-    diag_s11_product <= 31'(diag_s10_y0 * diag_s10_t3);
+    diag_s11_product_low <= diag_s10_y0 * diag_s10_t3[7:0];
+    diag_s11_product_high <= diag_s10_y0 * diag_s10_t3[15:8];
     diag_s11_z <= diag_s10_z;
   end
 
   // Round y1 = rne(y0 * t3, 15)
-  assign root_up = diag_s11_product[14] && ((diag_s11_product[13:0] != 14'd0) || diag_s11_product[15]);
+  assign root_product = 31'(diag_s11_product_low) + 31'({diag_s11_product_high, 8'd0});
+  assign root_up = root_product[14] && ((root_product[13:0] != 14'd0) || root_product[15]);
 
   always_ff @(posedge clk) begin
-    diag_s12_y1 <= diag_s11_product[30:15] + 16'(root_up);
+    diag_s12_y1 <= root_product[30:15] + 16'(root_up);
     diag_s12_z <= diag_s11_z;
   end
 
