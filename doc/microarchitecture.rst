@@ -17,8 +17,9 @@ Conventions
 - Units that gate their clock instantiate ``ice_clock_gate`` with their own
   enable, ORed with ``!rst_n`` so that gates are open during reset, and take
   ``test_en`` (the top's ``scan_mode``) for the gate's test enable.
-- Every macro read is registered next to the macro (in the RAM wrapper)
-  before it fans out.
+- Every residual macro read is registered next to the macro (in the RAM
+  wrapper) before it fans out. The covariance store registers each channel's
+  word after the select among its three macros.
 - The package ``ice_pkg`` holds the shared constants.
 
 Units
@@ -221,8 +222,10 @@ pass, ``pass_start`` to ``pass_done``             9,248 / LANES + 11
 product issue to its store read, write            1, 6
 ================================================  ===========================================
 
-The RAM wrappers register the macro read next to the macro and hold it until
-the next read. ``ice_res_ram`` has ports ``clk``, ``ce``, ``we``,
+``ice_res_ram`` registers the macro read next to the macro and holds it
+until the next read. ``ice_cov_ram`` only wraps the macro: the store selects
+the word of each channel's macro and registers it, and holds it until that
+channel's next read. ``ice_res_ram`` has ports ``clk``, ``ce``, ``we``,
 ``addr[7:0]``, ``wr_data[127:0]`` and ``rd_data[127:0]``; ``u_ram_k`` holds
 bits ``128k + 127 .. 128k`` of the residual word, at address ``{bank, index}``.
 ``ice_cov_ram`` has ports ``clk``, ``rd_en``, ``rd_addr[6:0]``,

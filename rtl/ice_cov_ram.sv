@@ -11,9 +11,6 @@ module ice_cov_ram (
   input  logic [63:0] wr_mask
 );
 
-  logic        read_q;
-  logic [63:0] macro_data;
-
   fakeregfile_128x64 u_macro (
     .rclk      (clk),
     .wclk      (clk),
@@ -23,15 +20,7 @@ module ice_cov_ram (
     .waddr_in  (wr_addr),
     .wdata_in  (wr_data),
     .wmask_in  (wr_mask),
-    .rdata_out (macro_data)
+    .rdata_out (rd_data)
   );
-
-  // Register the read next to the macro
-  always_ff @(posedge clk) begin
-    read_q <= rd_en;
-    if (read_q) begin
-      rd_data <= macro_data;
-    end
-  end
 
 endmodule

@@ -29,7 +29,7 @@ module ice_cov_store
   localparam int MACROS = 3;
   localparam int CHANNELS = 2;
 
-  // The latency is one request register, the macro and its read register
+  // The latency is one request register, the macro and the read register of the channel
   if (STORE_RD_LAT != 3) begin : g_latency_check
     $error("ice_cov_store: the store's read latency is 3 cycles, but STORE_RD_LAT is %0d", STORE_RD_LAT);
   end
@@ -60,9 +60,9 @@ module ice_cov_store
   logic [MACROS-1:0][63:0]         ram_wr_mask;
   logic [MACROS-1:0][63:0]         ram_rd_data;
 
+  logic [CHANNELS-1:0]             rd_en_out_q;
   logic [CHANNELS-1:0][MACROS-1:0] rd_macro_out_q;
-  logic [CHANNELS-1:0][MACROS-1:0] rd_macro_data_q;
-  logic [CHANNELS-1:0][63:0]       rd_data;
+  logic [CHANNELS-1:0][63:0]       rd_word_q;
 
   // Find the macro of a global word, one-hot; 4 is 1 modulo 3, so the base-4 digits sum to the residue
   function automatic logic [2:0] macro_of(input logic [8:0] word);
@@ -175,22 +175,33 @@ module ice_cov_store
 
   // Follow each read to its macro
   always_ff @(posedge clk) begin
-    rd_macro_out_q <= rd_macro_q;
-    rd_macro_data_q <= rd_macro_out_q;
+    if (!rst_n) begin
+      rd_en_out_q <= '0;
+    end
+    else begin
+      rd_en_out_q <= rd_en_q;
+    end
   end
 
-  // Return the read words
-  always_comb begin
+  always_ff @(posedge clk) begin
+    rd_macro_out_q <= rd_macro_q;
+  end
+
+  // Register each channel's word from its macro
+  // Select ahead of the register, so that the read data stage carries the select and the
+  // wire from the column, as long as the stages around it.
+  always_ff @(posedge clk) begin
     for (int channel = 0; channel < CHANNELS; channel++) begin
-      rd_data[channel] = '0;
-      for (int macro = 0; macro < MACROS; macro++) begin
-        rd_data[channel] = rd_data[channel] | ({64{rd_macro_data_q[channel][macro]}} & ram_rd_data[macro]);
+      if (rd_en_out_q[channel]) begin
+        rd_word_q[channel] <= ({64{rd_macro_out_q[channel][0]}} & ram_rd_data[0])
+                            | ({64{rd_macro_out_q[channel][1]}} & ram_rd_data[1])
+                            | ({64{rd_macro_out_q[channel][2]}} & ram_rd_data[2]);
       end
     end
   end
 
-  assign cov_rd_data = rd_data;
-  assign fac_rd_data = rd_data;
+  assign cov_rd_data = rd_word_q;
+  assign fac_rd_data = rd_word_q;
 
   // Check the client rules
   read_macros_differ: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
