@@ -454,7 +454,15 @@ register port                           5 ns each way on ``cfg_clk``
 insertion delay, skew                   350 ps, 80 ps
 SLVT share                              at most 32% of cells
 factor diagonal path                    at most 16 cycles, read to write
+diagonal path stage slacks              within 100 ps of each other
 ======================================  ======================================
+
+The diagonal path's 16 stages run from the store read request to the store
+write, and their worst setup slacks are taken on the routed layout (Factor
+engine stage slack). Every multiply of the path is split into two halves
+whose sum is taken in the next stage, and the layout constraints give every
+stage a budget of 550 ps, to which synthesis and the layout flow build it.
+Sign-off times these paths against the clock alone.
 
 A stream's budget applies to its ``tready`` too. Budgets count from the mean
 clock arrival at the registers. The macros have only a typical timing view,

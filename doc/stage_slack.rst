@@ -24,21 +24,20 @@ stage  endpoints                                               step
 1      ``u_cov_store.rd_en_q[0]``, ``rd_macro_q[2:0]``,        read request of the store
        ``rd_low_q[6:0]``
 2      ``ren_in`` and ``raddr_in`` of the three                macro read
-       ``fakeregfile_128x64`` macros, ``u_ram_*.read_q``,
-       ``u_cov_store.rd_macro_out_q[2:0]``
-3      ``u_cov_store.u_ram_*.rd_data``,                        read data registered next to the macro
-       ``u_cov_store.rd_macro_data_q[2:0]``
-4      ``diag_s4_d``                                           pivot select and clamp
+       ``fakeregfile_128x64`` macros,
+       ``u_cov_store.rd_en_out_q[0]``, ``rd_macro_out_q[2:0]``
+3      ``u_cov_store.rd_word_q[63:0]``                         macro select, read data registered
+4      ``diag_s4_d``                                           entry select and clamp
 5      ``diag_s5_*``                                           normalize
 6      ``diag_s6_*``                                           table seed
-7      ``diag_s7_*``                                           square of the seed
-8      ``diag_s8_*``                                           round ``t1``
-9      ``diag_s9_*``                                           ``t1 * m``
-10     ``diag_s10_*``                                          round and subtract, ``t3``
-11     ``diag_s11_*``                                          ``y0 * t3``
-12     ``diag_s12_*``                                          round ``y1``
-13     ``diag_s13_*``                                          ``d * y1``
-14     ``diag_s14_*``                                          round ``V(i, i)``
+7      ``diag_s7_*``                                           seed times the low and high bytes of itself
+8      ``diag_s8_*``                                           add the halves, round ``t1``
+9      ``diag_s9_*``                                           ``t1`` times the low and high bytes of ``m``
+10     ``diag_s10_*``                                          add the halves, round and subtract, ``t3``
+11     ``diag_s11_*``                                          ``y0`` times the low and high bytes of ``t3``
+12     ``diag_s12_*``                                          add the halves, round ``y1``
+13     ``diag_s13_*``                                          ``d`` times the low and high bytes of ``y1``
+14     ``diag_s14_*``                                          add the halves, round ``V(i, i)``
 15     ``u_factor.u_cholesky.wr_en[0]``, ``wr_addr[8:0]``,     write request of the factor engine
        ``wr_data[63:0]``, ``wr_mask[1:0]``
 =====  ======================================================  ==========================================

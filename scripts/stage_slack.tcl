@@ -35,8 +35,8 @@ if {[catch { read_spef $::env(STAGE_SPEF) } message]} { fail "can't read $::env(
 set stage_rules {
   0  {^u_factor\.u_cholesky\.(rd_en\[0\]|rd_addr\[[0-8]\])\$}
   1  {^u_cov_store\.(rd_en_q\[0\]|rd_macro_q\[[0-2]\]|rd_low_q\[[0-6]\])\$}
-  2  {^u_cov_store\.(u_ram_[0-2]\.read_q|rd_macro_out_q\[[0-2]\])\$}
-  3  {^u_cov_store\.(u_ram_[0-2]\.rd_data\[[0-9]+\]|rd_macro_data_q\[[0-2]\])\$}
+  2  {^u_cov_store\.(rd_en_out_q\[0\]|rd_macro_out_q\[[0-2]\])\$}
+  3  {^u_cov_store\.rd_word_q\[([0-9]|[1-5][0-9]|6[0-3])\]\$}
   15 {^u_factor\.u_cholesky\.(wr_en\[0\]|wr_addr\[[0-8]\]|wr_data\[([0-9]|[1-5][0-9]|6[0-3])\]|wr_mask\[[01]\])\$}
 }
 set stage_pins [dict create]
