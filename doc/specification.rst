@@ -364,6 +364,15 @@ covers its synchronizer and the round trip of the handshake through the core
 domain. A reset of one domain alone leaves the other running: what happens to a
 register access that meets a reset is given in the interface document.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 722d56f (``rtl/`` and the macro models), and the
+outline with it: a die of 199.584 x 142.560 um (``die_area_um2`` 28,452.7)
+at 1.4:1, set in the flow settings as ``SILKWORM_DIE``. A later RTL change
+needs a reason from a report, a review or a failing test, written in its
+commit, and leaves the outline as it is.
+
 Floorplan
 ---------
 
@@ -379,23 +388,25 @@ The factor engine, whitener and output FIFO fill the east band beside the
 ``wht_`` pins, and the estimate channel runs along the south edge. The
 register bridge sits at the north edge.
 
-The outline is sized from the first synthesis at one lane (run 001):
+The outline was sized by the outline script from the netlist of the RTL at
+its freeze (one lane, the layout constraints' stage budget included), and is
+frozen from there on:
 
 ======================================  =====================================
 item                                    value
 ======================================  =====================================
-synthesized cell area                   9,384.8 um2
+synthesized cell area                   9,516.4 um2
 macro area                              5,056.1 um2 (3 x 16.72 x 84.0,
                                         3 x 8.36 x 33.6)
-core area at 54%                        14,440.9 / 0.54 = 26,742 um2
-core at 1.4:1                           193.428 x 138.240 um (26,739.5 um2,
-                                        ratio 1.399, 54.01%), on the row and
-                                        site grid
-die                                     197.748 x 142.560 um, a 2.16 um
-                                        margin all round
+core area at 54%                        14,572.5 / 0.54 = 26,986 um2
+die at 1.4:1                            199.584 x 142.560 um
+                                        (28,452.7 um2, ratio 1.4000)
+core                                    195.264 x 138.240 um (26,993.3 um2,
+                                        53.99%), a 2.16 um margin all round,
+                                        on the row and site grid
 register-file column                    3 x 33.6 = 100.8 um, 102.96 um with
                                         halos, in a 138.24 um core
-placeable density after 15% growth      0.588 (at most 0.60)
+placeable density after 15% growth      0.589 (at most 0.60)
 ======================================  =====================================
 
 Halos are 1.08 um. Placement blockages fill the gaps between macros, except

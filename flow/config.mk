@@ -24,6 +24,8 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
 # Floorplan
 export SILKWORM_UTILIZATION = 54
 export SILKWORM_ASPECT = 1.4
+# Outline frozen at RTL freeze: sized by the outline script from the netlist of the frozen RTL
+export SILKWORM_DIE = 199.584 142.560
 export SILKWORM_MARGIN = 2.16
 export SILKWORM_HALO = 1.08
 export SILKWORM_GROWTH = 1.15
