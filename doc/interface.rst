@@ -9,40 +9,40 @@ numerics are in the *Silkworm-ICE specification*.
 Ports
 -----
 
-=================  ====  =====  ==========  =========================================
-port               dir   width  clock       use
-=================  ====  =====  ==========  =========================================
-``clk``            in    1                  core clock, 983.04 MHz
-``rst_n``          in    1      async       core reset, active low
-``srs_tdata``      in    64     ``clk``     SRS stream data, two ports per beat
-``srs_tvalid``     in    1      ``clk``     SRS stream valid
-``srs_tready``     out   1      ``clk``     SRS stream ready
-``srs_tlast``      in    1      ``clk``     last beat of a symbol
-``srs_tuser``      in    2      ``clk``     bit 0: first beat of a symbol; bit 1:
-                                            first beat of an occasion
-``est_tdata``      in    64     ``clk``     estimate stream data
-``est_tvalid``     in    1      ``clk``     estimate stream valid
-``est_tready``     out   1      ``clk``     estimate stream ready
-``est_tlast``      in    1      ``clk``     eighth beat of a vector
-``est_tuser``      in    2      ``clk``     subband of the vector
-``wht_tdata``      out   64     ``clk``     whitened stream data
-``wht_tvalid``     out   1      ``clk``     whitened stream valid
-``wht_tready``     in    1      ``clk``     whitened stream ready
-``wht_tlast``      out   1      ``clk``     eighth beat of a vector
-``wht_tuser``      out   3      ``clk``     bits 1:0: subband; bit 2: factor parity
-``cfg_clk``        in    1                  register port clock, 100 MHz
-``cfg_rst_n``      in    1      async       config reset, active low
-``reg_req``        in    1      ``cfg_clk`` register request
-``reg_we``         in    1      ``cfg_clk`` 1 for a write
-``reg_addr``       in    8      ``cfg_clk`` register address (word index)
-``reg_wdata``      in    32     ``cfg_clk`` write data
-``reg_ack``        out   1      ``cfg_clk`` register acknowledge
-``reg_rdata``      out   32     ``cfg_clk`` read data, valid while ``reg_ack`` is high
-``scan_en``        in    1                  scan shift enable
-``scan_mode``      in    1                  test mode: clock gates open
-``scan_in``        in    8                  scan chain inputs
-``scan_out``       out   8                  scan chain outputs
-=================  ====  =====  ==========  =========================================
+=================  ====  =====  ============  =========================================
+port               dir   width  clock         use
+=================  ====  =====  ============  =========================================
+``clk``            in    1                    core clock, 983.04 MHz
+``rst_n``          in    1      async         core reset, active low
+``srs_tdata``      in    64     ``clk``       SRS stream data, two ports per beat
+``srs_tvalid``     in    1      ``clk``       SRS stream valid
+``srs_tready``     out   1      ``clk``       SRS stream ready
+``srs_tlast``      in    1      ``clk``       last beat of a symbol
+``srs_tuser``      in    2      ``clk``       bit 0: first beat of a symbol; bit 1:
+                                              first beat of an occasion
+``est_tdata``      in    64     ``clk``       estimate stream data
+``est_tvalid``     in    1      ``clk``       estimate stream valid
+``est_tready``     out   1      ``clk``       estimate stream ready
+``est_tlast``      in    1      ``clk``       eighth beat of a vector
+``est_tuser``      in    2      ``clk``       subband of the vector
+``wht_tdata``      out   64     ``clk``       whitened stream data
+``wht_tvalid``     out   1      ``clk``       whitened stream valid
+``wht_tready``     in    1      ``clk``       whitened stream ready
+``wht_tlast``      out   1      ``clk``       eighth beat of a vector
+``wht_tuser``      out   3      ``clk``       bits 1:0: subband; bit 2: factor parity
+``cfg_clk``        in    1                    register port clock, 100 MHz
+``cfg_rst_n``      in    1      async         config reset, active low
+``reg_req``        in    1      ``cfg_clk``   register request
+``reg_we``         in    1      ``cfg_clk``   1 for a write
+``reg_addr``       in    8      ``cfg_clk``   register address (word index)
+``reg_wdata``      in    32     ``cfg_clk``   write data
+``reg_ack``        out   1      ``cfg_clk``   register acknowledge
+``reg_rdata``      out   32     ``cfg_clk``   read data, valid while ``reg_ack`` is high
+``scan_en``        in    1                    scan shift enable
+``scan_mode``      in    1                    test mode: clock gates open
+``scan_in``        in    8                    scan chain inputs
+``scan_out``       out   8                    scan chain outputs
+=================  ====  =====  ============  =========================================
 
 In functional mode ``scan_en`` and ``scan_mode`` are 0. Every stream output is
 driven by a flip-flop, and every stream input is sampled by a flip-flop next to
@@ -155,45 +155,45 @@ occasion (specification, Operation). Counters are 16 bits, stop at 65,535, and
 are cleared only by the core reset. Sticky flags are cleared by writing 1 to
 their bit.
 
-=======  ===============  ======  ===========  ==========================================
-addr     name             access  reset        fields
-=======  ===============  ======  ===========  ==========================================
-0x00     ``ID``           RO      0x1CE0_0100  block identifier and version
-0x01     ``CTRL``         RW      0            [0] enable: occasions start only when 1
-0x02     ``COMB``         RW      0            [0] comb size: 0 for K = 2, 1 for K = 4
-0x03     ``ZC_LEN``       RW      1627         [10:0] N, the Zadoff-Chu length
-0x04     ``ZC_SCALE``     RW      2639808      [23:0] C, round(2^32 / N)
-0x05     ``ZC_ROOT``      RW      1            [10:0] q, the root
-0x06     ``HYP0``         RW      0x40         [1:0] comb offset c, [7:4] cyclic shift a
-0x07     ``HYP1``         RW      0x01         [1:0] comb offset c, [7:4] cyclic shift a
-0x08     ``HYP_SEL``      RW      0            [0] selected hypothesis
-0x09     ``OCCASION``     RW      0x00F        [3:0] active subbands, [9:8] symbols
-                                               per occasion minus one
-0x0A     ``SCALE``        RW      0x010        [4:0] residual shift B, [10:8]
-                                               whitening shift Y
-0x0F     ``HWCFG``        RO      LANES        [2:0] number of covariance lanes
-0x10     ``STATUS``       RO      0            [0] factor valid, [1] factor parity,
-                                               [2] occasion in progress,
-                                               [7:4] non-positive pivot per subband
-                                               (of the most recent factor)
-0x11     ``FLAGS``        W1C     0            sticky saturation flags: [0] residual,
-                                               [1] covariance, [2] factor,
-                                               [3] whitened output
-0x12     ``EXPONENT``     RO      0            exponents E of the occasion of the most
-                                               recent factor: [4:0] subband 0, [12:8]
-                                               subband 1, [20:16] subband 2,
-                                               [28:24] subband 3
-0x13     ``SYM_DROP``     RO      0            symbols dropped (outside an occasion,
-                                               while disabled, or framing errors)
-0x14     ``FRAME_ERR``    RO      0            SRS framing errors
-0x15     ``OCC_ABORT``    RO      0            occasions abandoned
-0x16     ``OVERRUN``      RO      0            residual bank overruns
-0x17     ``EST_DROP``     RO      0            estimate groups discarded
-0x18     ``EST_INACTIVE`` RO      0            estimates on inactive subbands
-0x19     ``PASS_CYCLES``  RO      0            [15:0] cycles of the last covariance pass,
-                                               from its first product issued to its
-                                               last, inclusive
-=======  ===============  ======  ===========  ==========================================
+=======  ================  ======  ===========  ==========================================
+addr     name              access  reset        fields
+=======  ================  ======  ===========  ==========================================
+0x00     ``ID``            RO      0x1CE0_0100  block identifier and version
+0x01     ``CTRL``          RW      0            [0] enable: occasions start only when 1
+0x02     ``COMB``          RW      0            [0] comb size: 0 for K = 2, 1 for K = 4
+0x03     ``ZC_LEN``        RW      1627         [10:0] N, the Zadoff-Chu length
+0x04     ``ZC_SCALE``      RW      2639808      [23:0] C, round(2^32 / N)
+0x05     ``ZC_ROOT``       RW      1            [10:0] q, the root
+0x06     ``HYP0``          RW      0x40         [1:0] comb offset c, [7:4] cyclic shift a
+0x07     ``HYP1``          RW      0x01         [1:0] comb offset c, [7:4] cyclic shift a
+0x08     ``HYP_SEL``       RW      0            [0] selected hypothesis
+0x09     ``OCCASION``      RW      0x00F        [3:0] active subbands, [9:8] symbols
+                                                per occasion minus one
+0x0A     ``SCALE``         RW      0x010        [4:0] residual shift B, [10:8]
+                                                whitening shift Y
+0x0F     ``HWCFG``         RO      LANES        [2:0] number of covariance lanes
+0x10     ``STATUS``        RO      0            [0] factor valid, [1] factor parity,
+                                                [2] occasion in progress,
+                                                [7:4] non-positive pivot per subband
+                                                (of the most recent factor)
+0x11     ``FLAGS``         W1C     0            sticky saturation flags: [0] residual,
+                                                [1] covariance, [2] factor,
+                                                [3] whitened output
+0x12     ``EXPONENT``      RO      0            exponents E of the occasion of the most
+                                                recent factor: [4:0] subband 0, [12:8]
+                                                subband 1, [20:16] subband 2,
+                                                [28:24] subband 3
+0x13     ``SYM_DROP``      RO      0            symbols dropped (outside an occasion,
+                                                while disabled, or framing errors)
+0x14     ``FRAME_ERR``     RO      0            SRS framing errors
+0x15     ``OCC_ABORT``     RO      0            occasions abandoned
+0x16     ``OVERRUN``       RO      0            residual bank overruns
+0x17     ``EST_DROP``      RO      0            estimate groups discarded
+0x18     ``EST_INACTIVE``  RO      0            estimates on inactive subbands
+0x19     ``PASS_CYCLES``   RO      0            [15:0] cycles of the last covariance pass,
+                                                from its first product issued to its
+                                                last, inclusive
+=======  ================  ======  ===========  ==========================================
 
 The saturation flags are set by: residual, any ``r``; covariance, any ``t`` or
 ``A``; factor, any ``V``, ``y1`` or updated ``A``; whitened output, any ``v``

@@ -148,18 +148,18 @@ engine (``cov_`` prefix) and one for the factor engine (``fac_`` prefix), and
 selects which one reaches the macros. Each client port has two read and two
 write channels:
 
-=====================  =======  ================================================
-signal                 width    meaning
-=====================  =======  ================================================
-``*_rd_en``            [1:0]    read request, per channel
-``*_rd_addr``          [1:0][8] global word G, per channel
-``*_rd_data``          [1:0][64] read data, valid in cycle t + 3 for a request
-                                in cycle t (``STORE_RD_LAT``)
-``*_wr_en``            [1:0]    write request, per channel
-``*_wr_addr``          [1:0][8] global word G
-``*_wr_data``          [1:0][64] write data
-``*_wr_mask``          [1:0][1:0] bit 0 writes entry 2w, bit 1 entry 2w + 1
-=====================  =======  ================================================
+=====================  ==========  ================================================
+signal                 width       meaning
+=====================  ==========  ================================================
+``*_rd_en``            [1:0]       read request, per channel
+``*_rd_addr``          [1:0][8]    global word G, per channel
+``*_rd_data``          [1:0][64]   read data, valid in cycle t + 3 for a request
+                                   in cycle t (``STORE_RD_LAT``)
+``*_wr_en``            [1:0]       write request, per channel
+``*_wr_addr``          [1:0][8]    global word G
+``*_wr_data``          [1:0][64]   write data
+``*_wr_mask``          [1:0][1:0]  bit 0 writes entry 2w, bit 1 entry 2w + 1
+=====================  ==========  ================================================
 
 (``[8]`` reads as nine bits, ``[8:0]``, and ``[64]`` as ``[63:0]``.) Two reads
 or two writes in one cycle must address different macros. A read sees every

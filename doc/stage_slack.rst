@@ -25,7 +25,8 @@ stage  endpoints                                               step
        ``rd_low_q[6:0]``
 2      ``ren_in`` and ``raddr_in`` of the three                macro read
        ``fakeregfile_128x64`` macros,
-       ``u_cov_store.rd_en_out_q[0]``, ``rd_macro_out_q[2:0]``
+       ``u_cov_store.rd_en_out_q[0]``,
+       ``rd_macro_out_q[2:0]``
 3      ``u_cov_store.rd_word_q[63:0]``                         macro select, read data registered
 4      ``diag_s4_d``                                           entry select and clamp
 5      ``diag_s5_*``                                           normalize
@@ -61,40 +62,41 @@ Result
 ------
 
 The table below was written by ``make stage-slack`` on the routed layout of
-run 002 (commit 6c13e8a, LANES = 1, ``6_final.odb`` with ``6_final.spef``).
-The macros have only a typical timing view, on which the macro read (stages
-2 and 3) rests, so these figures are estimates.
+the frozen RTL (run 005: commit d022bdd, LANES = 1, ``6_final.odb`` with
+``6_final.spef``). The macros have only a typical timing view, on which the
+macro read (stages 2 and 3) rests, so these figures are estimates.
 
-=====  =========  ========  ==============================================  ==============================================
-stage  endpoints  slack ps  worst path start                                worst path end
-=====  =========  ========  ==============================================  ==============================================
-0      10         112.0     ``u_factor.u_cholesky.pivot_wait_q[2]``         ``u_factor.u_cholesky.rd_en[0]``
-1      11         121.0     ``u_cov_engine.word_q[1][7]``                   ``u_cov_store.rd_macro_q[1]``
-2      30         127.3     ``u_cov_store.rd_low_q[8]``                     ``u_cov_store.u_ram_0.u_macro/raddr_in[6]``
-3      195        197.0     ``u_cov_store.u_ram_2.read_q``                  ``u_cov_store.u_ram_2.rd_data[52]``
-4      15         242.3     ``u_cov_store.rd_macro_data_q[1]``              ``u_factor.u_cholesky.diag_s4_d[0]``
-5      33         282.0     ``u_factor.u_cholesky.diag_s4_d[12]``           ``u_factor.u_rsqrt.diag_s5_m[11]``
-6      49         230.1     ``u_factor.u_rsqrt.diag_s5_m[11]``              ``u_factor.u_rsqrt.diag_s6_y0[5]``
-7      79         39.9      ``u_factor.u_rsqrt.diag_s6_y0[1]``              ``u_factor.u_rsqrt.diag_s7_square[28]``
-8      64         313.7     ``u_factor.u_rsqrt.diag_s7_square[16]``         ``u_factor.u_rsqrt.diag_s8_t1[14]``
-9      64         58.1      ``u_factor.u_rsqrt.diag_s8_t1[2]``              ``u_factor.u_rsqrt.diag_s9_product[25]``
-10     50         279.3     ``u_factor.u_rsqrt.diag_s9_product[12]``        ``u_factor.u_rsqrt.diag_s10_t3[15]``
-11     49         37.3      ``u_factor.u_rsqrt.diag_s10_y0[3]``             ``u_factor.u_rsqrt.diag_s11_product[21]``
-12     34         245.4     ``u_factor.u_rsqrt.diag_s11_product[11]``       ``u_factor.u_rsqrt.diag_s12_y1[14]``
-13     34         19.8      ``u_factor.u_cholesky.diag_s12_d[2]``           ``u_factor.u_cholesky.diag_s13_product[27]``
-14     26         85.1      ``u_factor.u_cholesky.diag_s13_z[0]``           ``u_factor.u_cholesky.diag_s14_round[30]``
-15     76         57.6      ``u_cov_store.rd_macro_data_q[1]``              ``u_factor.u_cholesky.wr_data[63]``
-=====  =========  ========  ==============================================  ==============================================
+=====  =========  ========  =============================================  =================================================
+stage  endpoints  slack ps  worst path start                               worst path end
+=====  =========  ========  =============================================  =================================================
+0      10         489.8     ``u_factor.u_cholesky.round_q[1]``             ``u_factor.u_cholesky.rd_en[0]``
+1      11         503.4     ``u_cov_engine.word_q[1][8]``                  ``u_cov_store.rd_macro_q[2]``
+2      28         489.8     ``u_cov_store.rd_low_q[1]``                    ``u_cov_store.u_ram_0.u_macro/raddr_in[6]``
+3      64         535.4     ``u_cov_store.u_ram_0.u_macro/rdata_out[43]``  ``u_cov_store.rd_word_q[43]``
+4      15         519.3     ``u_factor.u_cholesky.diag_upper_q[3]``        ``u_factor.u_cholesky.diag_s4_d[2]``
+5      33         533.7     ``u_factor.u_cholesky.diag_s4_d[9]``           ``u_factor.u_rsqrt.diag_s5_m[9]``
+6      49         505.5     ``u_factor.u_rsqrt.diag_s5_m[11]``             ``u_factor.u_rsqrt.diag_s6_y0[7]``
+7      95         489.6     ``u_factor.u_rsqrt.diag_s6_y0[4]``             ``u_factor.u_rsqrt.diag_s7_square_high[9]``
+8      64         493.7     ``u_factor.u_rsqrt.diag_s7_square_low[15]``    ``u_factor.u_rsqrt.diag_s8_t1[14]``
+9      79         489.6     ``u_factor.u_rsqrt.diag_s8_m[3]``              ``u_factor.u_rsqrt.diag_s9_product_low[18]``
+10     50         489.8     ``u_factor.u_rsqrt.diag_s9_product_high[0]``   ``u_factor.u_rsqrt.diag_s10_t3[12]``
+11     65         490.0     ``u_factor.u_rsqrt.diag_s10_t3[0]``            ``u_factor.u_rsqrt.diag_s11_product_low[16]``
+12     34         489.8     ``u_factor.u_rsqrt.diag_s11_product_low[14]``  ``u_factor.u_rsqrt.diag_s12_y1[12]``
+13     49         488.8     ``u_factor.u_rsqrt.diag_s12_y1[11]``           ``u_factor.u_cholesky.diag_s13_product_high[22]``
+14     26         490.5     ``u_factor.u_cholesky.diag_s13_z[2]``          ``u_factor.u_cholesky.diag_s14_round[29]``
+15     76         487.5     ``u_factor.u_lane_1.round_re_q[23]``           ``u_factor.u_cholesky.wr_data[43]``
+=====  =========  ========  =============================================  =================================================
 
-Register names are shown without the synthesis suffix (``$_DFF_P_``). Every
-stage meets setup, but the worst slacks spread over 293.9 ps, from 19.8 ps
-at stage 13 to 313.7 ps at stage 8, so the check fails. The stages that hold
-a full multiply (7, 9, 11 and 13) are left with 20 to 60 ps, while the
-stages that only round or subtract after them (8, 10 and 12) keep 245 to
-314 ps. To balance the path, part of each multiply must move into the
-rounding stage that follows it, which changes the RTL but not the path's 16
-cycles. One register of stage 7 (``diag_s7_square[1]``) has no timed path,
-because bit 1 of a square is always 0 and synthesis tied it.
+Register names are shown without the synthesis suffix (``$_DFF_P_``). The
+worst slacks lie between 487.5 ps (stage 15) and 535.4 ps (stage 3), a spread
+of 47.9 ps, so the check passes. Run 003's layout had spread 295.8 ps, with
+the four multiply stages at 34 to 50 ps. Three changes closed it, each
+recorded in run 004: every multiply was split into two half products that
+the next stage adds, the covariance store registers each channel's word after
+the macro select instead of at each macro, and the layout constraints give
+all 16 stages a budget of 550 ps. Stage 15 takes its worst path from a lane's
+rounding register, because the scaling and the update share the write
+request with the diagonal.
 
 Latency of the netlist
 ----------------------
