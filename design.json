@@ -73,7 +73,8 @@
    "+test=framing",
    "+test=resets",
    "+test=backpressure",
-   "+test=saturation"
+   "+test=saturation",
+   "+test=settings"
   ],
   "timescale": "1ns/1ps"
  },

@@ -209,7 +209,11 @@ register write during an occasion or a pass    The running occasion keeps its co
                                                the write applies from the next
                                                occasion.
 register write of a setting in the same cycle  The copy takes the value before the
-as the occasion's first beat                   write.
+as the occasion's first beat                   write. At the ports: a write whose
+                                               ``reg_ack`` rose before the first
+                                               beat applies to this occasion, one
+                                               whose ``reg_req`` rose after it to
+                                               the next; in between, either.
 read of a counter in the cycle it counts       Either value; the order is free.
 write 1 to a flag in the cycle it is set       The flag stays set.
 estimate arriving with no valid factor         ``est_tready`` is low; it waits.

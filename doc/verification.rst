@@ -51,6 +51,11 @@ run                            covers
 ``test=saturation``            residual, factor and output saturation, clamped pivots,
                                groups of 1, 7 and 9 beats, an inactive subband (S4, S5),
                                flag clearing
+``test=settings``              a write of the active subbands or the whitening shift in
+                               each of eleven one-symbol occasions, requested 1 to 30
+                               cycles after the first beat (the running occasion keeps
+                               its copy) or acknowledged just before it (the occasion
+                               takes the new value)
 =============================  ===========================================================
 
 Throughput figures
@@ -108,6 +113,8 @@ What the bench does not check
   counters stopping at 65,535.
 - Events timed to the same cycle across clock domains: a setting written as
   an occasion's first beat arrives, a flag cleared in the cycle it is set.
+  The cycle in which a write lands is not seen at the ports, so the settings
+  run places no first beat between ``reg_req`` rising and ``reg_ack`` rising.
 - A disabled marker with no occasion in progress, and a stray beat after a
   dropped symbol.
 - Resets shorter than the minimum lengths.
@@ -144,7 +151,14 @@ Known weaknesses
   coverage and mutants in it are expected to survive.
 - Mutants: a first draw at commit a0a5446 (two lanes) left two survivors, the occasion
   admission condition in the SRS receiver and bit 14 of a 16-bit counter's
-  increment, which no run of this length reaches.
+  increment, which no run of this length reaches. The settings run now
+  catches the first of them, so only the counter bit survives the draw.
+- The SRS receiver hands the copied active subbands and whitening shift to
+  the sequencer 16 cycles after an occasion's first beat. That handover is
+  exercised only where an occasion follows the previous one's last beat
+  within about 7 cycles, which the settings run reaches by its timing, not
+  by design: a copy with the handover moved to the first beat failed only
+  there.
 - The RTL's own assertions are disabled until the synchronized reset is
   known and high; from a random two-state start they can still fire in the
   first three cycles, before the reset reaches them.

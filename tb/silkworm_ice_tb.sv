@@ -208,6 +208,7 @@ module silkworm_ice_tb;
   srs_symbol srs_current = null;
   int srs_beat = 0;
   bit srs_holding = 0;
+  bit srs_hold = 0;
   bit srs_count_stalls = 0;
   longint srs_stall_cycles = 0;
   longint srs_beats_accepted = 0;
@@ -231,9 +232,14 @@ module silkworm_ice_tb;
   initial forever begin
     bit present;
     @(negedge clk);
-    if (srs_current == null && srs_queue.size() > 0) begin
-      srs_current = srs_queue.pop_front();
-      srs_beat = 0;
+
+    // Keep the hold in an if of its own. Verilator 5.046 drops the null test
+    // from a three-term condition with it, and then starts a symbol every cycle.
+    if (!srs_hold) begin
+      if (srs_current == null && srs_queue.size() > 0) begin
+        srs_current = srs_queue.pop_front();
+        srs_beat = 0;
+      end
     end
     present = 0;
     if (srs_current != null) present = srs_holding || !srs_rng.chance(srs_current.gap_per_mille);
@@ -248,6 +254,7 @@ module silkworm_ice_tb;
         if (srs_beat == 0) begin
           srs_current.started = 1;
           srs_current.start_cycle = cycle + 1;
+          srs_current.start_ns = $realtime / 1ns + clk_period_ns / 2.0;
         end
         srs_beat++;
         if (srs_beat == srs_current.beats) begin
@@ -743,7 +750,8 @@ module silkworm_ice_tb;
     return sym;
   endfunction
 
-  task automatic enqueue_symbol(srs_symbol sym);
+  // Queue a symbol that the block will see with the given settings at its first beat
+  task automatic enqueue_symbol_as(srs_symbol sym, settings_t current);
     bit first;
     ice_factor made;
     if (sym.shape == SHAPE_HEADLESS) begin
@@ -751,7 +759,7 @@ module silkworm_ice_tb;
       srs_queue.push_back(sym);
       return;
     end
-    sym.outcome = receiver.symbol(sym.marker, sym.well_formed(), sym.shape == SHAPE_STRAY, shadow, sym, first, made);
+    sym.outcome = receiver.symbol(sym.marker, sym.well_formed(), sym.shape == SHAPE_STRAY, current, sym, first, made);
     sym.first_of_occasion = first;
     sym.made = made;
     if (made != null) begin
@@ -763,6 +771,10 @@ module silkworm_ice_tb;
       note($sformatf("SRS symbol %0d queued, residual peaks %0d %0d %0d %0d", sym.number,
                      receiver.last_residuals.peak[0], receiver.last_residuals.peak[1],
                      receiver.last_residuals.peak[2], receiver.last_residuals.peak[3]));
+  endtask
+
+  task automatic enqueue_symbol(srs_symbol sym);
+    enqueue_symbol_as(sym, shadow);
   endtask
 
   task automatic wait_symbol(srs_symbol sym);
@@ -1615,6 +1627,140 @@ module silkworm_ice_tb;
     finish_checks();
   endtask
 
+  // Settings written near the first beats of one-symbol occasions. The ports
+  // show only that a write lands after reg_req rises and before reg_ack rises,
+  // so no first beat is placed between the two, which also keeps the write in
+  // the first beat's own cycle out of the sweep.
+  localparam int SETTINGS_OCCASIONS = 11;
+
+  // Release the held SRS source so that the first beat transfers at first_ns
+  task automatic release_first_beat(srs_symbol sym, real first_ns);
+    @(posedge clk);
+    while ($realtime / 1ns + 1.5 * clk_period_ns < first_ns) @(posedge clk);
+    srs_hold = 0;
+    wait_started(sym);
+  endtask
+
+  // Write a setting offset cycles after the first beat of sym
+  task automatic write_after_first_beat(srs_symbol sym, srs_symbol previous, int offset, bit [7:0] address,
+                                        bit [31:0] value);
+    reg_command command = make_command(1, address, value);
+    real earliest_ns;
+    real request_ns;
+    real first_ns;
+    real measured;
+
+    // Wait for the last beats of the previous symbol
+    if (previous != null) begin
+      wait_started(previous);
+      while (cycle < previous.start_cycle + longint'(BEATS_PER_SYMBOL) - 200) @(posedge clk);
+    end
+    @(posedge cfg_clk);
+    earliest_ns = $realtime / 1ns + 3.0 * clk_period_ns;
+    if (previous != null && previous.start_ns + real'(BEATS_PER_SYMBOL) * clk_period_ns > earliest_ns)
+      earliest_ns = previous.start_ns + real'(BEATS_PER_SYMBOL) * clk_period_ns;
+
+    // Plan the request on a cfg_clk edge and the first beat offset cycles ahead of it
+    request_ns = $realtime / 1ns + cfg_period_ns / 2.0;
+    while (request_ns - real'(offset) * clk_period_ns < earliest_ns) request_ns += cfg_period_ns;
+    first_ns = request_ns - real'(offset) * clk_period_ns;
+    fork
+      release_first_beat(sym, first_ns);
+      begin
+        while ($realtime / 1ns + cfg_period_ns < request_ns) @(posedge cfg_clk);
+        reg_access(command);
+      end
+    join
+    if (command.aborted) mismatch($sformatf("write of register %h was abandoned", address));
+    shadow = with_setting(shadow, address, value);
+
+    // Check the bench's own timing, which the expectation rests on
+    measured = (command.request_ns - sym.start_ns) / clk_period_ns;
+    if (measured < 0.5)
+      mismatch($sformatf("reg_req rose %0.2f cycles after the first beat, planned %0d", measured, offset));
+    note($sformatf("register %h written with %h, requested %0.2f cycles after the first beat of symbol %0d, %0d cycles after the previous symbol",
+                   address, value, measured, sym.number,
+                   previous == null ? -1 : int'(sym.start_cycle - previous.done_cycle)));
+  endtask
+
+  // Write a setting and send the first beat of sym once reg_ack is high
+  task automatic write_before_first_beat(srs_symbol sym, srs_symbol previous, bit [7:0] address, bit [31:0] value);
+    reg_command command = make_command(1, address, value);
+    real ack_seen_ns = 0.0;
+    if (previous != null) wait_symbol(previous);
+    fork
+      reg_access(command);
+      begin
+        do @(posedge clk); while (reg_ack !== 1'b1);
+        ack_seen_ns = $realtime / 1ns;
+        srs_hold = 0;
+        wait_started(sym);
+      end
+    join
+    if (command.aborted) mismatch($sformatf("write of register %h was abandoned", address));
+    shadow = with_setting(shadow, address, value);
+    note($sformatf("register %h written with %h, first beat of symbol %0d %0.2f cycles after reg_ack was seen high",
+                   address, value, sym.number, (sym.start_ns - ack_seen_ns) / clk_period_ns));
+  endtask
+
+  // One write in each occasion, alternately of the active subbands and the
+  // whitening shift, with the previous factor checked while the next occasion streams
+  task automatic test_settings();
+    int request_offsets[SETTINGS_OCCASIONS] = '{0, 1, 2, 3, 5, 7, 10, 14, 20, 30, 0};
+    bit [3:0] masks[6] = '{4'h5, 4'h3, 4'h6, 4'hE, 4'hB, 4'h1};
+    settings_t s;
+    settings_t copy;
+    srs_scene scene;
+    srs_symbol sym;
+    srs_symbol previous = null;
+    bit [7:0] address;
+    bit [31:0] value;
+    int shift;
+    watchdog_cycles = 340000;
+    s = random_settings(1'(rng.range(0, 1)), 1, 4'hF);
+    s.scale = (2 << 8) | residual_shift(s);
+    power_on_reset();
+    check_reset_values();
+    load_settings(s);
+    scene = new(rng);
+    for (int b = 0; b < SUBBANDS; b++) scene.set_peak(b, real'(rng.range(600, 1800)), s);
+    est_auto_subbands = 4'hF;
+    est_amplitude = 2500;
+    est_gap_per_mille = 20;
+    wht_ready_per_mille = 900;
+    est_auto = 1;
+    for (int i = 0; i < SETTINGS_OCCASIONS; i++) begin
+      if (i % 2 == 0) begin
+        address = REG_OCCASION;
+        value = 32'(masks[i / 2]);
+      end else begin
+        address = REG_SCALE;
+        do shift = rng.range(0, 5); while (shift == whitening_shift(shadow));
+        value = 32'((shift << 8) | residual_shift(shadow));
+      end
+
+      // The model takes the new value only where the write is acknowledged first
+      copy = request_offsets[i] == 0 ? with_setting(shadow, address, value) : shadow;
+      srs_hold = 1;
+      sym = make_symbol(1, scene, copy, 0.7 + 0.3 * real'(rng.range(0, 1000)) / 1000.0, 0);
+      enqueue_symbol_as(sym, copy);
+      if (request_offsets[i] == 0) write_before_first_beat(sym, previous, address, value);
+      else write_after_first_beat(sym, previous, request_offsets[i], address, value);
+      note($sformatf("occasion %0d runs with active subbands %b and Y=%0d", i, active_subbands(copy),
+                     whitening_shift(copy)));
+      if (previous != null) wait_factor(previous.made, 40000);
+      previous = sym;
+    end
+    wait_symbol(previous);
+    wait_factor(previous.made, 40000);
+    repeat (4000) @(posedge clk);
+    est_auto = 0;
+    wait_drain(30000);
+    for (int a = int'(REG_CTRL); a <= int'(REG_SCALE); a++)
+      reg_expect(8'(a), setting_value(shadow, 8'(a)), "interface, Register map");
+    finish_checks();
+  endtask
+
   task automatic run_test();
     int seed = 1;
     void'($value$plusargs("seed=%d", seed));
@@ -1626,6 +1772,7 @@ module silkworm_ice_tb;
       "resets": test_resets();
       "backpressure": test_backpressure();
       "saturation": test_saturation();
+      "settings": test_settings();
       default: mismatch($sformatf("unknown test %s", test_name));
     endcase
   endtask
