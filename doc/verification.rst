@@ -152,7 +152,11 @@ Known weaknesses
 - Mutants: a first draw at commit a0a5446 (two lanes) left two survivors, the occasion
   admission condition in the SRS receiver and bit 14 of a 16-bit counter's
   increment, which no run of this length reaches. The settings run now
-  catches the first of them, so only the counter bit survives the draw.
+  catches the first of them. The draw of run 005 (frozen RTL) leaves the
+  counter bit and one more: the write clock of one covariance macro
+  inverted. The macro then writes half a cycle later, which no legal
+  stimulus can see, because the store never reads and writes one word in
+  the same cycle; only timing would show it, and no bench run looks.
 - The SRS receiver hands the copied active subbands and whitening shift to
   the sequencer 16 cycles after an occasion's first beat. That handover is
   exercised only where an occasion follows the previous one's last beat
