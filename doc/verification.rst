@@ -154,7 +154,7 @@ Known weaknesses
   increment, which no run of this length reaches. The settings run now
   catches the first of them. The draw of run 005 (frozen RTL) leaves the
   counter bit and one more: the write clock of one covariance macro
-  inverted. The macro then writes half a cycle later, which no legal
+  inverted. The macro then writes half a cycle early, which no legal
   stimulus can see, because the store never reads and writes one word in
   the same cycle; only timing would show it, and no bench run looks.
 - The SRS receiver hands the copied active subbands and whitening shift to

@@ -44,7 +44,7 @@ the own checks' result lines: scan shift, the four-state check, cell shares,
 stage slack, netlist latencies, clock report and floorplan check all pass.
 Coverage is 99.5% of lines and 98.9% of branches. The mutant draw caught 29
 of 30 and 19 of 20; the survivors are bit 14 of a counter's increment and the
-inverted write clock of one covariance macro, which writes half a cycle late
+inverted write clock of one covariance macro, which writes half a cycle early
 where no legal stimulus can see it (``doc/verification.rst``).
 
 Global routing ended with 41 gcell edges one track over the adjusted
