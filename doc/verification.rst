@@ -130,7 +130,9 @@ engine on nine kinds of subband, comparing the whole store and the pivot
 flags, and measuring each pivot's diagonal path on the store ports (16 cycles
 counting both ends); and the whitener, with vectors 68 cycles apart and two
 in flight (R6). ``make unit-benches-faults`` plants one fault for each bench
-in a copy of the RTL and expects it to fail.
+in a copy of the RTL and expects it to fail, and runs the factor bench on
+the RTL against a diagonal-path limit of 15 cycles (``+diagonal_limit=15``),
+where the 16-cycle check must fail by itself.
 
 The own checks of the layout and the RTL are ``make scan-sim``, ``xcheck``,
 ``cell-shares``, ``stage-slack`` and ``latency-sim``; each has a ``-bad``
@@ -139,9 +141,9 @@ target that must fail.
 Known weaknesses
 ----------------
 
-- The factor bench's 16-cycle check has not been seen to fail by itself: the
-  planted fault that moved the diagonal write one stage late was caught first
-  by the bit-exact comparison and a store assertion.
+- The planted fault that moves the diagonal write one stage late is caught
+  first by the bit-exact comparison and a store assertion; the 16-cycle
+  check is seen to fail by itself only against the tightened limit.
 - The sequence generator's planted fault (a modulo add off by one) showed only
   in the K = 2 symbols.
 

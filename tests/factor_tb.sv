@@ -364,6 +364,7 @@ module factor_tb;
   // write of entry (i, i); the pivot read is the first read of its word after the write before
   // it, the earliest read that can see the updated pivot.
   int longest_path;
+  int diagonal_limit = DIAGONAL_LIMIT;
 
   function automatic void check_diagonal_paths(string label);
     int paths = 0;
@@ -397,14 +398,14 @@ module factor_tb;
         length = int'(last_write - pivot_read) + 1;
         paths++;
         if (length > longest_path) longest_path = length;
-        if (length > DIAGONAL_LIMIT) begin
+        if (length > diagonal_limit) begin
           fail($sformatf("%s: subband %0d pivot %0d: diagonal path %0d cycles (read %0d, write %0d)",
                          label, b, i, length, pivot_read - start_cycle, last_write - start_cycle));
         end
       end
     end
     $display("factor: %s: %0d diagonal paths, longest %0d cycles read to write inclusive (limit %0d)",
-             label, paths, longest_path, DIAGONAL_LIMIT);
+             label, paths, longest_path, diagonal_limit);
   endfunction
 
   // Factor the loaded subbands and check the flags, the store and the diagonal paths
@@ -672,6 +673,10 @@ module factor_tb;
     string kinds[SUBBANDS];
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("test=%s", test_name)) test_name = "factor";
+    // Take a tighter limit only to see the diagonal-path check fail by itself
+    if ($value$plusargs("diagonal_limit=%d", diagonal_limit)) begin
+      $display("factor: diagonal path limit %0d cycles", diagonal_limit);
+    end
     void'($urandom(seed));
     $display("factor: test %s, seed %0d", test_name, seed);
 

@@ -44,7 +44,7 @@ unit-whiten: $(UNIT_BUILD)/factor/Vfactor_tb
 	@$(call unit_pass,$(UNIT_BUILD)/whiten.log)
 
 # Each planted fault must turn its bench to BENCH FAIL
-unit-benches-faults:
+unit-benches-faults: $(UNIT_BUILD)/factor/Vfactor_tb
 	@mkdir -p $(FAULTS)
 	@echo "unit-benches-faults: sequence generator with a wrong modulo reduction"
 	@sed -e '$(ZC_GEN_FAULT)' rtl/ice_zc_gen.sv > $(FAULTS)/ice_zc_gen.sv
@@ -58,4 +58,8 @@ unit-benches-faults:
 	@$(call unit_build,factor_tb,$(FAULTS)/factor,$(subst rtl/ice_cholesky.sv,$(FAULTS)/ice_cholesky.sv,$(FACTOR_FILES)))
 	@$(call unit_run,factor_tb,$(FAULTS)/factor,+test=factor +seed=1,$(FAULTS)/factor.log)
 	@grep -q '^BENCH FAIL' $(FAULTS)/factor.log
+	@echo "unit-benches-faults: factor engine against a diagonal-path limit of 15 cycles"
+	@$(call unit_run,factor_tb,$(UNIT_BUILD)/factor,+test=factor +seed=1 +diagonal_limit=15,$(FAULTS)/factor_limit.log)
+	@grep -q '^BENCH FAIL' $(FAULTS)/factor_limit.log
+	@grep -q 'diagonal path 16 cycles' $(FAULTS)/factor_limit.log
 	@echo "unit-benches-faults: PASS, every fault was caught"
