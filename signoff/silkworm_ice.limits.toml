@@ -93,3 +93,8 @@ max = 0
 figure = "cov_lane_cycles_per_symbol"
 value = "bench_cov_cycles_per_symbol * bench_cov_lanes"
 max = 9248
+
+# Outline, fixed at RTL freeze: a die of 199.584 x 142.560 um at 1.4:1
+[[goal]]
+figure = "die_area_um2"
+max = 28453
