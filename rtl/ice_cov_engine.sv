@@ -78,7 +78,8 @@ module ice_cov_engine
   logic [1:0]             subband_stage_q [4];
   logic [3:0]             first_stage_q;
   logic                   read_q;
-  logic [4:0]             exponent_q;
+  logic [4:0]             exponent_re_q;
+  logic [4:0]             exponent_im_q;
   logic [4:0]             old_shift_q;
   logic                   old_zero_q;
 
@@ -231,7 +232,9 @@ module ice_cov_engine
 
   // Look up the subband exponent and rescale
   always_ff @(posedge clk) begin
-    exponent_q <= exponent_table_q[subband_stage_q[2]];
+    // Keep one copy of the exponent for each half of the shifters (run 006)
+    exponent_re_q <= exponent_table_q[subband_stage_q[2]];
+    exponent_im_q <= exponent_table_q[subband_stage_q[2]];
     old_shift_q <= (first_stage_q[3] && !pass_first_q) ? rescale_table_q[subband_stage_q[3]] : 5'd0;
     old_zero_q <= first_stage_q[3] && pass_first_q;
   end
@@ -260,15 +263,16 @@ module ice_cov_engine
   // Lanes
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     ice_cov_lane u_lane (
-      .clk       (gated_clk),
-      .vector    (held_vector_q),
-      .select_i  (select_i_q[lane]),
-      .select_j  (select_j_q[lane]),
-      .exponent  (exponent_q),
-      .old_entry (old_entry[lane]),
-      .old_shift (old_shift_q),
-      .entry     (lane_entry[lane]),
-      .saturated (lane_saturated[lane])
+      .clk         (gated_clk),
+      .vector      (held_vector_q),
+      .select_i    (select_i_q[lane]),
+      .select_j    (select_j_q[lane]),
+      .exponent_re (exponent_re_q),
+      .exponent_im (exponent_im_q),
+      .old_entry   (old_entry[lane]),
+      .old_shift   (old_shift_q),
+      .entry       (lane_entry[lane]),
+      .saturated   (lane_saturated[lane])
     );
   end
 

@@ -7,7 +7,8 @@ module ice_cov_lane
   input  logic [VEC_BITS-1:0] vector,
   input  logic [3:0]          select_i,
   input  logic [3:0]          select_j,
-  input  logic [4:0]          exponent,
+  input  logic [4:0]          exponent_re,
+  input  logic [4:0]          exponent_im,
   input  logic [31:0]         old_entry,
   input  logic [4:0]          old_shift,
   output logic [31:0]         entry,
@@ -102,8 +103,8 @@ module ice_cov_lane
   end
 
   // Shift by the subband exponent
-  assign scaled_re = shift_round(sum_re_q, exponent);
-  assign scaled_im = shift_round(sum_im_q, exponent);
+  assign scaled_re = shift_round(sum_re_q, exponent_re);
+  assign scaled_im = shift_round(sum_im_q, exponent_im);
 
   always_ff @(posedge clk) begin
     quotient_re_q <= scaled_re[25:1];

@@ -31,6 +31,7 @@ module ice_ctrl
   output logic                     factor_start,
   output logic [SUBBANDS-1:0]      fac_active,
   output logic [2:0]               fac_wht_shift,
+  output logic [1:0][2:0]          fac_lane_shift,
   output logic                     whiten_enable,
   output logic                     factor_parity,
   input  logic                     factor_busy,
@@ -194,6 +195,14 @@ module ice_ctrl
     if (state_q == FACTOR_OWN && !pass_busy) begin
       fac_active <= pass_active_q;
       fac_wht_shift <= pass_wht_shift_q;
+    end
+  end
+
+  // Copy the whitening shift for each factor lane
+  // A copy sits beside each lane's prescaler, so that no buffer tree spans the die (run 006).
+  always_ff @(posedge clk) begin
+    if (state_q == FACTOR_OWN && !pass_busy) begin
+      fac_lane_shift <= {2{pass_wht_shift_q}};
     end
   end
 

@@ -24,8 +24,8 @@ module ice_despread
   input  logic [4:0]           occ_res_shift,
 
   input  logic                 seq_valid,
-  input  logic [11:0]          seq_re,
-  input  logic [11:0]          seq_im,
+  input  logic [1:0][11:0]     seq_re,
+  input  logic [1:0][11:0]     seq_im,
   output logic                 seq_take,
 
   output logic                 res_wr_valid,
@@ -170,15 +170,10 @@ module ice_despread
   end
 
   // Carry the beat flags beside the products
-  logic signed [11:0] sample_re;
-  logic signed [11:0] sample_im;
   logic [2:0]         product_pair;
   logic               product_open;
   logic               product_close;
   logic               product_flush;
-
-  assign sample_re = seq_re;
-  assign sample_im = seq_im;
 
   always_ff @(posedge gated_clk) begin
     if (in_valid) begin
@@ -198,6 +193,8 @@ module ice_despread
   logic [4:0]       group_shift;
 
   for (genvar j = 0; j < 2; j++) begin : g_port
+    logic signed [11:0]          sample_re;
+    logic signed [11:0]          sample_im;
     logic signed [15:0]          x_re;
     logic signed [15:0]          x_im;
     logic signed [27:0]          product_rr;
@@ -215,6 +212,8 @@ module ice_despread
     logic [33:0]                 final_re;
     logic [33:0]                 final_im;
 
+    assign sample_re = seq_re[j];
+    assign sample_im = seq_im[j];
     assign x_re = in_data[32*j +: 16];
     assign x_im = in_data[32*j+16 +: 16];
 

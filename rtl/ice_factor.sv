@@ -11,6 +11,7 @@ module ice_factor
   input  logic                      factor_start,
   input  logic [SUBBANDS-1:0]       fac_active,
   input  logic [2:0]                fac_wht_shift,
+  input  logic [1:0][2:0]           fac_lane_shift,
   input  logic                      whiten_enable,
   input  logic                      factor_parity,
   output logic                      factor_busy,
@@ -98,7 +99,7 @@ module ice_factor
   logic [1:0][31:0]                 scale_result;
   logic [1:0]                       scale_saturated;
   logic [1:0]                       v_saturated;
-  logic [3:0]                       prescale_shift;
+  logic [1:0][3:0]                  prescale_shift;
 
   logic [RECIPROCALS-1:0][18:0]     reciprocal_q;
   logic [18:0]                      reciprocal_value;
@@ -228,7 +229,8 @@ module ice_factor
   end
 
   assign fac_rd_en = cholesky_rd_en | whiten_rd_en;
-  assign prescale_shift = 4'd7 + {1'b0, fac_wht_shift};
+  assign prescale_shift[0] = 4'd7 + {1'b0, fac_lane_shift[0]};
+  assign prescale_shift[1] = 4'd7 + {1'b0, fac_lane_shift[1]};
 
   ice_factor_lane u_lane_0 (
     .clk              (gated_clk),
@@ -237,7 +239,7 @@ module ice_factor
     .operand_b_re     (operand_b_re[0]),
     .operand_b_im     (operand_b_im[0]),
     .scale_shift      (scale_shift[0]),
-    .prescale_shift   (prescale_shift),
+    .prescale_shift   (prescale_shift[0]),
     .acc_operand      (acc_operand[0]),
     .acc_next         (acc_next[0]),
     .update_old       (update_old[0]),
@@ -255,7 +257,7 @@ module ice_factor
     .operand_b_re     (operand_b_re[1]),
     .operand_b_im     (operand_b_im[1]),
     .scale_shift      (scale_shift[1]),
-    .prescale_shift   (prescale_shift),
+    .prescale_shift   (prescale_shift[1]),
     .acc_operand      (acc_operand[1]),
     .acc_next         (acc_next[1]),
     .update_old       (update_old[1]),

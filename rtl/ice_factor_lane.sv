@@ -38,7 +38,8 @@ module ice_factor_lane (
   logic signed [31:0] product_ii_q;
   logic signed [31:0] product_ri_q;
   logic signed [32:0] product_ir_q;
-  logic [4:0]         shift_qq;
+  logic [4:0]         shift_re_qq;
+  logic [4:0]         shift_im_qq;
 
   logic signed [33:0] round_re_q;
   logic signed [33:0] round_im_q;
@@ -116,7 +117,10 @@ module ice_factor_lane (
     product_ii_q <= 32'(a_im_q) * 32'(b_im_q);
     product_ri_q <= 32'(a_re_q) * 32'(b_im_q);
     product_ir_q <= 33'(a_im_q) * 33'(b_re_q);
-    shift_qq <= shift_q;
+    // Copy the shift for each rounding
+    // Each copy drives half the shifters, so that the select needs no buffer tree (run 006).
+    shift_re_qq <= shift_q;
+    shift_im_qq <= shift_q;
   end
 
   // Accumulate acc - conj(a) * b; a factor update starts from 2^13
@@ -130,9 +134,9 @@ module ice_factor_lane (
 
   // Round the scaling
   always_ff @(posedge clk) begin
-    round_re_q <= scale_round(product_rr_q, shift_qq);
-    round_im_q <= scale_round(product_ir_q, shift_qq);
-    shift_qqq <= shift_qq;
+    round_re_q <= scale_round(product_rr_q, shift_re_qq);
+    round_im_q <= scale_round(product_ir_q, shift_im_qq);
+    shift_qqq <= shift_re_qq;
   end
 
   // Narrow the scaling and the update

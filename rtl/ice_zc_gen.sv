@@ -3,24 +3,24 @@
 module ice_zc_gen
   import ice_sine_table::*;
 (
-  input  logic            clk,
-  input  logic            rst_n,
-  input  logic            test_en,
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             test_en,
 
-  input  logic            beat_valid,
-  input  logic            beat_first,
+  input  logic             beat_valid,
+  input  logic             beat_first,
 
-  input  logic            occ_comb4,
-  input  logic [10:0]     occ_zc_len,
-  input  logic [23:0]     occ_zc_scale,
-  input  logic [10:0]     occ_zc_root,
-  input  logic [1:0][3:0] occ_hyp_shift,
-  input  logic            occ_hyp_sel,
+  input  logic             occ_comb4,
+  input  logic [10:0]      occ_zc_len,
+  input  logic [23:0]      occ_zc_scale,
+  input  logic [10:0]      occ_zc_root,
+  input  logic [1:0][3:0]  occ_hyp_shift,
+  input  logic             occ_hyp_sel,
 
-  input  logic            seq_take,
-  output logic            seq_valid,
-  output logic [11:0]     seq_re,
-  output logic [11:0]     seq_im
+  input  logic             seq_take,
+  output logic             seq_valid,
+  output logic [1:0][11:0] seq_re,
+  output logic [1:0][11:0] seq_im
 );
 
   // round(2^32 / 12), the ramp of one cyclic shift at comb size 4
@@ -105,6 +105,7 @@ module ice_zc_gen
   // Step the quadratic phase and the ramp
   logic [10:0] phase_step;
   logic [10:0] phase;
+  logic [10:0] product_phase;
   logic [31:0] ramp;
 
   always_ff @(posedge gated_clk) begin
@@ -117,11 +118,15 @@ module ice_zc_gen
     end
   end
 
+  // Keep a copy of the phase for the conversion multiply
+  // The copy takes the multiply's loads off the accumulator loop (run 006).
   always_ff @(posedge gated_clk) begin
     if (restart) begin
       phase <= 11'd0;
+      product_phase <= 11'd0;
     end else if (stepped) begin
       phase <= add_mod(phase, phase_step, length);
+      product_phase <= add_mod(phase, phase_step, length);
     end
   end
 
@@ -130,7 +135,7 @@ module ice_zc_gen
 
   always_ff @(posedge gated_clk) begin
     if (phased) begin
-      conversion <= 32'(phase * scale);
+      conversion <= 32'(product_phase * scale);
     end
   end
 
@@ -162,13 +167,16 @@ module ice_zc_gen
   end
 
   // Apply the quadrant signs
-  always_ff @(posedge gated_clk) begin
-    if (restart) begin
-      seq_re <= {1'b0, quarter_sine(8'd255)};
-      seq_im <= {1'b0, quarter_sine(8'd0)};
-    end else if (read_second) begin
-      seq_im <= turn[9] ? -{1'b0, sine_magnitude} : {1'b0, sine_magnitude};
-      seq_re <= (turn[9] ^ turn[8]) ? -{1'b0, cosine_magnitude} : {1'b0, cosine_magnitude};
+  // Each of the despreader's two ports gets its own copy of the sample (run 006).
+  for (genvar copy = 0; copy < 2; copy++) begin : g_sample
+    always_ff @(posedge gated_clk) begin
+      if (restart) begin
+        seq_re[copy] <= {1'b0, quarter_sine(8'd255)};
+        seq_im[copy] <= {1'b0, quarter_sine(8'd0)};
+      end else if (read_second) begin
+        seq_im[copy] <= turn[9] ? -{1'b0, sine_magnitude} : {1'b0, sine_magnitude};
+        seq_re[copy] <= (turn[9] ^ turn[8]) ? -{1'b0, cosine_magnitude} : {1'b0, cosine_magnitude};
+      end
     end
   end
 

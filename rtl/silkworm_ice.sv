@@ -106,8 +106,8 @@ module silkworm_ice
   // sequence samples
   logic                     seq_take;
   logic                     seq_valid;
-  logic [11:0]              seq_re;
-  logic [11:0]              seq_im;
+  logic [1:0][11:0]         seq_re;
+  logic [1:0][11:0]         seq_im;
 
   // residual writes
   logic                     res_wr_valid;
@@ -160,6 +160,7 @@ module silkworm_ice
   logic                     factor_start;
   logic [3:0]               fac_active;
   logic [2:0]               fac_wht_shift;
+  logic [1:0][2:0]          fac_lane_shift;
   logic                     whiten_enable;
   logic                     factor_parity;
   logic                     factor_busy;
@@ -417,6 +418,7 @@ module silkworm_ice
     .factor_start     (factor_start),
     .fac_active       (fac_active),
     .fac_wht_shift    (fac_wht_shift),
+    .fac_lane_shift   (fac_lane_shift),
     .whiten_enable    (whiten_enable),
     .factor_parity    (factor_parity),
     .factor_busy      (factor_busy),
@@ -507,6 +509,7 @@ module silkworm_ice
     .factor_start     (factor_start),
     .fac_active       (fac_active),
     .fac_wht_shift    (fac_wht_shift),
+    .fac_lane_shift   (fac_lane_shift),
     .whiten_enable    (whiten_enable),
     .factor_parity    (factor_parity),
     .factor_busy      (factor_busy),

@@ -120,6 +120,7 @@ module factor_tb;
     .factor_start     (factor_start),
     .fac_active       (fac_active),
     .fac_wht_shift    (fac_wht_shift),
+    .fac_lane_shift   ({2{fac_wht_shift}}),
     .whiten_enable    (whiten_enable),
     .factor_parity    (factor_parity),
     .factor_busy      (factor_busy),

@@ -9,20 +9,20 @@ module zc_gen_tb;
 
   localparam int SAMPLE_DELAY = 7;
 
-  logic            clk = 1'b0;
-  logic            rst_n = 1'b0;
-  logic            beat_valid = 1'b0;
-  logic            beat_first = 1'b0;
-  logic            occ_comb4 = 1'b0;
-  logic [10:0]     occ_zc_len = '0;
-  logic [23:0]     occ_zc_scale = '0;
-  logic [10:0]     occ_zc_root = '0;
-  logic [1:0][3:0] occ_hyp_shift = '0;
-  logic            occ_hyp_sel = 1'b0;
-  logic            seq_take = 1'b0;
-  logic            seq_valid;
-  logic [11:0]     seq_re;
-  logic [11:0]     seq_im;
+  logic             clk = 1'b0;
+  logic             rst_n = 1'b0;
+  logic             beat_valid = 1'b0;
+  logic             beat_first = 1'b0;
+  logic             occ_comb4 = 1'b0;
+  logic [10:0]      occ_zc_len = '0;
+  logic [23:0]      occ_zc_scale = '0;
+  logic [10:0]      occ_zc_root = '0;
+  logic [1:0][3:0]  occ_hyp_shift = '0;
+  logic             occ_hyp_sel = 1'b0;
+  logic             seq_take = 1'b0;
+  logic             seq_valid;
+  logic [1:0][11:0] seq_re;
+  logic [1:0][11:0] seq_im;
 
   ice_zc_gen dut (
     .clk           (clk),
@@ -75,9 +75,14 @@ module zc_gen_tb;
     if (seq_valid !== 1'b1) begin
       fail($sformatf("cycle %0d: %s: seq_valid low for s(%0d)", cycle, when, take_count));
     end
-    else if ($signed(seq_re) != want_re || $signed(seq_im) != want_im) begin
-      fail($sformatf("cycle %0d: %s: s(%0d) is (%0d, %0d), model (%0d, %0d)", cycle, when, take_count,
-                     $signed(seq_re), $signed(seq_im), want_re, want_im));
+    else begin
+      // Check both copies, one for each port of the despreader
+      for (int copy = 0; copy < 2; copy++) begin
+        if ($signed(seq_re[copy]) != want_re || $signed(seq_im[copy]) != want_im) begin
+          fail($sformatf("cycle %0d: %s: copy %0d of s(%0d) is (%0d, %0d), model (%0d, %0d)", cycle, when, copy,
+                         take_count, $signed(seq_re[copy]), $signed(seq_im[copy]), want_re, want_im));
+        end
+      end
     end
   endfunction
 
