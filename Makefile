@@ -10,6 +10,7 @@ include tools/checks.mk
 include tools/equiv.mk
 include flow/own.mk
 include flow/stage.mk
+include flow/fanout.mk
 include tests/tests.mk
 
 SIGNOFF_CONFIG := signoff/silkworm_ice.toml
