@@ -475,6 +475,10 @@ whose sum is taken in the next stage, and the layout constraints give every
 stage a budget of 550 ps, to which synthesis and the layout flow build it.
 Sign-off times these paths against the clock alone.
 
+Synthesis and repair choose each cell's threshold-voltage flavour by slack.
+The only bar is the SLVT share, and LVT is unrestricted. Most cells come out
+RVT, which is acceptable and keeps leakage down.
+
 A stream's budget applies to its ``tready`` too. Budgets count from the mean
 clock arrival at the registers. The macros have only a typical timing view,
 so they carry a 10% derate, and every figure that rests on them is an
