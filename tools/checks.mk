@@ -9,7 +9,9 @@ SIGNOFF_EXE ?= signoff
 SIGNOFF_RUN = $(SIGNOFF_EXE) run -j $(TOOL_THREADS) $(SIGNOFF_CONFIG)
 SIGNOFF_BENCH = $(SIGNOFF_RUN) --only lock,design,bench --out $(SIGNOFF_BUILD)/bench
 SIGNOFF_FUNCTION = $(SIGNOFF_RUN) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_BUILD)/function
-SIGNOFF_WHOLE = $(SIGNOFF_EXE) run -j 4 $(SIGNOFF_CONFIG) --out $(SIGNOFF_BUILD)/silkworm_ice
+# Extra options of the whole run, such as --record
+SIGNOFF_FLAGS ?=
+SIGNOFF_WHOLE = $(SIGNOFF_EXE) run -j 4 $(SIGNOFF_CONFIG) --out $(SIGNOFF_BUILD)/silkworm_ice $(SIGNOFF_FLAGS)
 SIGNOFF_EARLY = $(SIGNOFF_RUN) --early $(PLACED_DEF) --out $(SIGNOFF_BUILD)/early
 
 # Every program that the build calls
