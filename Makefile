@@ -11,6 +11,7 @@ include tools/equiv.mk
 include flow/own.mk
 include flow/stage.mk
 include flow/fanout.mk
+include flow/pictures.mk
 include tests/tests.mk
 
 SIGNOFF_CONFIG := signoff/silkworm_ice.toml
@@ -47,6 +48,8 @@ help:
 	@echo "  stage-slack    factor engine's worst setup slack per diagonal-path stage"
 	@echo "  latency-sim    whitening and factor latencies, RTL against the final netlist"
 	@echo "  own-checks     all of the above own checks; each has a -bad target that must fail"
+	@echo "  register-fanout  loads, buffer trees and slack of the datapath's control registers"
+	@echo "  pictures       placement picture coloured by unit, and the clock tree"
 	@echo "  tools-check    fail unless every tool of the build is installed"
 	@echo "  clean          remove the flow's build folders"
 	@echo "Settings: LANES=$(LANES) FLOW_BUILD=$(FLOW_BUILD) EQUIV_BUILD=$(EQUIV_BUILD) SIGNOFF_BUILD=$(SIGNOFF_BUILD)"

@@ -1,0 +1,47 @@
+# Placement and clock-tree pictures of the final layout
+
+PYTHON_EXE ?= python3
+IMAGE_CONVERT ?= convert
+
+# Name the run whose layout is drawn, for the titles
+PICTURE_RUN ?= 005
+PICTURE_DEF ?= $(RESULTS)/6_final.def
+PICTURE_DIR ?= $(REPORTS)
+PICTURE_WIDTH ?= 1000
+PICTURES := $(PICTURE_DIR)/silkworm_ice_floorplan.png $(PICTURE_DIR)/silkworm_ice_clock.png
+
+# Draw one picture, keep its log and show its figures
+PICTURE = $(PYTHON_EXE) scripts/layout_pictures.py $(1) --def $(2) --lef $(FLOW_LEFS) --width $(PICTURE_WIDTH) \
+  --convert $(IMAGE_CONVERT) --output $(3) --title "silkworm_ice $(4), layout of run $(PICTURE_RUN)" $(5) \
+  > $(3:.png=.log) 2>&1; status=$$?; cat $(3:.png=.log); exit $$status
+
+.PHONY: pictures pictures-bad
+
+# These read the layout as it stands and never rebuild it.
+pictures: $(PICTURES)
+
+$(PICTURE_DEF):
+	@echo "pictures: FAIL: no layout at $@"
+	@false
+
+$(PICTURE_DIR)/silkworm_ice_floorplan.png: scripts/layout_pictures.py $(PICTURE_DEF)
+	mkdir -p $(PICTURE_DIR)
+	@$(call PICTURE,floorplan,$(PICTURE_DEF),$@,placement by unit)
+
+$(PICTURE_DIR)/silkworm_ice_clock.png: scripts/layout_pictures.py $(PICTURE_DEF)
+	mkdir -p $(PICTURE_DIR)
+	@$(call PICTURE,clock,$(PICTURE_DEF),$@,clock tree)
+
+# A missing layout, a unit whose cells were renamed, and a clock port that isn't there must all fail
+PICTURE_BAD := $(PICTURE_DIR)/pictures_bad
+pictures-bad: $(PICTURE_DEF)
+	mkdir -p $(PICTURE_BAD)
+	! ($(call PICTURE,floorplan,$(PICTURE_BAD)/missing.def,$(PICTURE_BAD)/missing.png,placement by unit))
+	grep -q "FAIL: can't read" $(PICTURE_BAD)/missing.log
+	sed 's/u_cov_store\./u_renamed./g' $(PICTURE_DEF) > $(PICTURE_BAD)/renamed.def
+	! ($(call PICTURE,floorplan,$(PICTURE_BAD)/renamed.def,$(PICTURE_BAD)/renamed.png,placement by unit))
+	grep -q "FAIL: no cell has a prefix of the unit 'covariance store path'" $(PICTURE_BAD)/renamed.log
+	rm -f $(PICTURE_BAD)/renamed.def
+	! ($(call PICTURE,clock,$(PICTURE_DEF),$(PICTURE_BAD)/port.png,clock tree,--clock-ports core_clock))
+	grep -q "FAIL: no net at the clock port core_clock" $(PICTURE_BAD)/port.log
+	@echo "pictures-bad: the missing layout, the renamed unit and the missing clock port failed, as they must"
