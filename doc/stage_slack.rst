@@ -105,21 +105,60 @@ Latency of the netlist
 with the kit's cell models and the project's macro models, at zero delay)
 with the same stimulus at the ports. The register port sets one active
 subband and the enable, one SRS symbol forms the occasion, and two isolated
-estimate vectors are whitened. The netlist runs once from random register
+estimate vectors are whitened. A second occasion then sets all four
+subbands active and sends one symbol of pseudo-random data, so that the
+covariance has full rank and no pivot is clamped, and waits until the four
+subbands are factored. The netlist runs once from random register
 values and once in four states from X. The testbench fails when a latency
-differs from the figure below, and the target fails when the RTL and the
-netlist differ. ``make latency-sim-bad`` sees it fail on a wrong whitening
-latency and on a wrong factorization time.
+differs from the figure below, and the target fails when the RTL, the
+netlist and the four-state run print different figures. It takes about half
+a minute.
 
-==============================================================  ======  ============================
-latency                                                         cycles  RTL, netlist, four states
-==============================================================  ======  ============================
-``est_tlast`` transfer to the first ``wht_tvalid`` beat         120     120, 120, 120
-last SRS beat to ``est_tready`` rising (one active subband)     9,924   9,924, 9,924, 9,924
-factor engine busy (RTL only)                                   647     647
-==============================================================  ======  ============================
+The diagonal path is measured at the pins of the three covariance macros
+(``u_cov_store.u_ram_0..2.u_macro``), whose instance names the netlist
+keeps, so the same testbench probes both views. Each request is mapped to
+its subband and word by the store's address map (microarchitecture,
+Covariance store), and the pivot of row ``i`` is entry ``16i - i(i-1)/2``
+of its subband. The result write of a pivot is the last write of the
+factorization that covers its entry, because row ``i`` is final after step
+5 (specification, Factorization). The pivot read is the last read of the
+same word before that write, because the updates of the rows above write
+the entry earlier and the scaling of row ``i`` reads the word only after
+the result is written. The testbench also computes ``V(i, i)`` from the
+read pivot by steps 1 to 5 and fails when the write carries another value,
+so a read and a write that do not belong together cannot pass. The store
+registers read and write requests alike before its macros, so the path from
+the read pins to the write pins takes the 16 cycles of the specification,
+counting both ends, as it does from request to request.
+
+The figures below were printed by ``make latency-sim`` on the routed netlist
+of run 005.
+
+==============================================================  =======  ============================
+latency                                                         cycles   RTL, netlist, four states
+==============================================================  =======  ============================
+``est_tlast`` transfer to the first ``wht_tvalid`` beat         120      120, 120, 120
+last SRS beat to ``est_tready`` rising (one active subband)     9,924    9,924, 9,924, 9,924
+factor engine busy (RTL only)                                   647      647
+diagonal path, macro read pins to write pins, every pivot       16       16, 16, 16
+last SRS beat to ``est_tready`` rising (four active subbands)   not set  11,416, 11,416, 11,416
+==============================================================  =======  ============================
+
+The diagonal figure covers 80 pivots: the 16 rows of subband 0 in the first
+occasion and the 16 rows of each of the four subbands in the second, where
+the first pivot reads of the four subbands fall in four consecutive cycles.
+The four-subband factorization has no architected figure and is only
+compared between the views.
 
 The factorization figure is the sum of the unit latencies that the RTL shows
 from the last SRS beat: 2 cycles to ``beat_last``, 2 to ``sym_done``, 4 to
 ``pass_start``, 9,259 for the pass at one lane, 3 to ``factor_start``, 648 to
 ``factor_done`` and 6 to ``est_tready``.
+
+``make latency-sim-bad`` sees the testbench fail on a wrong whitening
+latency, on a wrong factorization time and, through
+``make latency-sim-diagonal-bad``, in two diagonal cases. The RTL with the
+diagonal path one stage deeper (its write, write address and issue blocks
+one cycle later, the result held one more cycle) must fail with 17 cycles
+at every pivot and with no wrong ``V(i, i)``. The routed netlist must fail
+against a diagonal path of 15 cycles at every pivot.
