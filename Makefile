@@ -12,6 +12,7 @@ include flow/own.mk
 include flow/stage.mk
 include flow/fanout.mk
 include flow/pictures.mk
+include flow/views_check.mk
 include tests/tests.mk
 
 SIGNOFF_CONFIG := signoff/silkworm_ice.toml
@@ -50,6 +51,7 @@ help:
 	@echo "  own-checks     all of the above own checks; each has a -bad target that must fail"
 	@echo "  register-fanout  loads, buffer trees and slack of the datapath's control registers"
 	@echo "  pictures       placement picture coloured by unit, and the clock tree"
+	@echo "  views-check    the Liberty models at SS and FF against the flat routed block's port slacks"
 	@echo "  tools-check    fail unless every tool of the build is installed"
 	@echo "  clean          remove the flow's build folders"
 	@echo "Settings: LANES=$(LANES) FLOW_BUILD=$(FLOW_BUILD) EQUIV_BUILD=$(EQUIV_BUILD) SIGNOFF_BUILD=$(SIGNOFF_BUILD)"
