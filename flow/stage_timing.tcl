@@ -3,8 +3,13 @@
 # Read one corner's libraries and the database
 set libdir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 set corner [dict get {slow SS fast FF} $::env(SILKWORM_CORNER)]
+# Take the oldest library of each family and flavour, as the flow does: the kit also ships a newer SIMPLE_RVT_FF.
+set families {}
 foreach lib [lsort [glob $libdir/asap7sc7p5t_*_{LVT,RVT,SLVT}_${corner}_nldm_*.lib*]] {
-  if {![string match *FAKE* $lib]} { read_liberty $lib }
+  set family [regsub {_nldm_.*} [file tail $lib] {}]
+  if {[string match *FAKE* $lib] || $family in $families} continue
+  lappend families $family
+  read_liberty $lib
 }
 read_liberty $libdir/fakeram_256x128.lib
 read_liberty $libdir/fakeregfile_128x64.lib

@@ -30,8 +30,13 @@ if {$view eq "flat"} { file delete $flat_results }
 set libdir [setting FLOW_HOME]/platforms/asap7/lib/NLDM
 set libraries [lsort [glob -nocomplain $libdir/asap7sc7p5t_*_{LVT,RVT,SLVT}_${corner}_nldm_*.lib*]]
 if {[llength $libraries] == 0} { fail "no $corner libraries in $libdir" }
+# Take the oldest library of each family and flavour, as the flow does: the kit also ships a newer SIMPLE_RVT_FF.
+set families {}
 foreach lib $libraries {
-  if {![string match *FAKE* $lib]} { read_liberty $lib }
+  set family [regsub {_nldm_.*} [file tail $lib] {}]
+  if {[string match *FAKE* $lib] || $family in $families} continue
+  lappend families $family
+  read_liberty $lib
 }
 read_liberty $libdir/fakeram_256x128.lib
 read_liberty $libdir/fakeregfile_128x64.lib

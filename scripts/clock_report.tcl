@@ -1,4 +1,4 @@
-# Clock insertion delay and skew at SS
+# Clock insertion delay and skew
 
 # Stop on any input that is missing or unreadable
 proc fail {message} {
@@ -15,12 +15,19 @@ set max_skew [expr {[info exists ::env(CLOCK_MAX_SKEW)] ? $::env(CLOCK_MAX_SKEW)
 set max_port_share [expr {[info exists ::env(CLOCK_MAX_PORT_SHARE)] ? $::env(CLOCK_MAX_PORT_SHARE) : 0.05}]
 set max_port_offset [expr {[info exists ::env(CLOCK_MAX_PORT_OFFSET)] ? $::env(CLOCK_MAX_PORT_OFFSET) : 30.0}]
 
-# Read the slow corner, the layout and the constraints with the tree built
+# Read the corner (SS unless CLOCK_CORNER names another), the layout and the constraints with the tree built
+set corner [expr {[info exists ::env(CLOCK_CORNER)] ? $::env(CLOCK_CORNER) : "SS"}]
 set libdir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-set libraries [lsort [glob -nocomplain $libdir/asap7sc7p5t_*_{LVT,RVT,SLVT}_SS_nldm_*.lib*]]
-if {[llength $libraries] == 0} { fail "no SS libraries in $libdir" }
+set libraries [lsort [glob -nocomplain $libdir/asap7sc7p5t_*_{LVT,RVT,SLVT}_${corner}_nldm_*.lib*]]
+if {[llength $libraries] == 0} { fail "no $corner libraries in $libdir" }
+
+# Take the oldest library of each family and flavour, as the flow does: the kit also ships a newer SIMPLE_RVT_FF.
+set families {}
 foreach lib $libraries {
-  if {![string match *FAKE* $lib]} { read_liberty $lib }
+  set family [regsub {_nldm_.*} [file tail $lib] {}]
+  if {[string match *FAKE* $lib] || $family in $families} continue
+  lappend families $family
+  read_liberty $lib
 }
 read_liberty $libdir/fakeram_256x128.lib
 read_liberty $libdir/fakeregfile_128x64.lib
@@ -39,7 +46,7 @@ if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
   estimate_parasitics -placement
   set wires "placement estimate"
 }
-puts "clock report: [file tail $::env(CLOCK_ODB)], SS, $wires"
+puts "clock report: [file tail $::env(CLOCK_ODB)], $corner, $wires"
 
 # Gather the clock pins of registers and macros on clk
 set pins [all_registers -clock clk -clock_pins]
