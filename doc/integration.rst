@@ -1,0 +1,310 @@
+Silkworm-ICE integration notes
+==============================
+
+Silkworm-ICE reaches you as a flat ASAP7 hard macro of 199.584 x 142.560 um
+that estimates the interference covariance of one 100 MHz carrier and whitens
+its channel estimates, at 983.04 MHz. The baseband top places four instances,
+one per carrier. These notes give what
+you need to place, clock, feed and connect them. The figures come from the
+hand-off views of run 005 and its sign-off unless a row says otherwise. The
+macros have only a typical timing view, so the timing, power and IR figures
+are estimates.
+
+Outline and obstructions
+------------------------
+
+The abstract places the origin at the southwest corner, and the outline runs
+to the northeast. It states no ``SYMMETRY``, and the arrangement under *Four
+instances* keeps all four at N, as drawn. What the other orientations
+do to the pins is given there too.
+
+.. include:: generated/pins.rst
+   :start-after: .. outline
+   :end-before: .. obstructions
+
+The abstract obstructs each metal layer from M1 to M9 over the whole outline,
+and the threshold-voltage layers too:
+
+.. include:: generated/pins.rst
+   :start-after: .. obstructions
+   :end-before: .. signal pins
+
+You can therefore route over the block on none of M1 to M9. M1 to M7 hold the
+block's signals and M8 and M9 its power grid, and the abstract does not say
+where the free tracks lie. Of the routing layers only Pad, above M9, is left
+open, with the V9 cuts below it. Your signals must therefore run in
+the channels between the instances, which is why the channels below are sized
+from the buses.
+
+Pins
+----
+
+The stream pins are on M4 on the west and east edges, and the register port,
+clock, reset and scan pins on M5 on the north and south edges. Each pin is
+0.024 um wide and reaches 0.084 um into the outline. Within a group the pins
+follow the order given, at the pitch given. Spans and pitches are in um, and
+spans count from the southwest corner along the edge.
+
+.. include:: generated/pins.rst
+   :start-after: .. signal pins
+   :end-before: .. supply pins
+
+The tables in this section and the supply table below are written from the
+hand-off LEF by ``make integration-doc``. Run it again whenever the views are
+rebuilt.
+
+Clocking
+--------
+
+``clk`` enters at the southwest corner, on the south edge 5.87 um from the
+west corner, with ``rst_n`` beside it. A trunk inside the block carries it to
+the centre of the register mass, where the tree is built. Your clock tree
+must deliver ``clk`` to each instance's pin early by the insertion delay
+below, at both corners, so that the block's registers and your neighbours'
+registers see the same edge.
+
+=======  =================  ========  ========  ==============================
+corner   insertion delay    mean      skew      command
+=======  =================  ========  ========  ==============================
+SS       269.3 to 311.9 ps  304.9 ps  42.6 ps   ``make clock-report``
+FF       165.4 to 194.1 ps  184.8 ps  28.6 ps   ``make integration-clock``
+=======  =================  ========  ========  ==============================
+
+Both rows are late arrivals from the ``clk`` pin to every register and macro
+clock pin, with the 5% OCV derate, on the final layout of run 005 with the SPEF
+of that corner from the views. ``make integration-clock`` also repeats the SS
+row, with the same figures. The port budgets below count from the mean
+arrival at the registers, which the sign-off command takes midway between the
+early and late arrivals: 283.9 ps at SS, 213.0 ps at TT and 173.7 ps at FF
+(sign-off of run 005). Balance your tree against these.
+
+``cfg_clk`` enters at the north edge as the first pin of the register port,
+and clocks only the config side of the register bridge. It is asynchronous to
+``clk``, so your ``cfg_clk`` tree need not be balanced against ``clk``. Its
+mean arrival inside the block is 47.1 ps at SS and 26.0 ps at FF (sign-off of
+run 005).
+
+Port budgets
+~~~~~~~~~~~~
+
+The neighbours must meet these budgets (specification, Timing targets). An
+input budget is the time from the clock edge at the block's registers to the
+arrival of the data at the pin, and an output budget is the time that the
+block leaves for your wire and the neighbour's setup. The hold side of every
+budget is 0 ps. An input must therefore not change before that edge, and a
+neighbour's hold time, less the wire delay to it, must not exceed 0 ps. A
+stream's budget applies to its ``tready`` too.
+
+=======================================  ========  ===================  ==================================
+ports                                    way       budget               neighbour
+=======================================  ========  ===================  ==================================
+``srs_tdata``, ``tvalid``, ``tlast``,    in        460 ps               FFT, adjacent on the west
+``tuser``; ``srs_tready``                out       460 ps
+``est_tdata``, ``tvalid``, ``tlast``,    in        550 ps               estimator, across the die
+``tuser``; ``est_tready``                out       550 ps
+``wht_tdata``, ``tvalid``, ``tlast``,    out       410 ps               weight computation, adjacent on
+``tuser``; ``wht_tready``                in        410 ps               the east
+``reg_req``, ``reg_we``, ``reg_addr``,   in        5 ns on ``cfg_clk``  register host
+``reg_wdata``
+``reg_ack``, ``reg_rdata``               out       5 ns on ``cfg_clk``  register host
+``scan_in``, ``scan_out``                in, out   2.5 ns, shift mode   test controller
+=======================================  ========  ===================  ==================================
+
+In shift mode both clocks run at 100 MHz and ``scan_en`` and ``scan_mode``
+are 1. In functional mode you must hold both at 0.
+
+Resets
+~~~~~~
+
+Each reset may be asserted and released at any time, since the block
+synchronizes both edges in the reset's own domain (specification, Resets).
+Hold each low for at least its minimum length, with its clock running:
+
+=============  ======================  ==================================================
+reset          minimum length          what it clears
+=============  ======================  ==================================================
+``rst_n``      64 ``clk`` cycles       every core-domain unit, the settings and counters
+``cfg_rst_n``  8 ``cfg_clk`` cycles    the config side of the register handshake
+=============  ======================  ==================================================
+
+The specification sets no order between the two. Either can be applied alone
+while the other domain runs, or both together. A register access that meets
+either reset is held or abandoned as the interface document gives (Resets and
+the register handshake). While the core domain is in reset, ``srs_tready``,
+``est_tready`` and ``wht_tvalid`` are low, so no neighbour sees a transfer,
+and ``reg_ack`` is low while the config domain is in reset. After the core
+reset the settings are back at their reset values, so the host must load the
+settings again.
+
+Power
+-----
+
+The block's power grid is given in the specification (Floorplan). It is fed
+only through its M9 straps, which are its supply pins:
+
+.. include:: generated/pins.rst
+   :start-after: .. supply pins
+   :end-before: .. end
+
+Your grid joins these straps from above. The abstract leaves V9 and Pad open
+over the block, so straps of yours on Pad, which runs east to west, can cross
+the whole column and drop V9 vias onto every pin strap that they cross. An M9
+strap of yours must lie on a pin strap, at its x, because the pins lie
+under the M9 obstruction. The instances of the column share one x, so their
+pin straps line up, and one such strap can feed the same pin strap of all
+four. ``make integration`` does not build or check your grid.
+
+The figures below are the ones to update when the grid changes. The power is
+that of the bench's workload run at TT (0.7 V), and the IR drop is static, with
+ideal supplies on the nine M9 pins of each rail. The 3% limit holds per rail
+for the whole chip, and your grid's drop adds to the block's, so your grid may
+drop only what is left at the block's pins.
+
+================================  ===============================  ==============================
+figure                            value                            from
+================================  ===============================  ==============================
+power on the workload             50.8 mW, of which the macros     run 005, sign-off power check
+                                  33.6 mW
+current per rail                  72.6 mA                          run 005, 50.8 mW at 0.7 V
+IR drop at the pins, VDD          2.62% (18.3 mV), worst at        run 005, sign-off IR check
+                                  ``u_cov_store.u_ram_1.u_macro``
+IR drop at the pins, VSS          2.49% (17.5 mV)                  run 005, sign-off IR check
+left for your grid                0.38% (2.66 mV) on VDD,          run 005, 3% less its drops
+                                  0.51% (3.55 mV) on VSS
+four instances                    203 mW, 290 mA per rail          run 005, four times one
+================================  ===============================  ==============================
+
+The share that is left is small, so your grid must bring a low-resistance
+feed to each pin strap of all four instances.
+
+Four instances
+--------------
+
+Place the four instances in one column, all at N (R0), with a channel on each
+side. The column's west side faces the FFT, which sends each SRS stream
+straight across the west channel to its pins. The four estimate streams come
+from the estimator across the die and run north along the west channel to
+their pins, so they are likely to need repeaters to meet their 550 ps. The
+east side faces the weight computation, which takes each whitened stream
+straight across the east channel. Each register port opens into the channel
+above its instance. Its bus runs east to the east channel and then north, with
+the scan pins of the instance above, to the register host and test controller,
+which this arrangement puts beyond the column's north end. The clock spine
+runs north in the west channel beside the four core resets. A tap in the
+channel below each instance reaches its ``clk`` pin at the southwest corner.
+
+.. image:: integration_top.png
+   :width: 240
+   :alt: trial top of four instances in one column
+
+The picture shows the trial top that ``make integration`` builds. The
+instances show their M9 supply straps. The ways out of the streams are drawn
+on M4 across the west and east channels, those of the register ports on M5
+into the channels above, and the clock spine on M7 with its taps on M6.
+
+Channels
+~~~~~~~~
+
+A channel's width is the number of wires at its fullest section divided by
+the wires that fit in one um of width. That is the routing share times the
+sum of one over the pitch of each layer that runs along the channel: M3, M5
+and M7 for a channel that runs north, M2, M4 and M6 for one that runs east,
+with pitches of 0.036, 0.048 and 0.064 um each way. M1 is left to the cells
+in the channel. The trial gives the buses half of each layer's tracks
+(``INTEGRATION_SHARE``), leaving the rest to your power straps, the
+repeaters' pins and the turns into the pin rows. The spine counts as four
+tracks, for a wire of double width and its two shields. A channel that
+crosses the column also carries a VDD and VSS pair of M8 straps, each 1.6 um
+wide and 1.6 um apart like the block's own, so it is at least 4.8 um wide
+(``INTEGRATION_STRAPS``). The trial rounds each width up to the 2.16 um row
+grid (eight rows). Widths are in um.
+
+.. include:: generated/integration_top.rst
+   :start-after: .. channels
+   :end-before: .. instances
+
+The column is 223.344 x 602.640 um with its channels, and the instances stand
+at a pitch of 149.04 um:
+
+.. include:: generated/integration_top.rst
+   :start-after: .. instances
+   :end-before: .. end
+
+Your spine must reach each ``clk`` pin with the same delay, or within the
+skew that your neighbours' budgets leave, since each instance's budgets count
+from its own clock. The top instance's pin is 447 um farther along the spine
+than the lowest one's.
+
+Orientations
+~~~~~~~~~~~~
+
+Mirroring an instance moves its pins with it. Only N keeps ``clk`` at the
+southwest corner:
+
+===========  ================  ====================  ==============  =============
+orientation  ``clk``           SRS and estimate      whitened        register port
+===========  ================  ====================  ==============  =============
+N (R0)       southwest corner  west                  east            north
+FS (MX)      northwest corner  west                  east            south
+FN (MY)      southeast corner  east                  west            north
+S (R180)     northeast corner  east                  west            south
+===========  ================  ====================  ==============  =============
+
+FN and S turn the streams away from their neighbours, so don't use them in
+this arrangement. FS keeps the streams on their edges, with the SRS pins in
+the lower part of the west edge and the estimate pins above them. It brings
+``clk`` to the northwest corner and the register port to the south edge. If
+you mirror an instance that way, your spine must reach its northwest corner
+through the channel above it, and its register bus leaves through the channel
+below. The insertion delay is unchanged, because the block's own tree turns
+with it. A rotation by 90 degrees puts the streams on the north and south
+edges and does not fit the column.
+
+Checking the arrangement
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make integration`` reads the technology LEF and the hand-off LEF, places
+the four instances as tabulated in a trial top of the column's size, and
+checks that they lie inside it and overlap nothing, that each gap is at
+least as wide as its channel needs, and that each instance's SRS and
+estimate pins face west, its whitened pins east and its register port north,
+and that its ``clk`` pin lies on the south edge within 8 um of the southwest
+corner. It also
+checks that the way out of each pin group and the spine's taps cross no
+instance. It writes the tables and the picture above and ends with PASS or
+FAIL. ``make integration-bad`` runs it on the arrangements of
+``tests/cases/integration_bad``, one with the third instance mirrored (FN)
+and a 2.16 um channel above it, and one with two instances overlapping and the
+fourth reaching past the column's north edge. Each must fail with exactly the
+faults listed beside it. To try an arrangement of your own, give
+``INTEGRATION_DIE`` (width and height) and ``INTEGRATION_PLACES`` (name, x, y
+and DEF orientation of each instance) on the make command line.
+
+Hand-off views
+--------------
+
+``make views`` writes the views into ``build/flow/views`` from the final
+layout. The present ones are from run 005.
+
+========================  ===================================  ====================  =======
+file                      content                              corner                run
+========================  ===================================  ====================  =======
+``silkworm_ice.gds``      merged layout                                              005
+``silkworm_ice.lef``      abstract: outline, pins,                                   005
+                          obstructions
+``silkworm_ice.v``        routed netlist                                             005
+``silkworm_ice.sdc``      functional constraints as written    SS libraries          005
+                          from the final layout
+``silkworm_ice_ss.lib``   timing model                         SS, 0.63 V, 100 C     005
+``silkworm_ice_ff.lib``   timing model                         FF, 0.77 V, 0 C       005
+``silkworm_ice_ss.spef``  parasitics of the routed layout      SS                    005
+``silkworm_ice_ff.spef``  parasitics of the routed layout      FF                    005
+========================  ===================================  ====================  =======
+
+Only the functional mode has constraints and timing models among the views.
+The timing models leave out path exceptions given with ``-through`` or
+``-to``, so they may be tighter than the block. The FF model was written with
+``asap7sc7p5t_SIMPLE_RVT_FF_nldm_250407`` read after the kit's older SIMPLE
+RVT FF library, so the 56 cells that both hold take the newer delays, while
+the flow and sign-off read the older library alone. The stage-slack table is
+given in *Factor engine stage slack*.
