@@ -14,6 +14,7 @@ include flow/fanout.mk
 include flow/pictures.mk
 include flow/views_check.mk
 include flow/integration.mk
+include flow/paths.mk
 include tests/tests.mk
 
 SIGNOFF_CONFIG := signoff/silkworm_ice.toml
@@ -53,6 +54,7 @@ help:
 	@echo "  register-fanout  loads, buffer trees and slack of the datapath's control registers"
 	@echo "  pictures       placement picture coloured by unit, and the clock tree"
 	@echo "  views-check    the Liberty models at SS and FF against the flat routed block's port slacks"
+	@echo "  worst-paths    excerpts of the worst paths of the sign-off run, by class"
 	@echo "  integration    four instances in a trial top floorplan from the hand-off LEF, and its picture"
 	@echo "  integration-doc, integration-clock  pin tables from the LEF; insertion delay at SS and FF"
 	@echo "  tools-check    fail unless every tool of the build is installed"
