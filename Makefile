@@ -118,7 +118,8 @@ signoff: final views
 	@failed=""; \
 	$(SIGNOFF_WHOLE) || failed="$$failed sign-off"; \
 	$(MAKE) --no-print-directory clock-report || failed="$$failed clock-report"; \
-	for check in scan-sim xcheck cell-shares stage-slack latency-sim; do \
+	for check in scan-sim xcheck cell-shares stage-slack latency-sim register-fanout views-check worst-paths \
+	  integration-clock integration pictures; do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	$(MAKE) --no-print-directory flow-check || failed="$$failed flow-check"; \

@@ -19,12 +19,15 @@ run     commit      LANES   stage       WNS ps    TNS ps    hold ps   overflow  
 004     7e13472     1       route       +21.9     0         +11.9     41 edges  0      74,307 placed, spread 47.9 ps
 005     d022bdd     1       route       +21.9     0         +11.9     41 edges  0      74,307 placed
 005     4f02054     1       sign-off    +28.2     0         +11.4     n/a       0      SIGNOFF PASS
+006     2aa05a9     1       route       +21.0     0         +15.1     10 edges  0      74,968 placed, clones trial
 ======  ==========  ======  ==========  ========  ========  ========  ========  =====  =========================
 
 Records: ``001-lanes.rst`` (choice of LANES), ``002-first-layout.rst``
 (first routed layout, sign-off runs and own checks), ``003-reset-outputs.rst``
 (the layout after the output reset fix), ``004-stage-balance.rst`` (the
 trials that balanced the diagonal path; the row is trial 12),
-``005-frozen-layout.rst`` (the frozen outline and its sign-off). The flow's figures are
+``005-frozen-layout.rst`` (the frozen outline and its sign-off, with its
+worst paths), ``006-register-fanout.rst`` (fanout of the datapath's control
+registers, and their clones). The flow's figures are
 from its own timing reports, the sign-off rows from the sign-off command;
 overflow is gcell edges over capacity after the first global-route pass.
