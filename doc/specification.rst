@@ -415,11 +415,56 @@ register-file column's pin face, and the column stands 6.48 um above the
 core's middle, so that the lanes' write traffic passes under it; both came
 from the congestion map of the first global route (run 002).
 
-The power grid has M1 and M2 rails, M5 and M6 straps at a 5.4 um pitch, and
-a mesh of M7, M8 and M9 straps at a 21.6 um pitch (M6 and M8 both run
-horizontally in this kit, so M7 joins them). The block is fed through its M9
-pins. A macro grid joins each macro's M4 supply pins to M5. Signals route on
-M1 to M7.
+Power grid
+~~~~~~~~~~
+
+The grid has M1 and M2 rails, M5 and M6 straps at a 5.4 um pitch, and a
+mesh of M7, M8 and M9 straps (M6 and M8 both run horizontally in this kit, so
+M7 joins them). The block is fed through its M9 pins, a macro grid joins each
+macro's M4 supply pins to M5, and signals route on M1 to M7 only. The grid is
+sized from the block's current. On the bench workload the block draws
+50.8 mW at TT (run 005), 72.6 mA at 0.7 V, of which the macros' Liberty views
+give 33.6 mW (6.43 mW for each register file, 4.77 mW for each residual
+macro); at the stated 1.0 and 2.0 mW it draws 37.4 mA. The standard cells
+draw about 1.1 uA/um2, and a register file draws 9.2 mA on 281 um2, 29 times
+that density, down a single M5 strap a rail. The column of register files
+thus draws 38% of the current on 3% of the area, so one M7 pair runs over
+its middle, at the mesh pitch of 21.6 um, and M8, which carries no signals,
+runs at 10.8 um to feed M7 twice as often. Sheet resistances are those of
+the platform's extraction rules (resistance per um at the minimum width,
+0.46, 0.38, 0.40, 0.34 and 0.36 ohm a square on M5 to M9), since the
+technology LEF gives none.
+
+The limit of 3% (21 mV) a rail is shared with the baseband top, whose drop
+from its bumps to the block's M9 pins adds to the block's. The block takes at
+most 1.5% at the sign-off's currents, 0.5% in the mesh and 1.0% below it,
+and leaves the top 1.5%. The table gives the VDD drop at the worst register
+file by level, each level's share found by making the levels above it ideal
+in the sign-off's analysis. Run 007 laid the grid afresh on the placement of
+run 005, so both columns have the same currents. Its rebuilt layout reads
+1.14% on VDD and 1.12% on VSS in sign-off, and 0.77% on VDD with the stated
+macro powers (0.85% in run 005).
+
+======================  ====================  ====================  =======  =======
+level                   pitch, width          largest current       run 005  run 007
+======================  ====================  ====================  =======  =======
+M9 straps (block pins)  21.6 um, 1.6 um       23.1 mA a strap       fed      fed
+                                              (15.5 in run 005)
+M8 straps, V8 arrays    10.8 um, 1.6 um       2.3 mA an array       3.1 mV   1.2 mV
+                        (21.6 in run 005)     (3.1 in run 005)
+M7 straps, V7 arrays    21.6 um, 0.544 um,    2.6 mA an array       4.0 mV   2.1 mV
+                        a pair over the       (3.6 in run 005)
+                        register files
+M6 straps, V6 arrays    5.4 um, 0.288 um      1.4 mA an array       7.0 mV   0.4 mV
+M5 straps, V5 arrays    5.4 um, 0.12 um       1.6 mA an array       3.0 mV   3.0 mV
+macro pins, V4          0.768 um on M4        0.6 mA a V4 via       1.2 mV   1.2 mV
+worst register file                                                 18.3 mV  8.0 mV
+                                                                    (2.62%)  (1.14%)
+worst standard cell                                                 11.3 mV  5.1 mV
+======================  ====================  ====================  =======  =======
+
+The M9 strap beside the column carries a third of the block's current, so
+the top's grid must feed it first.
 
 Clocking
 --------

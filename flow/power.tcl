@@ -13,11 +13,30 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
+# Find the register-file column
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set core_left [expr {double([[$block getCoreArea] xMin]) / $units}]
+set column {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeregfile_128x64"} {
+    lappend column [expr {([[$inst getBBox] xMin] + [[$inst getBBox] xMax]) / 2.0 / $units}]
+  }
+}
+if {[llength [lsort -unique $column]] != 1} {
+  utl::error FLW 950 "expected one column of fakeregfile_128x64 macros, found them at x = $column"
+}
+
 # Mesh
-# M6 and M8 both run across, so sparse M7 straps join them.
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 21.6 -offset 5.4
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 5.4
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 10.8
+# M6 and M8 both run across, so sparse M7 straps join them. The register files draw the densest current,
+# down a single M5 strap a rail, so an M7 pair runs over the column's middle: VSS lies at the offset,
+# and VDD one width and spacing east of it. M8 carries no signals and runs at half the pitch.
+set mesh_pitch 21.6
+set m7_width 0.544
+set m7_offset [expr {fmod([lindex $column 0] - $core_left - 2 * $m7_width, $mesh_pitch)}]
+add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_width -pitch $mesh_pitch -offset $m7_offset
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch [expr {$mesh_pitch / 2}] -offset 5.4
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch $mesh_pitch -offset 10.8
 
 # Vias
 # V6 and V8 arrays take wider cut pitches, since the default arrays break their spacing rules.
