@@ -187,3 +187,84 @@ Second reading
      - A vector uses the factor valid when it starts, and ``wht_tuser[2]``
        carries that factor's parity.
      - bench ``test=backpressure``
+
+Review of the frozen layout
+---------------------------
+
+A review of what had landed with the signed-off layout of run 005 gave cases
+F1 to F8. Runs are the records in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 30 21
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - Nothing in the run records looked at the registers that drive most of
+       the datapath. The whitening shift drove 383 loads through a buffer
+       tree of depth 8 across 189 um, on a path 3.4 ps above the worst; the
+       exponent, rounding-shift, phase and sample registers also had trees
+       on paths within 100 ps of the worst.
+     - moderate
+     - Each such register has one copy per consumer, kept apart by
+       synthesis. The whitening shift's slack rose from 25.3 to 79.0 ps and
+       the exponent's from 79.1 to 232.2 ps; the hypothesis-select registers
+       had 176 ps to spare and were left alone.
+     - ``make register-fanout`` (run 006); netlist latency simulation of the
+       final layout (run 008)
+   * - F2
+     - The netlist latency simulation showed the 16-cycle diagonal path only
+       by inference.
+     - moderate
+     - The simulation measures every pivot's read and result write at the
+       covariance macros' pins, for all four subbands, in the RTL and the
+       routed netlist, and fails on any other figure.
+     - ``make latency-sim`` and ``make latency-sim-diagonal-bad``
+   * - F3
+     - The signed-off run's record had no path excerpts.
+     - minor
+     - ``make worst-paths`` writes the worst paths of each check by class,
+       and the run records list them with what limits each and what to try
+       next.
+     - runs 005 and 008, ``make worst-paths-bad``
+   * - F4
+     - The only layout picture showed wires, not the floorplan.
+     - minor
+     - ``make pictures`` draws the placement coloured by unit, with macros,
+       halos, blockages and the keep-out strip, and the clock tree from the
+       southwest corner.
+     - ``make pictures-bad``; the pictures of runs 005 and 008
+   * - F5
+     - A counter's bit 14 and its stop at 65,535 were never reached, and the
+       SRS receiver's 16-cycle settings handover was reached only by the
+       settings run's timing.
+     - moderate
+     - Two bench runs: one drives the counters past 2^14 to their stop and
+       reads them back, one starts occasions 0 to 16 cycles after the last
+       beat of the one before.
+     - bench ``test=counters`` and ``test=handover``; the mutant draw of
+       run 008
+   * - F6
+     - The weaknesses listed RVT for most cells against the plan's LVT,
+       where the only bar is the SLVT share.
+     - minor
+     - The specification (Timing targets) states that most cells may be RVT,
+       which keeps leakage down.
+     - ``make cell-shares``
+   * - F7
+     - Two commits mixed files under ``tools/`` with other files.
+     - minor
+     - Every change under ``tools/`` lands in a commit of its own.
+     - the history from commit db4ca21 on
+   * - F8
+     - The grid was listed but not derived, and the static IR drop (2.62%)
+       left the baseband top 0.4% of the 3% limit.
+     - serious
+     - The specification (Power grid) derives the grid from the block's
+       current. The drop lay in the M6 to M8 mesh, so an M7 pair now runs
+       over the register files and M8 at half the pitch: 1.14% on VDD.
+     - run 007; the IR check of run 008
