@@ -74,7 +74,9 @@
    "+test=resets",
    "+test=backpressure",
    "+test=saturation",
-   "+test=settings"
+   "+test=settings",
+   "+test=handover",
+   "+test=counters"
   ],
   "timescale": "1ns/1ps"
  },

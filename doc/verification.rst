@@ -56,7 +56,51 @@ run                            covers
                                cycles after the first beat (the running occasion keeps
                                its copy) or acknowledged just before it (the occasion
                                takes the new value)
+``test=handover``              eleven one-symbol occasions, each starting 0 to 9 idle
+                               cycles after the last beat of the one before, with new
+                               settings written while that one streams (comb 2)
+``test=counters``              eight such occasions at 10 to 16 idle cycles (comb 4), then
+                               four counters driven past bit 14 to their stop, read back
+                               at each step and cleared by a core reset
 =============================  ===========================================================
+
+The handover and counters runs together start an occasion at every distance
+from 0 to 16 idle cycles after the previous occasion's last beat, once each.
+Before every occasion the bench writes new active subbands, a new residual
+shift B, a new whitening shift Y and the other hypothesis, while the previous
+occasion streams, so that every occasion's copy differs from its neighbours'.
+Both hypotheses use the comb's last offset (c = K - 1), so that the last RE
+of every symbol is on the comb and the symbol's last group is finished as
+late as it can be. Every factor is then checked as in the other runs: its
+whitened vectors, EXPONENT and pivot flags against the model. The bench
+checks its own timing too. A run fails if an occasion starts at another
+distance than planned, or if a factor whitens fewer than eight vectors.
+
+The counters run drives SYM_DROP, FRAME_ERR, OCC_ABORT and EST_DROP to their
+stop, because each of their events costs one cycle. A one-beat symbol with
+``srs_tuser`` = 3 and ``srs_tlast`` counts a dropped symbol, a framing error
+and an abandoned occasion, and a one-beat estimate group, taken while a factor
+is valid, counts a discarded group. Both streams send one such beat per cycle.
+With the streams idle, each counter is read at 23,130 (bit 14 set, bit 15
+clear), 42,405 and 65,535, and then after five more events, after writes of 0
+to it and a config reset, which must leave it at 65,535, and after a core
+reset, which must clear it. A last event after the reset must read as 1.
+Twelve estimate vectors after the discarded groups check that whitening goes
+on as before.
+
+The other 16-bit counters are not driven to their stop:
+
+================  ==============================================================
+register          reason
+================  ==============================================================
+``OVERRUN``       cannot count in normal operation (specification, Covariance
+                  pass)
+``EST_INACTIVE``  a vector takes at least eight beats, so 65,535 of them take
+                  more than 524,000 cycles, longer than any run; the runs read it
+                  only at small counts
+``PASS_CYCLES``   not an event counter: it holds the last pass length, at most
+                  9,248 cycles, and never reaches 2^14
+================  ==============================================================
 
 Throughput figures
 ------------------
@@ -109,8 +153,10 @@ What the bench does not check
   bound is checked by the factor engine's unit bench instead.
 - The exact cycle in which ``est_tready`` rises or falls, and buffer depths;
   only the windows in which no estimate may be taken.
-- OVERRUN above 0 (unreachable with passes of at most 9,248 cycles) and
-  counters stopping at 65,535.
+- OVERRUN above 0 (unreachable with passes of at most 9,248 cycles), and
+  EST_INACTIVE above a few thousand (see Testbench runs).
+- Two events of one kind on one beat while a counter is near its stop: the
+  counters run gives one event of each kind per beat.
 - Events timed to the same cycle across clock domains: a setting written as
   an occasion's first beat arrives, a flag cleared in the cycle it is set.
   The cycle in which a write lands is not seen at the ports, so the settings
@@ -153,18 +199,29 @@ Known weaknesses
   coverage and mutants in it are expected to survive.
 - Mutants: a first draw at commit a0a5446 (two lanes) left two survivors, the occasion
   admission condition in the SRS receiver and bit 14 of a 16-bit counter's
-  increment, which no run of this length reaches. The settings run now
+  increment, which no run of that length reached. The settings run now
   catches the first of them. The draw of run 005 (frozen RTL) leaves the
   counter bit and one more: the write clock of one covariance macro
   inverted. The macro then writes half a cycle early, which no legal
   stimulus can see, because the store never reads and writes one word in
   the same cycle; only timing would show it, and no bench run looks.
+- The counters run reaches the counter bit now. A copy of the RTL with bit
+  14 of the increment stuck at 0 failed it at the first read (SYM_DROP read
+  6,746 for 23,130), and a copy without the stop failed it after the stop
+  (4 for 65,535). No mutant draw has been run with the counters run yet.
 - The SRS receiver hands the copied active subbands and whitening shift to
-  the sequencer 16 cycles after an occasion's first beat. That handover is
-  exercised only where an occasion follows the previous one's last beat
-  within about 7 cycles, which the settings run reaches by its timing, not
-  by design: a copy with the handover moved to the first beat failed only
-  there.
+  the sequencer 16 cycles after an occasion's first beat. The handover run
+  now reaches it on purpose. In copies of the RTL that hand over N cycles
+  after the first beat, N = 0 to 7 failed the handover run, and N = 8, 12
+  and 15 passed it, which is right, because the sequencer has then taken the
+  previous occasion's fields. With N = 1 in one occasion only, the run
+  failed at 0 to 6 idle cycles and passed from 7 on; with N = 7 it failed
+  only at 0. The settings run passed with N = 7. The distances from 8 to 16
+  idle cycles check only that nothing else depends on the gap.
+- A symbol whose last RE is off the comb finishes its last group about six
+  cycles earlier, and then hides an early handover at most distances. The
+  handover and counters runs therefore use only the comb's last offset; the
+  other runs keep random offsets.
 - The RTL's own assertions are disabled until the synchronized reset is
   known and high; from a random two-state start they can still fire in the
   first three cycles, before the reset reaches them.

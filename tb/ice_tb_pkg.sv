@@ -33,6 +33,13 @@ package ice_tb_pkg;
 
   localparam bit [31:0] ID_VALUE = 32'h1CE0_0100;
 
+  // Event counters stop here
+  localparam int COUNTER_TOP = 65535;
+
+  function automatic int counter_reading(int events);
+    return events > COUNTER_TOP ? COUNTER_TOP : events;
+  endfunction
+
   // Field mask of a listed register, zero for an unlisted address
   function automatic bit [31:0] field_mask(bit [7:0] address);
     case (address)
@@ -152,6 +159,7 @@ package ice_tb_pkg;
     shape_t shape;
     int beats;
     int gap_per_mille;
+    int lead_idle;
     longint start_cycle;
     real start_ns;
     longint done_cycle;
@@ -161,6 +169,7 @@ package ice_tb_pkg;
     outcome_t outcome;
     bit first_of_occasion;
     ice_factor made;
+    int whitened;
 
     function new(int index);
       super.new();
@@ -169,6 +178,7 @@ package ice_tb_pkg;
       shape = SHAPE_GOOD;
       beats = BEATS_PER_SYMBOL;
       gap_per_mille = 0;
+      lead_idle = 0;
       start_cycle = -1;
       start_ns = -1.0;
       done_cycle = -1;
@@ -177,6 +187,7 @@ package ice_tb_pkg;
       abandoned = 0;
       first_of_occasion = 0;
       made = null;
+      whitened = 0;
     endfunction
 
     function bit [63:0] beat_data(int beat);

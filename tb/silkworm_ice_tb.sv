@@ -212,6 +212,12 @@ module silkworm_ice_tb;
   bit srs_count_stalls = 0;
   longint srs_stall_cycles = 0;
   longint srs_beats_accepted = 0;
+  int srs_idle_left = 0;
+
+  // One-beat symbols, each with srs_tuser[0] and srs_tlast, sent back to back
+  // while the queue is empty
+  int srs_burst_left = 0;
+  bit srs_burst_marker = 0;
 
   function automatic void symbol_finished(srs_symbol sym);
     string kind;
@@ -231,6 +237,8 @@ module silkworm_ice_tb;
 
   initial forever begin
     bit present;
+    bit burst_first;
+    ice_factor burst_made;
     @(negedge clk);
 
     // Keep the hold in an if of its own. Verilator 5.046 drops the null test
@@ -239,11 +247,25 @@ module silkworm_ice_tb;
       if (srs_current == null && srs_queue.size() > 0) begin
         srs_current = srs_queue.pop_front();
         srs_beat = 0;
+        srs_idle_left = srs_current.lead_idle;
       end
     end
     present = 0;
-    if (srs_current != null) present = srs_holding || !srs_rng.chance(srs_current.gap_per_mille);
-    if (present) begin
+    if (srs_current != null) begin
+      if (srs_idle_left > 0) srs_idle_left--;
+      else present = srs_holding || !srs_rng.chance(srs_current.gap_per_mille);
+    end
+    if (srs_current == null && srs_burst_left > 0) begin
+      srs_tvalid <= 1'b1;
+      srs_tdata <= {2{32'(srs_burst_left)}};
+      srs_tuser <= {srs_burst_marker, 1'b1};
+      srs_tlast <= 1'b1;
+      if (srs_tready === 1'b1) begin
+        srs_burst_left--;
+        srs_beats_accepted++;
+        void'(receiver.symbol(srs_burst_marker, 0, 0, shadow, null, burst_first, burst_made));
+      end
+    end else if (present) begin
       srs_tvalid <= 1'b1;
       srs_tdata <= srs_current.beat_data(srs_beat);
       srs_tuser <= srs_current.beat_user(srs_beat);
@@ -290,6 +312,10 @@ module silkworm_ice_tb;
   bit [3:0] est_auto_subbands = 4'hF;
   int est_amplitude = 4000;
   bit est_scramble_user = 0;
+
+  // One-beat groups, sent back to back while the queue is empty
+  int est_short_left = 0;
+  est_group est_short_group = null;
   bit [63:0] est_rx_beats[$];
   int est_rx_subband = 0;
   est_vector expected_vectors[$];
@@ -329,6 +355,14 @@ module silkworm_ice_tb;
     if (est_current == null) begin
       if (est_queue.size() > 0) begin
         est_current = est_queue.pop_front();
+        est_beat = 0;
+      end else if (est_short_left > 0) begin
+        if (est_short_group == null) begin
+          est_short_group = new();
+          est_short_group.make(est_rng, 1, 0, est_amplitude, 0);
+        end
+        est_current = est_short_group;
+        est_short_left--;
         est_beat = 0;
       end else if (est_auto) begin
         est_current = new();
@@ -401,6 +435,7 @@ module silkworm_ice_tb;
       out_beat = 0;
       out_parity = user[2];
       out_factor = factor_for_parity(user[2]);
+      if (out_factor != null) factor_symbols[factor_cursor].whitened++;
       out_expected = new();
       if (out_factor == null) begin
         mismatch($sformatf("vector %0d carries parity %0d, which no finished factor has (specification, Factor and whitening)",
@@ -821,14 +856,16 @@ module silkworm_ice_tb;
   endtask
 
   task automatic check_counters();
-    reg_expect(REG_SYM_DROP, receiver.sym_drop, "specification, Occasions and symbols");
-    reg_expect(REG_FRAME_ERR, receiver.frame_err, "specification, Occasions and symbols");
-    reg_expect(REG_OCC_ABORT, receiver.occ_abort, "specification, Occasions and symbols");
+    reg_expect(REG_SYM_DROP, counter_reading(receiver.sym_drop), "specification, Occasions and symbols");
+    reg_expect(REG_FRAME_ERR, counter_reading(receiver.frame_err), "specification, Occasions and symbols");
+    reg_expect(REG_OCC_ABORT, counter_reading(receiver.occ_abort), "specification, Occasions and symbols");
     reg_expect(REG_OVERRUN, 0, "specification, Covariance pass");
-    reg_expect(REG_EST_DROP, est_drop_model, "specification, Estimate framing");
-    reg_expect(REG_EST_INACTIVE, est_inactive_model, "specification, Whitening");
+    reg_expect(REG_EST_DROP, counter_reading(est_drop_model), "specification, Estimate framing");
+    reg_expect(REG_EST_INACTIVE, counter_reading(est_inactive_model), "specification, Whitening");
     note($sformatf("counters: dropped %0d, framing %0d, abandoned %0d, estimate groups discarded %0d, inactive %0d",
-                   receiver.sym_drop, receiver.frame_err, receiver.occ_abort, est_drop_model, est_inactive_model));
+                   counter_reading(receiver.sym_drop), counter_reading(receiver.frame_err),
+                   counter_reading(receiver.occ_abort), counter_reading(est_drop_model),
+                   counter_reading(est_inactive_model)));
   endtask
 
   function automatic bit [31:0] flags_model();
@@ -1761,6 +1798,162 @@ module silkworm_ice_tb;
     finish_checks();
   endtask
 
+  // One-symbol occasions, each starting a planned number of idle cycles
+  // after the last beat of the one before, with new settings written while
+  // that one streams. The two runs that use it cover 0 to 16 idle cycles.
+  localparam int HANDOVER_MAX_GAP = 16;
+
+  task automatic check_gap(srs_symbol sym, srs_symbol previous);
+    longint gap = sym.start_cycle - previous.done_cycle - 1;
+    if (gap != longint'(sym.lead_idle))
+      mismatch($sformatf("symbol %0d started %0d idle cycles after the previous occasion's last beat, planned %0d",
+                         sym.number, gap, sym.lead_idle));
+  endtask
+
+  // Run occasions with first_gap to last_gap idle cycles before them, and
+  // leave estimates drained with the last factor valid
+  task automatic handover_sweep(int first_gap, int last_gap, bit comb4);
+    bit [3:0] masks[HANDOVER_MAX_GAP + 2] = '{4'h1, 4'h2, 4'h5, 4'h8, 4'h3, 4'h4, 4'hA, 4'h1, 4'hC,
+                                              4'h2, 4'h9, 4'h4, 4'h6, 4'h8, 4'h1, 4'hE, 4'h2, 4'h4};
+    int count = last_gap - first_gap + 2;
+    settings_t s;
+    srs_scene scene;
+    srs_symbol occasions[$];
+    srs_symbol sym;
+    int base_shift;
+    int shift;
+    int whitening;
+    int comb;
+    int shifts;
+    real scale;
+    s = random_settings(comb4, 1, masks[first_gap]);
+    base_shift = residual_shift(s);
+
+    // Put both hypotheses on the comb's last offset, so that the last RE of
+    // every symbol is on the comb and its last group ends as late as it can
+    comb = comb_size(s);
+    shifts = comb4 ? 12 : 8;
+    s.hyp0 = (s.hyp0 & 32'hF0) | 32'(comb - 1);
+    s.hyp1 = (s.hyp1 & 32'hF0) | 32'(comb - 1);
+    if (s.hyp0 >> 4 == s.hyp1 >> 4) s.hyp1 = (32'(((s.hyp1 >> 4) + 1) % shifts) << 4) | 32'(comb - 1);
+    power_on_reset();
+    check_reset_values();
+    load_settings(s);
+    scene = new(rng);
+    for (int b = 0; b < SUBBANDS; b++) scene.set_peak(b, real'(rng.range(700, 1600)), s);
+    est_auto_subbands = 4'hF;
+    est_amplitude = 2500;
+    est_gap_per_mille = 20;
+    wht_ready_per_mille = 900;
+    est_auto = 1;
+    for (int i = 0; i < count; i++) begin
+      if (i > 0) begin
+        wait_started(occasions[i - 1]);
+        if (i > 1) check_gap(occasions[i - 1], occasions[i - 2]);
+
+        // Change both handed-over fields and two that are copied at the first beat
+        do whitening = rng.range(0, 5); while (whitening == whitening_shift(shadow));
+        do shift = base_shift + rng.range(-1, 1); while (shift == residual_shift(shadow));
+        reg_write(REG_OCCASION, 32'(masks[first_gap + i]));
+        reg_write(REG_SCALE, 32'((whitening << 8) | shift));
+        reg_write(REG_HYP_SEL, shadow.hyp_sel ^ 1);
+        if (occasions[i - 1].done)
+          mismatch($sformatf("the settings of occasion %0d were written after the previous occasion ended", i));
+      end
+
+      // Keep the residual peaks where the scene put them at the first shift
+      scale = (0.7 + 0.3 * real'(rng.range(0, 1000)) / 1000.0)
+            * real'(64'd1 << (residual_shift(shadow) + 1 - base_shift)) / 2.0;
+      sym = make_symbol(1, scene, shadow, scale, 0);
+      sym.lead_idle = i == 0 ? 0 : first_gap + i - 1;
+      enqueue_symbol(sym);
+      occasions.push_back(sym);
+      note($sformatf("occasion %0d%s: active subbands %b, B=%0d, Y=%0d, hypothesis %0d", i,
+                     i == 0 ? "" : $sformatf(", %0d idle cycles after the previous one", sym.lead_idle),
+                     active_subbands(shadow), residual_shift(shadow), whitening_shift(shadow), shadow.hyp_sel));
+      if (i > 1) wait_factor(occasions[i - 2].made, 40000);
+    end
+    wait_started(sym);
+    check_gap(sym, occasions[count - 2]);
+    wait_factor(occasions[count - 2].made, 40000);
+    wait_symbol(sym);
+    wait_factor(sym.made, 40000);
+    repeat (2000) @(posedge clk);
+    est_auto = 0;
+    wait_drain(30000);
+
+    // Every factor must have whitened enough vectors to show its settings
+    foreach (occasions[k]) begin
+      if (occasions[k].whitened < 8)
+        mismatch($sformatf("only %0d vectors used the factor of occasion %0d", occasions[k].whitened, k));
+    end
+    for (int a = int'(REG_CTRL); a <= int'(REG_SCALE); a++)
+      reg_expect(8'(a), setting_value(shadow, 8'(a)), "interface, Register map");
+    finish_checks();
+  endtask
+
+  task automatic test_handover();
+    watchdog_cycles = 340000;
+    handover_sweep(0, 9, 0);
+  endtask
+
+  // Event counters past bit 14 and on to their stop. A one-beat symbol with
+  // the marker counts a dropped symbol, a framing error and an abandoned
+  // occasion, and a one-beat estimate group a discarded group, so both
+  // streams give one event of each kind per cycle.
+  task automatic send_events(int symbols, int groups);
+    srs_burst_left = symbols > 0 ? symbols : 0;
+    est_short_left = groups > 0 ? groups : 0;
+    while (srs_burst_left > 0 || est_short_left > 0 || est_current != null) @(posedge clk);
+
+    // Let the last events reach the counters
+    repeat (20) @(posedge clk);
+  endtask
+
+  // The rest of the handover sweep makes the factor that estimate groups need
+  task automatic test_counters();
+    int targets[3] = '{'h5A5A, 'hA5A5, COUNTER_TOP};
+    settings_t s;
+    watchdog_cycles = 340000;
+    handover_sweep(10, HANDOVER_MAX_GAP, 1);
+    s = shadow;
+
+    // Read every counter at each target; the first has bit 14 set and bit 15 clear
+    srs_burst_marker = 1;
+    foreach (targets[k]) begin
+      send_events(targets[k] - receiver.occ_abort, targets[k] - est_drop_model);
+      if (receiver.sym_drop != targets[k] || receiver.frame_err != targets[k]
+          || receiver.occ_abort != targets[k] || est_drop_model != targets[k])
+        mismatch($sformatf("the stimulus missed its target of %0d events: %0d %0d %0d %0d", targets[k],
+                           receiver.sym_drop, receiver.frame_err, receiver.occ_abort, est_drop_model));
+      check_counters();
+    end
+
+    // Further events leave every counter at its stop
+    send_events(5, 5);
+    check_counters();
+
+    // Writes and a config reset leave the counters as they are
+    for (int a = int'(REG_SYM_DROP); a <= int'(REG_EST_INACTIVE); a++) reg_write(8'(a), 32'h0);
+    cfg_reset(8);
+    check_counters();
+
+    // Estimates after the discarded groups come out as before
+    queue_estimates(8, active_subbands(s), est_amplitude);
+    queue_estimates(4, 4'hF, est_amplitude);
+    wait_drain(8000);
+    finish_checks();
+
+    // Only the core reset clears them, and they count again from zero
+    note("core reset with every driven counter at its stop");
+    core_reset(64);
+    check_counters();
+    reg_expect(REG_PASS_CYCLES, 0, "interface, Register map reset value");
+    load_settings(s);
+    send_events(1, 0);
+    check_counters();
+  endtask
+
   task automatic run_test();
     int seed = 1;
     void'($value$plusargs("seed=%d", seed));
@@ -1773,6 +1966,8 @@ module silkworm_ice_tb;
       "backpressure": test_backpressure();
       "saturation": test_saturation();
       "settings": test_settings();
+      "counters": test_counters();
+      "handover": test_handover();
       default: mismatch($sformatf("unknown test %s", test_name));
     endcase
   endtask
