@@ -303,8 +303,35 @@ file                      content                              corner           
 
 Only the functional mode has constraints and timing models among the views.
 The timing models leave out path exceptions given with ``-through`` or
-``-to``, so they may be tighter than the block. The FF model was written with
-``asap7sc7p5t_SIMPLE_RVT_FF_nldm_250407`` read after the kit's older SIMPLE
-RVT FF library, so the 56 cells that both hold take the newer delays, while
-the flow and sign-off read the older library alone. The stage-slack table is
+``-to``, so they may be tighter than the block, and they do not carry the
+reset ports' bounds, which ignore clock latency. Each model is written in a
+session of its own with one corner's libraries loaded, the oldest library of
+each family and flavour as the flow reads them. The stage-slack table is
 given in *Factor engine stage slack*.
+
+Timing models
+~~~~~~~~~~~~~
+
+You can check the timing models with ``make views-check``. It times each
+model (SS with the slow libraries, FF with the fast ones) as the only
+instance of a wrapper with the block's ports, under the functional
+constraints, and compares every port's setup and hold slack with the routed
+block timed flat with the views' SPEF under the same constraints. The
+budgets count from the mean clock arrival, taken at a reference register,
+while the model's arcs count from its ``clk`` pin, so the model's slacks are
+moved by that register's late arrival for input setup and output hold, and
+by its early arrival for input hold and output setup. Flat paths to outputs
+also get credit for the clock branch that their register shares with the
+reference register, which the model can't carry, so the comparison leaves it
+out and you will see output slacks lower by that amount through the model.
+
+The bound is 5 ps on every port. It covers the model's tables interpolating
+the 10 fF load between points at 2.9 and 23 fF, the input driver seeing one
+pin capacitance where the block has an RC net, and the 5% derate falling on
+whole model arcs rather than stage by stage. ``make views-check-bad`` sees the
+check fail on a model whose whitened outputs are 20 ps late, on one without
+``wht_tlast``'s arcs, and on the FF check given the SS model.
+
+The models' delay arcs carry no derate, while their setup and hold arcs
+already include it. Give the block's instance the same 5% ``-cell_delay``
+derate as your own cells, and add no ``-cell_check`` derate.

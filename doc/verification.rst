@@ -178,11 +178,23 @@ counting both ends); and the whitener, with vectors 68 cycles apart and two
 in flight (R6). ``make unit-benches-faults`` plants one fault for each bench
 in a copy of the RTL and expects it to fail, and runs the factor bench on
 the RTL against a diagonal-path limit of 15 cycles (``+diagonal_limit=15``),
-where the 16-cycle check must fail by itself.
+where the 16-cycle check must fail by itself. The planted late diagonal
+write is caught by the store's mismatches (368 of them), not by the cycle
+count, since moving the write enable alone sends the write to the wrong row.
 
 The own checks of the layout and the RTL are ``make scan-sim``, ``xcheck``,
-``cell-shares``, ``stage-slack`` and ``latency-sim``; each has a ``-bad``
-target that must fail.
+``cell-shares``, ``stage-slack``, ``latency-sim``, ``register-fanout``,
+``views-check``, ``worst-paths``, ``integration`` and ``pictures``; each has
+a ``-bad`` target that must fail. ``make latency-sim`` runs the same
+testbench on the RTL and on the routed netlist, the second time also in four
+states from X, and compares the whitening latency, the factorization time
+and the diagonal path. The diagonal path is measured at the covariance
+macros' pins for every pivot of a one-subband and a four-subband
+factorization (80 pivots): from the last read of the pivot's word to the
+write of its result, whose value the testbench checks against the pivot.
+``make latency-sim-diagonal-bad`` sees it fail on an RTL copy whose diagonal
+path is one stage deeper (17 cycles) and on the netlist against a 15-cycle
+limit.
 
 Known weaknesses
 ----------------
