@@ -21,6 +21,8 @@ run     commit      LANES   stage       WNS ps    TNS ps    hold ps   overflow  
 005     4f02054     1       sign-off    +28.2     0         +11.4     n/a       0      SIGNOFF PASS
 006     2aa05a9     1       route       +21.0     0         +15.1     10 edges  0      74,968 placed, clones trial
 007     7f065d1     1       route       +21.0     0         +13.0     14 edges  0      75,560 placed, IR 1.14%
+008     9751947     1       route       +21.0     0         +13.0     14 edges  0      75,560 placed, clean checkout
+008     9751947     1       sign-off    +25.4     0         +12.8     n/a       0      SIGNOFF PASS, IR 1.14%
 ======  ==========  ======  ==========  ========  ========  ========  ========  =====  =========================
 
 Records: ``001-lanes.rst`` (choice of LANES), ``002-first-layout.rst``
@@ -30,6 +32,7 @@ trials that balanced the diagonal path; the row is trial 12),
 ``005-frozen-layout.rst`` (the frozen outline and its sign-off, with its
 worst paths), ``006-register-fanout.rst`` (fanout of the datapath's control
 registers, and their clones), ``007-power-grid.rst`` (the grid sized from the
-block's current, and the IR drop by level). The flow's figures are
+block's current, and the IR drop by level), ``008-clean-signoff.rst`` (the
+whole sign-off from a clean checkout, and the release run). The flow's figures are
 from its own timing reports, the sign-off rows from the sign-off command;
 overflow is gcell edges over capacity after the first global-route pass.
