@@ -6,7 +6,7 @@ that estimates the interference covariance of one 100 MHz carrier and whitens
 its channel estimates, at 983.04 MHz. The baseband top places four instances,
 one per carrier. These notes give what
 you need to place, clock, feed and connect them. The figures come from the
-hand-off views of run 005 and its sign-off unless a row says otherwise. The
+hand-off views of run 008 and its sign-off unless a row says otherwise. The
 macros have only a typical timing view, so the timing, power and IR figures
 are estimates.
 
@@ -66,23 +66,23 @@ registers see the same edge.
 =======  =================  ========  ========  ==============================
 corner   insertion delay    mean      skew      command
 =======  =================  ========  ========  ==============================
-SS       269.3 to 311.9 ps  304.9 ps  42.6 ps   ``make clock-report``
-FF       165.4 to 194.1 ps  184.8 ps  28.6 ps   ``make integration-clock``
+SS       269.9 to 318.3 ps  309.5 ps  48.3 ps   ``make clock-report``
+FF       168.5 to 200.4 ps  188.6 ps  31.9 ps   ``make integration-clock``
 =======  =================  ========  ========  ==============================
 
 Both rows are late arrivals from the ``clk`` pin to every register and macro
-clock pin, with the 5% OCV derate, on the final layout of run 005 with the SPEF
+clock pin, with the 5% OCV derate, on the final layout of run 008 with the SPEF
 of that corner from the views. ``make integration-clock`` also repeats the SS
 row, with the same figures. The port budgets below count from the mean
 arrival at the registers, which the sign-off command takes midway between the
-early and late arrivals: 283.9 ps at SS, 213.0 ps at TT and 173.7 ps at FF
-(sign-off of run 005). Balance your tree against these.
+early and late arrivals: 287.7 ps at SS, 216.0 ps at TT and 176.8 ps at FF
+(sign-off of run 008). Balance your tree against these.
 
 ``cfg_clk`` enters at the north edge as the first pin of the register port,
 and clocks only the config side of the register bridge. It is asynchronous to
 ``clk``, so your ``cfg_clk`` tree need not be balanced against ``clk``. Its
-mean arrival inside the block is 47.1 ps at SS and 26.0 ps at FF (sign-off of
-run 005).
+mean arrival inside the block is 46.6 ps at SS and 25.5 ps at FF (sign-off of
+run 008).
 
 Port budgets
 ~~~~~~~~~~~~
@@ -163,19 +163,24 @@ drop only what is left at the block's pins.
 ================================  ===============================  ==============================
 figure                            value                            from
 ================================  ===============================  ==============================
-power on the workload             50.8 mW, of which the macros     run 005, sign-off power check
+power on the workload             50.9 mW, of which the macros     run 008, sign-off power check
                                   33.6 mW
-current per rail                  72.6 mA                          run 005, 50.8 mW at 0.7 V
-IR drop at the pins, VDD          2.62% (18.3 mV), worst at        run 005, sign-off IR check
+current per rail                  72.7 mA                          run 008, 50.9 mW at 0.7 V
+IR drop at the pins, VDD          1.14% (8.0 mV), worst at         run 008, sign-off IR check
                                   ``u_cov_store.u_ram_1.u_macro``
-IR drop at the pins, VSS          2.49% (17.5 mV)                  run 005, sign-off IR check
-left for your grid                0.38% (2.66 mV) on VDD,          run 005, 3% less its drops
-                                  0.51% (3.55 mV) on VSS
-four instances                    203 mW, 290 mA per rail          run 005, four times one
+IR drop at the pins, VSS          1.12% (7.8 mV)                   run 008, sign-off IR check
+left for your grid                1.86% (13.0 mV) on VDD,          run 008, 3% less its drops
+                                  1.88% (13.2 mV) on VSS
+four instances                    204 mW, 291 mA per rail          run 008, four times one
 ================================  ===============================  ==============================
 
-The share that is left is small, so your grid must bring a low-resistance
-feed to each pin strap of all four instances.
+The specification (Power grid) budgets the block at 1.5% and leaves you the
+rest. The sign-off's power takes the macros' Liberty figures (6.43 mW for
+each register file, 4.77 mW for each residual macro), which exceed the
+specification's 1.0 and 2.0 mW, so the drop above is an upper bound: with the
+specification's figures the block dropped 0.77% (run 007). The M9 strap
+beside the register-file column carries about a third of the block's
+current, so feed it first.
 
 Four instances
 --------------
@@ -284,21 +289,21 @@ Hand-off views
 --------------
 
 ``make views`` writes the views into ``build/flow/views`` from the final
-layout. The present ones are from run 005.
+layout. The present ones are from run 008.
 
 ========================  ===================================  ====================  =======
 file                      content                              corner                run
 ========================  ===================================  ====================  =======
-``silkworm_ice.gds``      merged layout                                              005
-``silkworm_ice.lef``      abstract: outline, pins,                                   005
+``silkworm_ice.gds``      merged layout                                              008
+``silkworm_ice.lef``      abstract: outline, pins,                                   008
                           obstructions
-``silkworm_ice.v``        routed netlist                                             005
-``silkworm_ice.sdc``      functional constraints as written    SS libraries          005
+``silkworm_ice.v``        routed netlist                                             008
+``silkworm_ice.sdc``      functional constraints as written    SS libraries          008
                           from the final layout
-``silkworm_ice_ss.lib``   timing model                         SS, 0.63 V, 100 C     005
-``silkworm_ice_ff.lib``   timing model                         FF, 0.77 V, 0 C       005
-``silkworm_ice_ss.spef``  parasitics of the routed layout      SS                    005
-``silkworm_ice_ff.spef``  parasitics of the routed layout      FF                    005
+``silkworm_ice_ss.lib``   timing model                         SS, 0.63 V, 100 C     008
+``silkworm_ice_ff.lib``   timing model                         FF, 0.77 V, 0 C       008
+``silkworm_ice_ss.spef``  parasitics of the routed layout      SS                    008
+``silkworm_ice_ff.spef``  parasitics of the routed layout      FF                    008
 ========================  ===================================  ====================  =======
 
 Only the functional mode has constraints and timing models among the views.
