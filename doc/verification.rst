@@ -204,7 +204,6 @@ Known weaknesses
   check is seen to fail by itself only against the tightened limit.
 - The sequence generator's planted fault (a modulo add off by one) showed only
   in the K = 2 symbols.
-
 - The covariance saturation flag cannot be set by any input: the
   specification's exponent bounds every product to 256 and 68 of them to
   17,408. The logic is kept because the specification asks for the flag, and
@@ -220,7 +219,14 @@ Known weaknesses
 - The counters run reaches the counter bit now. A copy of the RTL with bit
   14 of the increment stuck at 0 failed it at the first read (SYM_DROP read
   6,746 for 23,130), and a copy without the stop failed it after the stop
-  (4 for 65,535). No mutant draw has been run with the counters run yet.
+  (4 for 65,535). The mutant draw of run 008 catches the bit 14 mutant too,
+  so all 20 control mutants are caught there, and the inverted macro write
+  clock is the draw's one survivor.
+- One-symbol occasions carry 17 vectors per subband, so most of the handover
+  and counters runs' pivots are non-positive and clamped; their whitened
+  outputs are still checked bit-exact.
+- The views check leaves the reset ports out, because the timing models do
+  not carry their bounds, and checks the functional mode alone.
 - The SRS receiver hands the copied active subbands and whitening shift to
   the sequencer 16 cycles after an occasion's first beat. The handover run
   now reaches it on purpose. In copies of the RTL that hand over N cycles
