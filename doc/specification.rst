@@ -373,6 +373,13 @@ at 1.4:1, set in the flow settings as ``SILKWORM_DIE``. A later RTL change
 needs a reason from a report, a review or a failing test, written in its
 commit, and leaves the outline as it is.
 
+One such change has been made. Commit 2aa05a9 gives the whitening shift, the
+covariance exponent, the factor lanes' rounding shift, the sequence
+generator's phase and its sample output one register copy per consumer,
+because the register-fanout report of the frozen layout found their buffer
+trees on paths within 100 ps of the worst (run 006). The function and the
+outline are unchanged.
+
 Floorplan
 ---------
 
