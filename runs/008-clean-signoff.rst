@@ -130,5 +130,26 @@ simulator added to the tools that ``make tools-check`` requires), with an
 empty HOME, passed in 998 s, with the locked limits and the outline goal.
 Its mutant draw gave the same verdicts as this run's.
 
+Release 1.0
+-----------
+
+After the recorded figures were committed (commit b2d9c48) and the docs that
+describe the views check and the own checks (commit 3312f90), the same clean
+checkout was brought to commit 3312f90, whose flow inputs are those of commit
+9751947, and the release bars were run on its build::
+
+    signoff run -j 4 signoff/silkworm_ice.toml --release --out build/signoff/release
+
+It took 54 minutes and passed, with the record check now comparing the run's
+figures with ``runs/signoff.csv`` (``runs/008/release-summary.txt``):
+
+.. code-block:: text
+
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS silkworm_ice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``signoff/pending`` is empty, so release 1.0 is commit 3312f90. Later commits
+change only documents and run records.
+
 Not checked here: setup at FF and hold at SS are judged by the sign-off run
 but not excerpted, and the TT corner is only in the sign-off's reports.

@@ -23,6 +23,7 @@ run     commit      LANES   stage       WNS ps    TNS ps    hold ps   overflow  
 007     7f065d1     1       route       +21.0     0         +13.0     14 edges  0      75,560 placed, IR 1.14%
 008     9751947     1       route       +21.0     0         +13.0     14 edges  0      75,560 placed, clean checkout
 008     9751947     1       sign-off    +25.4     0         +12.8     n/a       0      SIGNOFF PASS, IR 1.14%
+008     3312f90     1       release     +25.4     0         +12.8     n/a       0      SIGNOFF PASS, release 1.0
 ======  ==========  ======  ==========  ========  ========  ========  ========  =====  =========================
 
 Records: ``001-lanes.rst`` (choice of LANES), ``002-first-layout.rst``
