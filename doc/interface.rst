@@ -151,14 +151,14 @@ Register map
 Addresses are word indices on ``reg_addr``. Reads of unlisted addresses return
 0 and writes to them are ignored. Writes to read-only registers are ignored.
 Setting registers can be written at any time and take effect at the next
-occasion (specification, Operation). Counters are 16 bits, stop at 65,535, and
-are cleared only by the core reset. Sticky flags are cleared by writing 1 to
-their bit.
+occasion (specification, Operation). Counters are 16 bits and stop at 65,535.
+A write of any value to a counter clears it to 0, and the core reset clears
+every counter. Sticky flags are cleared by writing 1 to their bit.
 
 =======  ================  ======  ===========  ==========================================
 addr     name              access  reset        fields
 =======  ================  ======  ===========  ==========================================
-0x00     ``ID``            RO      0x1CE0_0100  block identifier and version
+0x00     ``ID``            RO      0x1CE0_0101  block identifier and version (1.1)
 0x01     ``CTRL``          RW      0            [0] enable: occasions start only when 1
 0x02     ``COMB``          RW      0            [0] comb size: 0 for K = 2, 1 for K = 4
 0x03     ``ZC_LEN``        RW      1627         [10:0] N, the Zadoff-Chu length
@@ -183,17 +183,19 @@ addr     name              access  reset        fields
                                                 recent factor: [4:0] subband 0, [12:8]
                                                 subband 1, [20:16] subband 2,
                                                 [28:24] subband 3
-0x13     ``SYM_DROP``      RO      0            symbols dropped (outside an occasion,
+0x13     ``SYM_DROP``      WC      0            symbols dropped (outside an occasion,
                                                 while disabled, or framing errors)
-0x14     ``FRAME_ERR``     RO      0            SRS framing errors
-0x15     ``OCC_ABORT``     RO      0            occasions abandoned
-0x16     ``OVERRUN``       RO      0            residual bank overruns
-0x17     ``EST_DROP``      RO      0            estimate groups discarded
-0x18     ``EST_INACTIVE``  RO      0            estimates on inactive subbands
+0x14     ``FRAME_ERR``     WC      0            SRS framing errors
+0x15     ``OCC_ABORT``     WC      0            occasions abandoned
+0x16     ``OVERRUN``       WC      0            residual bank overruns
+0x17     ``EST_DROP``      WC      0            estimate groups discarded
+0x18     ``EST_INACTIVE``  WC      0            estimates on inactive subbands
 0x19     ``PASS_CYCLES``   RO      0            [15:0] cycles of the last covariance pass,
                                                 from its first product issued to its
                                                 last, inclusive
 =======  ================  ======  ===========  ==========================================
+
+Access WC marks a counter: a read returns the count, and a write clears it.
 
 The saturation flags are set by: residual, any ``r``; covariance, any ``t`` or
 ``A``; factor, any ``V``, ``y1`` or updated ``A``; whitened output, any ``v``
@@ -215,6 +217,17 @@ as the occasion's first beat                   write. At the ports: a write whos
                                                whose ``reg_req`` rose after it to
                                                the next; in between, either.
 read of a counter in the cycle it counts       Either value; the order is free.
+write to a counter in the cycle it counts      The counter reads 1 afterwards: the
+                                               event counts in the new interval,
+                                               so no event is lost. This holds at
+                                               65,535 too. At the ports, for
+                                               ``SYM_DROP``, ``FRAME_ERR``,
+                                               ``OCC_ABORT`` and ``EST_DROP``: an
+                                               event whose beat transferred before
+                                               ``reg_req`` rose is cleared, one
+                                               whose beat transferred after
+                                               ``reg_ack`` rose is counted after
+                                               the clear; in between, either.
 write 1 to a flag in the cycle it is set       The flag stays set.
 estimate arriving with no valid factor         ``est_tready`` is low; it waits.
 estimate accepted, not started, when the       It waits and uses the new factor, and

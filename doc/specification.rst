@@ -324,9 +324,10 @@ Errors and status
 
 Framing errors, dropped symbols, abandoned occasions, overruns, discarded
 estimate groups and estimates on inactive subbands are counted in 16-bit
-counters that stop at 65,535. Saturation at each narrowing stage (residual,
-covariance, factor, whitened output) sets a sticky flag. Non-positive pivots
-set a flag per subband for the current factor.
+counters that stop at 65,535. A register write clears a counter, and an event
+in the cycle of the clear counts in the new interval. Saturation at each
+narrowing stage (residual, covariance, factor, whitened output) sets a sticky
+flag. Non-positive pivots set a flag per subband for the current factor.
 
 Resets
 ------
@@ -373,12 +374,36 @@ at 1.4:1, set in the flow settings as ``SILKWORM_DIE``. A later RTL change
 needs a reason from a report, a review or a failing test, written in its
 commit, and leaves the outline as it is.
 
-One such change has been made. Commit 2aa05a9 gives the whitening shift, the
+One such change was made before release 1.0. Commit 2aa05a9 gives the
+whitening shift, the
 covariance exponent, the factor lanes' rounding shift, the sequence
 generator's phase and its sample output one register copy per consumer,
 because the register-fanout report of the frozen layout found their buffer
 trees on paths within 100 ps of the worst (run 006). The function and the
 outline are unchanged.
+
+Revisions
+---------
+
+=======  ====================================================================
+release  change
+=======  ====================================================================
+1.0      first release, commit 3312f90
+1.1      a write to an event counter clears it, and ``ID`` reads 0x1CE0_0101
+=======  ====================================================================
+
+In 1.0 only the core reset cleared the event counters. A host that monitors
+drops per interval therefore had to interrupt the service to start a new
+interval, because the core reset also returns the settings to their reset
+values and invalidates the factor. From 1.1 you clear a counter by writing to
+its address, and the block goes on running. An event in the cycle of the clear
+is counted in the new interval, as a flag set in the cycle of its clear stays
+set, so no event is lost (interface, Where requests meet).
+
+Release 1.1 is carried into the released layout of 1.0 as an ECO, and the RTL
+and layout scripts of 1.0 stay as they are. The RTL change adds no register.
+It changes the next-state logic of the six counters and of the register that
+captures read data for the new ``ID``, and the outline is unchanged.
 
 Floorplan
 ---------

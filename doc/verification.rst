@@ -60,8 +60,10 @@ run                            covers
                                cycles after the last beat of the one before, with new
                                settings written while that one streams (comb 2)
 ``test=counters``              eight such occasions at 10 to 16 idle cycles (comb 4), then
-                               four counters driven past bit 14 to their stop, read back
-                               at each step and cleared by a core reset
+                               writes to the read-only registers, a clear of each counter
+                               in mid-count, a clear swept across an event beat, four
+                               counters driven past bit 14 to their stop, read back at
+                               each step, cleared at the stop and cleared by a core reset
 =============================  ===========================================================
 
 The handover and counters runs together start an occasion at every distance
@@ -82,11 +84,39 @@ stop, because each of their events costs one cycle. A one-beat symbol with
 and an abandoned occasion, and a one-beat estimate group, taken while a factor
 is valid, counts a discarded group. Both streams send one such beat per cycle.
 With the streams idle, each counter is read at 23,130 (bit 14 set, bit 15
-clear), 42,405 and 65,535, and then after five more events, after writes of 0
-to it and a config reset, which must leave it at 65,535, and after a core
-reset, which must clear it. A last event after the reset must read as 1.
-Twelve estimate vectors after the discarded groups check that whitening goes
-on as before.
+clear), 42,405 and 65,535, and then after five more events, after a config
+reset, which must leave it at 65,535, and after a core reset, which must clear
+it. A last event after the reset must read as 1. Twelve estimate vectors after
+the discarded groups check that whitening goes on as before.
+
+Before that, the counters run checks the counter clear of release 1.1. Every
+run reads ``ID`` after its reset, and the counters run also writes the
+complement of each value and all ones to ``ID``, ``HWCFG``, ``STATUS``,
+``EXPONENT`` and ``PASS_CYCLES``, which must keep their values, while every
+counter and setting stays as it was. With the streams idle, each of the six
+counters is then cleared in mid-count by a write of random data. It must read
+0 while the other five keep their counts, and after 77 SRS events, 41
+discarded groups and three estimates on inactive subbands every counter must
+read its exact count since its clear. ``OVERRUN`` can only be cleared at 0.
+
+A clear that meets an event cannot be timed from the ports, so the run sweeps
+it. Every trial requests the write 0.45 to 0.55 of a ``clk`` period after a
+``clk`` rising edge, so that the write reaches the counters the same number of
+cycles after ``reg_req`` rises in every trial. A one-beat SRS symbol and a
+one-beat estimate group transfer at the same edge, from three edges before
+``reg_req`` rises onwards, one edge later in each trial, and one trial sends
+them after ``reg_ack`` is seen high. ``SYM_DROP``, ``FRAME_ERR``,
+``OCC_ABORT`` and ``EST_DROP`` are each swept in 14 trials, and each trial
+first puts three events into every counter. The cleared counter must read 0 or
+1, 0 for a beat before ``reg_req`` rose and 1 for a beat after ``reg_ack``
+rose, and its readings must step once from 0 to 1. On the RTL every counter
+steps at the seventh edge after ``reg_req`` rises. Because the beats cross
+every edge around the clear, one trial puts the event in the cycle of the
+clear, and it reads 1 like the trials after it. Every counter that was not cleared must
+keep its exact count. At the stop, ``SYM_DROP`` and ``EST_DROP`` are cleared
+with the beat at the edge where the sweep first read 1 and must read 1, and
+``FRAME_ERR`` with the beat one edge earlier must read 0, while ``OCC_ABORT``
+stays at 65,535. The three are then driven back to their stop.
 
 The other 16-bit counters are not driven to their stop:
 
@@ -161,6 +191,15 @@ What the bench does not check
   an occasion's first beat arrives, a flag cleared in the cycle it is set.
   The cycle in which a write lands is not seen at the ports, so the settings
   run places no first beat between ``reg_req`` rising and ``reg_ack`` rising.
+- Which trial of the counters run's sweep puts the event in the cycle of the
+  clear. At the ports, a clear that drops the event of its own cycle looks
+  like a correct clear that lands one cycle later. A copy of the RTL with
+  that fault passes the counters run, with its step at the eighth edge
+  instead of the seventh. The register file's unit bench checks the rule in
+  the exact cycle.
+- Clears of ``OVERRUN`` above 0 and of ``EST_INACTIVE`` across an event: the
+  first cannot count, and the second counts when the whitener takes a vector,
+  which no beat times exactly.
 - A disabled marker with no occasion in progress, and a stray beat after a
   dropped symbol.
 - Resets shorter than the minimum lengths.
@@ -169,18 +208,34 @@ What the bench does not check
 Unit benches and own checks
 ---------------------------
 
-``make unit-benches`` runs three benches from the same documents and model:
+``make unit-benches`` runs four benches from the same documents and model:
 the sequence generator against the model for both comb sizes, three
 Zadoff-Chu lengths, fifteen roots and every offset and shift (R7); the factor
 engine on nine kinds of subband, comparing the whole store and the pivot
 flags, and measuring each pivot's diagonal path on the store ports (16 cycles
-counting both ends); and the whitener, with vectors 68 cycles apart and two
-in flight (R6). ``make unit-benches-faults`` plants one fault for each bench
-in a copy of the RTL and expects it to fail, and runs the factor bench on
-the RTL against a diagonal-path limit of 15 cycles (``+diagonal_limit=15``),
-where the 16-cycle check must fail by itself. The planted late diagonal
-write is caught by the store's mismatches (368 of them), not by the cycle
-count, since moving the write enable alone sends the write to the wrong row.
+counting both ends); the whitener, with vectors 68 cycles apart and two
+in flight (R6); and the register file alone (``tests/regs_tb.sv``).
+
+The register file bench drives the access port and the six event inputs
+directly, so it can put a clear and an event in exactly the same cycle. It
+checks events without a clear (each adds 1), a clear without an event (0, the
+other counters unchanged), a clear in the cycle of an event (1), events in
+the cycles just before and after a clear, writes of all ones and of 0 to
+``ID``, ``HWCFG``, ``STATUS``, ``EXPONENT``, ``PASS_CYCLES``, two settings,
+``FLAGS`` and two unlisted addresses in cycles with events (no counter is
+cleared and the read-only registers keep their values), reads of a counter
+and writes without ``acc_valid`` in the cycle of an event, the stop at 65,535
+with clears there with and without an event, and 4,000 cycles of random
+accesses and events with every counter compared with the model's
+``ice_counter`` after each cycle.
+
+``make unit-benches-faults`` plants one fault for each bench in a copy of
+the RTL and expects it to fail, and runs the factor bench on the RTL against
+a diagonal-path limit of 15 cycles (``+diagonal_limit=15``), where the
+16-cycle check must fail by itself. The planted late diagonal write is caught
+by the store's mismatches (368 of them), not by the cycle count, since moving
+the write enable alone sends the write to the wrong row. The register file's
+planted fault is a clear that drops the event of its own cycle.
 
 The own checks of the layout and the RTL are ``make scan-sim``, ``xcheck``,
 ``cell-shares``, ``stage-slack``, ``latency-sim``, ``register-fanout``,
@@ -222,6 +277,13 @@ Known weaknesses
   (4 for 65,535). The mutant draw of run 008 catches the bit 14 mutant too,
   so all 20 control mutants are caught there, and the inverted macro write
   clock is the draw's one survivor.
+- With the counter clear of release 1.1 the RTL has two more lines and one
+  more branch, both covered (99.53% of lines, 98.86% of branches), and the
+  mutant draw catches 29 of 30 and 20 of 20 as before, with the inverted
+  macro write clock as its one survivor. No mutant of that draw falls in the
+  clear's logic. One that made a clear drop the event of its own cycle would
+  survive the bench, as said under What the bench does not check, and only
+  the register file's unit bench catches it.
 - One-symbol occasions carry 17 vectors per subband, so most of the handover
   and counters runs' pivots are non-positive and clamped; their whitened
   outputs are still checked bit-exact.
