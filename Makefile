@@ -6,6 +6,7 @@
 export FLOW_HOME ?= /opt/orfs/flow
 
 include flow/flow.mk
+include flow/eco.mk
 include tools/checks.mk
 include tools/equiv.mk
 include flow/own.mk
@@ -15,9 +16,14 @@ include flow/pictures.mk
 include flow/views_check.mk
 include flow/integration.mk
 include flow/paths.mk
+include flow/handoff.mk
+include flow/spares.mk
 include tests/tests.mk
 
-SIGNOFF_CONFIG := signoff/silkworm_ice.toml
+# Release 1.1 is signed off as the ECO on release 1.0's layout
+SIGNOFF_CONFIG := signoff/silkworm_ice_eco.toml
+SIGNOFF_NAME := silkworm_ice_eco
+SIGNOFF_START_CONFIG := signoff/silkworm_ice.toml
 SIGNOFF_BUILD ?= build/signoff
 PLACED_DEF := $(RESULTS)/3_place.def
 
@@ -53,7 +59,10 @@ help:
 	@echo "  own-checks     all of the above own checks; each has a -bad target that must fail"
 	@echo "  register-fanout  loads, buffer trees and slack of the datapath's control registers"
 	@echo "  pictures       placement picture coloured by unit, and the clock tree"
+	@echo "  pictures-eco   placement picture with the ECO and spare cells marked"
 	@echo "  views-check    the Liberty models at SS and FF against the flat routed block's port slacks"
+	@echo "  handoff-views  stamp the LEF, both Liberty models and the port model, and copy them into handoff/"
+	@echo "  handoff-check  compare handoff/ with the views just stamped"
 	@echo "  worst-paths    excerpts of the worst paths of the sign-off run, by class"
 	@echo "  integration    four instances in a trial top floorplan from the hand-off LEF, and its picture"
 	@echo "  integration-doc, integration-clock  pin tables from the LEF; insertion delay at SS and FF"
@@ -66,11 +75,11 @@ lint:
 	$(LINT_RUN) $(RTL_FILES) $(MACRO_MODELS) $(KIT_CELLS)
 	@echo "lint: PASS"
 
-bench:
+bench: eco-source
 	@echo "bench: the testbench under sign-off, into $(SIGNOFF_BUILD)/bench"
 	$(SIGNOFF_BENCH)
 
-function:
+function: eco-source
 	@echo "function: the testbench, coverage and mutants under sign-off, into $(SIGNOFF_BUILD)/function"
 	$(SIGNOFF_FUNCTION)
 
@@ -80,8 +89,8 @@ early: place
 
 # Run every step even after a failure, so that one run reports them all
 # The steps on the placed design are not tried again when placement has failed.
-CI_STEPS := function unit-benches xcheck place flow-check flow-check-bad early equivalence
-CI_PLACED_STEPS := flow-check early equivalence
+CI_STEPS := function eco-unit-benches xcheck place flow-check flow-check-bad early equivalence eco-check
+CI_PLACED_STEPS := flow-check early equivalence eco-check
 ci:
 	@failed=""; begin=$$(date +%s); \
 	for step in $(CI_STEPS); do \
@@ -113,13 +122,13 @@ tools-check:
 	echo "tools-check: PASS"
 
 # The whole sign-off run and the own checks on the final layout
-signoff: final views
-	@echo "signoff: the whole sign-off run, into $(SIGNOFF_BUILD)/silkworm_ice"
+signoff: eco-final eco-views $(HANDOFF_STAMPED)
+	@echo "signoff: the whole sign-off run, into $(SIGNOFF_BUILD)/$(SIGNOFF_NAME)"
 	@failed=""; \
 	$(SIGNOFF_WHOLE) || failed="$$failed sign-off"; \
 	$(MAKE) --no-print-directory clock-report || failed="$$failed clock-report"; \
 	for check in scan-sim xcheck cell-shares stage-slack latency-sim register-fanout views-check worst-paths \
-	  integration-clock integration pictures; do \
+	  integration-clock integration pictures pictures-eco handoff-check eco-frozen-check; do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	$(MAKE) --no-print-directory flow-check || failed="$$failed flow-check"; \

@@ -36,12 +36,13 @@ FLOW_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 
 # The layout flow, one step at a time
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
 # The platform resets DONT_USE_CELLS, so the flops without a scan twin are barred on the command line.
 ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(SILKWORM_ROOT)/flow/config.mk WORK_HOME=$(ORFS_WORK) \
   OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(TOOL_THREADS) \
   SILKWORM_ROOT=$(SILKWORM_ROOT) SILKWORM_NETLIST=$(abspath $(NETLIST)) \
-  DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*'
+  DONT_USE_CELLS='$(FLOW_DONT_USE)'
 WRITE_DEF = SILKWORM_ODB=$(1).odb SILKWORM_DEF=$(1).def $(PNR_RUN) flow/write_def.tcl > $(1).def.log 2>&1
 
 .PHONY: synth floorplan place cts grt route final views clean flow-clean flow-timing flow-image flow-check flow-check-bad \
@@ -122,49 +123,37 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
 # Hand-off views
 # The timing models are written from a copy of the functional constraints without set_driving_cell, since the
 # model would count the driver into every arc, each corner in a session of its own.
+# VIEW_RULES writes the views of the final layout in folder $(2) into folder $(1).
 VIEWS := $(FLOW_BUILD)/views
-VIEW_FILES := $(addprefix $(VIEWS)/silkworm_ice,.gds .lef .v .sdc _ss.lib _ff.lib _ss.spef _ff.spef)
-VIEW_SDC := $(VIEWS)/sdc/constraints
-VIEW_RUN_ARGS = SILKWORM_ODB=$(RESULTS)/6_final.odb SILKWORM_VIEWS=$(abspath $(VIEWS)) FLOW_HOME=$(FLOW_HOME)
-views: $(VIEW_FILES)
+VIEW_TIMING = cd $(1)/sdc && SILKWORM_ODB=$(abspath $(2))/6_final.odb SILKWORM_VIEWS=$(abspath $(1)) FLOW_HOME=$(FLOW_HOME) \
+  SILKWORM_VIEW=timing SILKWORM_CORNER=$(3) SILKWORM_SDC=constraints/silkworm_ice.func.sdc \
+  $(PNR_RUN) $(SILKWORM_ROOT)/flow/write_views.tcl > ../$(4).log 2>&1 || (tail -20 ../$(4).log; false)
+define VIEW_RULES
+$(1)/sdc/constraints/silkworm_ice.func.sdc: $(call by_content,views,flow/write_views.tcl $(SDC_FILES))
+	mkdir -p $$(@D)
+	sed '/^set_driving_cell/d' constraints/silkworm_ice.common.sdc > $$(@D)/silkworm_ice.common.sdc
+	! grep -q set_driving_cell $$(@D)/silkworm_ice.common.sdc
+	! cmp -s constraints/silkworm_ice.common.sdc $$(@D)/silkworm_ice.common.sdc
+	cp constraints/silkworm_ice.func.sdc $$@
 
-$(VIEW_SDC)/silkworm_ice.func.sdc: $(call by_content,views,flow/write_views.tcl $(SDC_FILES))
-	mkdir -p $(VIEW_SDC)
-	sed '/^set_driving_cell/d' constraints/silkworm_ice.common.sdc > $(VIEW_SDC)/silkworm_ice.common.sdc
-	! grep -q set_driving_cell $(VIEW_SDC)/silkworm_ice.common.sdc
-	! cmp -s constraints/silkworm_ice.common.sdc $(VIEW_SDC)/silkworm_ice.common.sdc
-	cp constraints/silkworm_ice.func.sdc $@
-
-$(VIEWS)/silkworm_ice.gds: $(RESULTS)/6_final.gds
-	mkdir -p $(VIEWS)
-	cp $< $@
-$(VIEWS)/silkworm_ice.v: $(RESULTS)/6_final.odb
-	mkdir -p $(VIEWS)
-	cp $(RESULTS)/6_final.v $@
-$(VIEWS)/silkworm_ice.lef $(VIEWS)/silkworm_ice.sdc &: $(RESULTS)/6_final.odb $(call by_content,views,flow/write_views.tcl $(SDC_FILES))
-	mkdir -p $(VIEWS)
-	$(VIEW_RUN_ARGS) SILKWORM_VIEW=layout SILKWORM_CORNER=slow SILKWORM_SDC=constraints/silkworm_ice.func.sdc \
-	  $(PNR_RUN) flow/write_views.tcl > $(VIEWS)/layout.log 2>&1 || (tail -20 $(VIEWS)/layout.log; false)
-$(VIEWS)/silkworm_ice_ss.lib $(VIEWS)/silkworm_ice_ss.spef &: $(RESULTS)/6_final.odb $(VIEW_SDC)/silkworm_ice.func.sdc $(call by_content,views,flow/write_views.tcl $(SDC_FILES))
-	cd $(VIEWS)/sdc && $(VIEW_RUN_ARGS) SILKWORM_VIEW=timing SILKWORM_CORNER=slow SILKWORM_SDC=constraints/silkworm_ice.func.sdc \
-	  $(PNR_RUN) $(SILKWORM_ROOT)/flow/write_views.tcl > ../ss.log 2>&1 || (tail -20 ../ss.log; false)
-$(VIEWS)/silkworm_ice_ff.lib $(VIEWS)/silkworm_ice_ff.spef &: $(RESULTS)/6_final.odb $(VIEW_SDC)/silkworm_ice.func.sdc $(call by_content,views,flow/write_views.tcl $(SDC_FILES))
-	cd $(VIEWS)/sdc && $(VIEW_RUN_ARGS) SILKWORM_VIEW=timing SILKWORM_CORNER=fast SILKWORM_SDC=constraints/silkworm_ice.func.sdc \
-	  $(PNR_RUN) $(SILKWORM_ROOT)/flow/write_views.tcl > ../ff.log 2>&1 || (tail -20 ../ff.log; false)
-
-# Clock insertion delay, skew and port registers at SS, on the tree's estimate and on the routed SPEF
-CLOCK_REPORT = CLOCK_SDC=constraints/silkworm_ice.func.sdc FLOW_HOME=$(FLOW_HOME) $(PNR_RUN) scripts/clock_report.tcl
-clock-report: $(RESULTS)/4_cts.odb $(RESULTS)/6_final.odb $(VIEWS)/silkworm_ice_ss.spef
-	CLOCK_ODB=$(RESULTS)/4_cts.odb $(CLOCK_REPORT) > $(REPORTS)/clock_cts.txt 2>&1; status=$$?; grep '^clock report' $(REPORTS)/clock_cts.txt; exit $$status
-	CLOCK_ODB=$(RESULTS)/6_final.odb CLOCK_SPEF=$(VIEWS)/silkworm_ice_ss.spef $(CLOCK_REPORT) > $(REPORTS)/clock_final.txt 2>&1; \
-	  status=$$?; grep '^clock report' $(REPORTS)/clock_final.txt; exit $$status
-
-# The report must fail on a missing database and on a skew bound tightened to 5 ps
-clock-report-bad: | $(RESULTS)/4_cts.odb
-	! CLOCK_ODB=$(RESULTS)/missing.odb $(CLOCK_REPORT)
-	! CLOCK_ODB=$(RESULTS)/4_cts.odb CLOCK_MAX_SKEW=5 $(CLOCK_REPORT) > $(REPORTS)/clock_bad.txt 2>&1
-	grep '^clock report' $(REPORTS)/clock_bad.txt
-	@echo "clock-report-bad: the report failed on both bad inputs, as it must"
+$(1)/silkworm_ice.gds: $(2)/6_final.gds
+	mkdir -p $(1)
+	cp $$< $$@
+$(1)/silkworm_ice.v: $(2)/6_final.odb
+	mkdir -p $(1)
+	cp $(2)/6_final.v $$@
+$(1)/silkworm_ice.lef $(1)/silkworm_ice.sdc &: $(2)/6_final.odb $(call by_content,views,flow/write_views.tcl $(SDC_FILES))
+	mkdir -p $(1)
+	SILKWORM_ODB=$(2)/6_final.odb SILKWORM_VIEWS=$(abspath $(1)) FLOW_HOME=$(FLOW_HOME) SILKWORM_VIEW=layout \
+	  SILKWORM_CORNER=slow SILKWORM_SDC=constraints/silkworm_ice.func.sdc \
+	  $(PNR_RUN) flow/write_views.tcl > $(1)/layout.log 2>&1 || (tail -20 $(1)/layout.log; false)
+$(1)/silkworm_ice_ss.lib $(1)/silkworm_ice_ss.spef &: $(2)/6_final.odb $(1)/sdc/constraints/silkworm_ice.func.sdc
+	$$(call VIEW_TIMING,$(1),$(2),slow,ss)
+$(1)/silkworm_ice_ff.lib $(1)/silkworm_ice_ff.spef &: $(2)/6_final.odb $(1)/sdc/constraints/silkworm_ice.func.sdc
+	$$(call VIEW_TIMING,$(1),$(2),fast,ff)
+endef
+$(eval $(call VIEW_RULES,$(VIEWS),$(RESULTS)))
+views: $(addprefix $(VIEWS)/silkworm_ice,.gds .lef .v .sdc _ss.lib _ff.lib _ss.spef _ff.spef)
 
 # Timing of a stage: setup at SS and hold at FF, each in a session of its own
 STAGE_TIMING = SILKWORM_ODB=$(1) SILKWORM_SDC=constraints/silkworm_ice.func.sdc SILKWORM_CORNER=$(2) SILKWORM_CHECK=$(3) \

@@ -1,7 +1,7 @@
 # Integration notes and the trial top floorplan
 
 INTEGRATION_BUILD ?= build/integration
-INTEGRATION_LEF := $(VIEWS)/silkworm_ice.lef
+INTEGRATION_LEF := $(FINAL_VIEWS)/silkworm_ice.lef
 INTEGRATION_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(INTEGRATION_LEF)
 INTEGRATION_CASES := tests/cases/integration_bad
 
@@ -63,10 +63,10 @@ integration-doc:
 
 # Clock insertion delay at SS and FF on the final layout, with each corner's SPEF of the views
 integration-clock:
-	@test -f $(RESULTS)/6_final.odb -a -f $(VIEWS)/silkworm_ice_ss.spef -a -f $(VIEWS)/silkworm_ice_ff.spef \
+	@test -f $(FINAL)/6_final.odb -a -f $(FINAL_VIEWS)/silkworm_ice_ss.spef -a -f $(FINAL_VIEWS)/silkworm_ice_ff.spef \
 	  || (echo "integration-clock: FAIL: the final database or the views' SPEF is missing"; false)
 	@mkdir -p $(INTEGRATION_BUILD)
-	CLOCK_ODB=$(RESULTS)/6_final.odb CLOCK_SPEF=$(VIEWS)/silkworm_ice_ss.spef $(CLOCK_REPORT) > $(INTEGRATION_BUILD)/clock_ss.txt 2>&1; \
+	CLOCK_ODB=$(FINAL)/6_final.odb CLOCK_SPEF=$(FINAL_VIEWS)/silkworm_ice_ss.spef $(CLOCK_REPORT) > $(INTEGRATION_BUILD)/clock_ss.txt 2>&1; \
 	  status=$$?; grep '^clock report' $(INTEGRATION_BUILD)/clock_ss.txt; exit $$status
-	CLOCK_ODB=$(RESULTS)/6_final.odb CLOCK_SPEF=$(VIEWS)/silkworm_ice_ff.spef CLOCK_CORNER=FF $(CLOCK_REPORT) \
+	CLOCK_ODB=$(FINAL)/6_final.odb CLOCK_SPEF=$(FINAL_VIEWS)/silkworm_ice_ff.spef CLOCK_CORNER=FF $(CLOCK_REPORT) \
 	  > $(INTEGRATION_BUILD)/clock_ff.txt 2>&1; status=$$?; grep '^clock report' $(INTEGRATION_BUILD)/clock_ff.txt; exit $$status

@@ -22,17 +22,17 @@ SCAN_SHIFT = $(OWN_SIM) $(CELL_MODELS) $(SCAN_BUILD)/flavours.v $(MACRO_MODELS) 
 
 scan-sim:
 	mkdir -p $(SCAN_BUILD)
-	$(call SCAN_TRACE,$(RESULTS)/6_final.v,$(SCAN_BUILD)/chains.args)
+	$(call SCAN_TRACE,$(FINAL)/6_final.v,$(SCAN_BUILD)/chains.args)
 	@echo "scan-sim: shifting every chain, log in $(SCAN_BUILD)/shift.log"
-	@$(call SCAN_SHIFT,$(RESULTS)/6_final.v,$(SCAN_BUILD)/chains.args,$(SCAN_BUILD)/shift.log)
+	@$(call SCAN_SHIFT,$(FINAL)/6_final.v,$(SCAN_BUILD)/chains.args,$(SCAN_BUILD)/shift.log)
 	@echo "scan-sim: PASS"
 
 # Break chain 3 at its input, then expect the trace and the shift to fail
 # The shift is also run on the good netlist with chain 2's inversion and chain 5's length given wrong.
 scan-sim-bad:
 	mkdir -p $(SCAN_BUILD)/bad
-	$(call SCAN_TRACE,$(RESULTS)/6_final.v,$(SCAN_BUILD)/bad/good.args)
-	sed "s/(scan_in\[3\])/(1'b0)/" $(RESULTS)/6_final.v > $(SCAN_BUILD)/bad/broken.v
+	$(call SCAN_TRACE,$(FINAL)/6_final.v,$(SCAN_BUILD)/bad/good.args)
+	sed "s/(scan_in\[3\])/(1'b0)/" $(FINAL)/6_final.v > $(SCAN_BUILD)/bad/broken.v
 	! $(call SCAN_TRACE,$(SCAN_BUILD)/bad/broken.v,$(SCAN_BUILD)/bad/broken.args) > $(SCAN_BUILD)/bad/trace.log
 	grep 'chain 3 is broken' $(SCAN_BUILD)/bad/trace.log
 	! ($(call SCAN_SHIFT,$(SCAN_BUILD)/bad/broken.v,$(SCAN_BUILD)/bad/good.args,$(SCAN_BUILD)/bad/broken.log))
@@ -40,29 +40,29 @@ scan-sim-bad:
 	awk '{ for (i = 1; i <= NF; i++) { split($$i, pair, "="); \
 	  if (pair[1] == "+invert2") $$i = "+invert2=" (1 - pair[2]); if (pair[1] == "+delay5") $$i = "+delay5=" (pair[2] + 1) } print }' \
 	  $(SCAN_BUILD)/bad/good.args > $(SCAN_BUILD)/bad/wrong.args
-	! ($(call SCAN_SHIFT,$(RESULTS)/6_final.v,$(SCAN_BUILD)/bad/wrong.args,$(SCAN_BUILD)/bad/wrong.log))
+	! ($(call SCAN_SHIFT,$(FINAL)/6_final.v,$(SCAN_BUILD)/bad/wrong.args,$(SCAN_BUILD)/bad/wrong.log))
 	grep -q '^scan shift: chain 2: [1-9]' $(SCAN_BUILD)/bad/wrong.log
 	grep -q '^scan shift: chain 5: [1-9]' $(SCAN_BUILD)/bad/wrong.log
 	@echo "scan-sim-bad: the broken chain and the wrong lengths and inversion failed, as they must"
 
 # Unknown control outputs after reset, on the RTL
 XCHECK_BUILD := $(OWN_BUILD)/xcheck
-XCHECK_SIM = $(OWN_SIM) $(1) $(MACRO_MODELS) $(CELL_MODELS) tests/xcheck_tb.sv $(OWN_SIM_TOP) xcheck_tb > $(2) 2>&1; \
+XCHECK_SIM = $(OWN_SIM) $(1) $(MACRO_MODELS) $(CELL_MODELS) $(FINAL_TESTS)/xcheck_tb.sv $(OWN_SIM_TOP) xcheck_tb > $(2) 2>&1; \
   status=$$?; grep '^xcheck' $(2); test $$status -eq 0 && grep -q '^xcheck: PASS' $(2)
 
-xcheck:
+xcheck: $(FINAL_SOURCE)
 	mkdir -p $(XCHECK_BUILD)
-	@echo "xcheck: $(words $(RTL_FILES)) RTL files from X, log in $(XCHECK_BUILD)/xcheck.log"
-	@$(call XCHECK_SIM,$(RTL_FILES),$(XCHECK_BUILD)/xcheck.log)
+	@echo "xcheck: $(words $(FINAL_RTL)) RTL files from X, log in $(XCHECK_BUILD)/xcheck.log"
+	@$(call XCHECK_SIM,$(FINAL_RTL),$(XCHECK_BUILD)/xcheck.log)
 	@echo "xcheck: PASS"
 
 # Leave reg_ack out of the config reset, then expect it to be reported unknown
 XCHECK_BAD_BRIDGE := $(XCHECK_BUILD)/bad/ice_reg_bridge.sv
-xcheck-bad:
+xcheck-bad: $(FINAL_SOURCE)
 	mkdir -p $(XCHECK_BUILD)/bad
-	sed '0,/reg_ack <= 1.b0;/s//reg_ack <= reg_ack;/' rtl/ice_reg_bridge.sv > $(XCHECK_BAD_BRIDGE)
-	! cmp -s rtl/ice_reg_bridge.sv $(XCHECK_BAD_BRIDGE)
-	! ($(call XCHECK_SIM,$(patsubst rtl/ice_reg_bridge.sv,$(XCHECK_BAD_BRIDGE),$(RTL_FILES)),$(XCHECK_BUILD)/bad/xcheck.log))
+	sed '0,/reg_ack <= 1.b0;/s//reg_ack <= reg_ack;/' $(FINAL_RTL_DIR)/ice_reg_bridge.sv > $(XCHECK_BAD_BRIDGE)
+	! cmp -s $(FINAL_RTL_DIR)/ice_reg_bridge.sv $(XCHECK_BAD_BRIDGE)
+	! ($(call XCHECK_SIM,$(patsubst $(FINAL_RTL_DIR)/ice_reg_bridge.sv,$(XCHECK_BAD_BRIDGE),$(FINAL_RTL)),$(XCHECK_BUILD)/bad/xcheck.log))
 	grep 'reg_ack was unknown' $(XCHECK_BUILD)/bad/xcheck.log
 	@echo "xcheck-bad: the unreset reg_ack was reported unknown, as it must"
 
@@ -70,7 +70,7 @@ xcheck-bad:
 CELL_SHARES = python3 scripts/cell_shares.py $(1) --lef $(FLOW_LEFS) --outline-log $(2)
 
 cell-shares:
-	$(call CELL_SHARES,$(RESULTS)/6_final.def,$(FLOW_LOGS)/2_1_floorplan.log)
+	$(call CELL_SHARES,$(FINAL)/6_final.def,$(FLOW_LOGS)/2_1_floorplan.log)
 
 # A small layout with half its cells SLVT, and an outline at 55.2%
 cell-shares-bad:
@@ -81,3 +81,17 @@ cell-shares-bad:
 	grep -q 'SLVT is 50.00% of cells' $(OWN_BUILD)/cell_shares_bad.log
 	grep -q 'floorplan utilization 55.20% is not within' $(OWN_BUILD)/cell_shares_bad.log
 	@echo "cell-shares-bad: both misses were found, as they must"
+
+# Clock insertion delay, skew and port registers at SS, on the tree's estimate and on the routed SPEF
+CLOCK_REPORT = CLOCK_SDC=constraints/silkworm_ice.func.sdc FLOW_HOME=$(FLOW_HOME) $(PNR_RUN) scripts/clock_report.tcl
+clock-report: $(RESULTS)/4_cts.odb $(FINAL)/6_final.odb $(FINAL_VIEWS)/silkworm_ice_ss.spef
+	CLOCK_ODB=$(RESULTS)/4_cts.odb $(CLOCK_REPORT) > $(REPORTS)/clock_cts.txt 2>&1; status=$$?; grep '^clock report' $(REPORTS)/clock_cts.txt; exit $$status
+	CLOCK_ODB=$(FINAL)/6_final.odb CLOCK_SPEF=$(FINAL_VIEWS)/silkworm_ice_ss.spef $(CLOCK_REPORT) > $(REPORTS)/clock_final.txt 2>&1; \
+	  status=$$?; grep '^clock report' $(REPORTS)/clock_final.txt; exit $$status
+
+# The report must fail on a missing database and on a skew bound tightened to 5 ps
+clock-report-bad: | $(RESULTS)/4_cts.odb
+	! CLOCK_ODB=$(RESULTS)/missing.odb $(CLOCK_REPORT)
+	! CLOCK_ODB=$(RESULTS)/4_cts.odb CLOCK_MAX_SKEW=5 $(CLOCK_REPORT) > $(REPORTS)/clock_bad.txt 2>&1
+	grep '^clock report' $(REPORTS)/clock_bad.txt
+	@echo "clock-report-bad: the report failed on both bad inputs, as it must"

@@ -1,6 +1,6 @@
 # Worst paths of a sign-off run
 
-WORST_SOURCE ?= $(SIGNOFF_BUILD)/silkworm_ice
+WORST_SOURCE ?= $(SIGNOFF_BUILD)/$(SIGNOFF_NAME)
 WORST_BUILD = $(REPORTS)/worst_paths
 
 # Mode, corner, check and path count of each section

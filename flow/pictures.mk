@@ -5,7 +5,7 @@ IMAGE_CONVERT ?= convert
 
 # Name the run whose layout is drawn, for the titles
 PICTURE_RUN ?= 005
-PICTURE_DEF ?= $(RESULTS)/6_final.def
+PICTURE_DEF ?= $(FINAL)/6_final.def
 PICTURE_DIR ?= $(REPORTS)
 PICTURE_WIDTH ?= 1000
 PICTURES := $(PICTURE_DIR)/silkworm_ice_floorplan.png $(PICTURE_DIR)/silkworm_ice_clock.png
@@ -15,7 +15,7 @@ PICTURE = $(PYTHON_EXE) scripts/layout_pictures.py $(1) --def $(2) --lef $(FLOW_
   --convert $(IMAGE_CONVERT) --output $(3) --title "silkworm_ice $(4), layout of run $(PICTURE_RUN)" $(5) \
   > $(3:.png=.log) 2>&1; status=$$?; cat $(3:.png=.log); exit $$status
 
-.PHONY: pictures pictures-bad
+.PHONY: pictures pictures-bad pictures-eco pictures-eco-bad
 
 # These read the layout as it stands and never rebuild it.
 pictures: $(PICTURES)
@@ -32,6 +32,14 @@ $(PICTURE_DIR)/silkworm_ice_clock.png: scripts/layout_pictures.py $(PICTURE_DEF)
 	mkdir -p $(PICTURE_DIR)
 	@$(call PICTURE,clock,$(PICTURE_DEF),$@,clock tree)
 
+# Mark the ECO cells and the spares by name, each as pattern, colour and legend label
+PICTURE_MARKS ?= --mark 'eco*=\#e0009a=ECO cells' --mark 'spare_*=\#ffd400=spare cells'
+pictures-eco: $(PICTURE_DIR)/silkworm_ice_eco.png
+
+$(PICTURE_DIR)/silkworm_ice_eco.png: scripts/layout_pictures.py $(PICTURE_DEF)
+	mkdir -p $(PICTURE_DIR)
+	@$(call PICTURE,floorplan,$(PICTURE_DEF),$@,placement by unit with ECO and spare cells,$(PICTURE_MARKS))
+
 # A missing layout, a unit whose cells were renamed, and a clock port that isn't there must all fail
 PICTURE_BAD := $(PICTURE_DIR)/pictures_bad
 pictures-bad: $(PICTURE_DEF)
@@ -45,3 +53,12 @@ pictures-bad: $(PICTURE_DEF)
 	! ($(call PICTURE,clock,$(PICTURE_DEF),$(PICTURE_BAD)/port.png,clock tree,--clock-ports core_clock))
 	grep -q "FAIL: no net at the clock port core_clock" $(PICTURE_BAD)/port.log
 	@echo "pictures-bad: the missing layout, the renamed unit and the missing clock port failed, as they must"
+
+# A mark whose pattern matches no instance must fail the picture
+PICTURE_UNMATCHED := --mark 'eco_unplaced_*=\#000000=unplaced ECO cells'
+pictures-eco-bad: $(PICTURE_DEF)
+	mkdir -p $(PICTURE_BAD)
+	! ($(call PICTURE,floorplan,$(PICTURE_DEF),$(PICTURE_BAD)/unmatched.png,placement by unit,$(PICTURE_MARKS) $(PICTURE_UNMATCHED)))
+	grep -q "FAIL: no instance matches .*eco_unplaced_\*" $(PICTURE_BAD)/unmatched.log
+	test ! -e $(PICTURE_BAD)/unmatched.png
+	@echo "pictures-eco-bad: the pattern that matches nothing failed, as it must"

@@ -1,7 +1,7 @@
 # Factor engine stage slack and the netlist latency simulation
 
 STAGE_BUILD ?= build/stage
-STAGE_SPEF ?= $(RESULTS)/6_final.spef
+STAGE_SPEF ?= $(FINAL)/6_final.spef
 STAGE_SLACK_BOUND ?= 100
 
 include tools/stage.mk
@@ -9,7 +9,7 @@ include tools/stage.mk
 .PHONY: stage-slack stage-slack-bad latency-sim latency-sim-bad latency-sim-diagonal-bad
 
 # The routed layout is read in place and never remade here, so these targets name no flow output as a prerequisite.
-STAGE_SLACK = STAGE_ODB=$(RESULTS)/6_final.odb STAGE_SPEF=$(STAGE_SPEF) STAGE_SDC=constraints/silkworm_ice.func.sdc \
+STAGE_SLACK = STAGE_ODB=$(FINAL)/6_final.odb STAGE_SPEF=$(STAGE_SPEF) STAGE_SDC=constraints/silkworm_ice.func.sdc \
   FLOW_HOME=$(FLOW_HOME) $(PNR_RUN) scripts/stage_slack.tcl
 
 stage-slack:
@@ -47,15 +47,15 @@ LATENCY_KIT_CELLS := $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/as
 # Simulate the RTL and the routed netlist with the same stimulus, and compare their latencies
 # The netlist's cells are renamed to the RVT flavor, the only one that the kit models, since every flavor of a
 # cell has the same function.
-latency-sim:
-	@test -f $(RESULTS)/6_final.v || (echo "latency-sim: FAIL: $(RESULTS)/6_final.v is missing"; false)
+latency-sim: $(FINAL_SOURCE)
+	@test -f $(FINAL)/6_final.v || (echo "latency-sim: FAIL: $(FINAL)/6_final.v is missing"; false)
 	mkdir -p $(dir $(LATENCY_NETLIST))
 	@echo "latency-sim: RTL, into $(STAGE_BUILD)/rtl_sim"
-	$(call LATENCY_BUILD,$(STAGE_BUILD)/rtl_sim,$(RTL_FILES) $(LATENCY_MACRO_MODELS) $(LATENCY_KIT_CELLS) \
+	$(call LATENCY_BUILD,$(STAGE_BUILD)/rtl_sim,$(FINAL_RTL) $(LATENCY_MACRO_MODELS) $(LATENCY_KIT_CELLS) \
 	  tests/latency_tb.sv) > $(STAGE_BUILD)/rtl_build.log 2>&1 || (tail -20 $(STAGE_BUILD)/rtl_build.log; false)
 	$(call LATENCY_RUN,$(STAGE_BUILD)/rtl_sim) +view=rtl $(LATENCY_ARGS) > $(STAGE_BUILD)/latency_rtl.log 2>&1; \
 	  status=$$?; grep '^latency' $(STAGE_BUILD)/latency_rtl.log | tail -14; exit $$status
-	sed -E 's/(_ASAP7_75t_)(SL|L)\b/\1R/g' $(RESULTS)/6_final.v > $(LATENCY_NETLIST)
+	sed -E 's/(_ASAP7_75t_)(SL|L)\b/\1R/g' $(FINAL)/6_final.v > $(LATENCY_NETLIST)
 	@echo "latency-sim: routed netlist, into $(STAGE_BUILD)/netlist_sim"
 	$(call LATENCY_BUILD,$(STAGE_BUILD)/netlist_sim,$(LATENCY_NETLIST_RANDOM) $(LATENCY_NETLIST_DEFINES) \
 	  $(LATENCY_NETLIST) $(LATENCY_KIT_CELLS) $(LATENCY_MACRO_MODELS) tests/latency_tb.sv) \

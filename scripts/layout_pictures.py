@@ -2,6 +2,7 @@
 # Placement and clock-tree pictures of a layout
 
 import argparse
+import fnmatch
 import os
 import re
 import subprocess
@@ -25,6 +26,7 @@ CLOCK_CELL = re.compile(r"^(BUF|INV|HB|CKINV)")
 GATE_CELL = re.compile(r"^ICG")
 SCAN_PINS = {"SI", "SE"}
 FONT = "DejaVu-Sans"
+MARK_SIZE = 1.4
 
 
 def fail(message):
@@ -324,6 +326,31 @@ def assign_units(layout, cells, clock_nets, clock_buffers, max_fanout):
     return units, by_name, rounds, logic - macros
 
 
+# Read each mark as a name pattern, a colour and a legend label
+def read_marks(specs):
+    marks = []
+    for spec in specs:
+        fields = spec.split("=", 2)
+        if len(fields) != 3 or not fields[0] or not fields[2] or not re.fullmatch(r"#?[0-9a-fA-F]{6}", fields[1]):
+            fail(f"can't read the mark '{spec}', which must be PATTERN=COLOUR=LABEL with a colour such as #ff00ff")
+        marks.append((fields[0], "#" + fields[1].lstrip("#"), fields[2]))
+    return marks
+
+
+# Find the instances that each mark's pattern matches, and fail on a pattern that matches none
+def match_marks(layout, marks):
+    names = {name: name.replace("\\", "") for name in layout["components"]}
+    matches = []
+    for pattern, colour, label in marks:
+        found = sorted(name for name, plain in names.items() if fnmatch.fnmatchcase(plain, pattern))
+        progress(f"{len(found):6d} instances match {pattern}, drawn in {colour} as {label}")
+        matches.append(found)
+    empty = [pattern for (pattern, _, _), found in zip(marks, matches) if not found]
+    if empty:
+        fail(f"no instance matches {', '.join(empty)}")
+    return matches
+
+
 # Draw boxes on a layer of the picture, in micrometres
 def insert_boxes(cell, layer, boxes):
     shapes = cell.shapes(layer)
@@ -350,6 +377,11 @@ class Picture:
         self.height = round(width * (box[3] - box[1]) / (box[2] - box[0]))
         self.styles = []
         self.texts = []
+
+    # Move the bottom edge, which leaves the places of texts already given as they are
+    def extend_down(self, bottom):
+        self.box = (self.box[0], bottom, self.box[2], self.box[3])
+        self.height = round(self.width * (self.box[3] - self.box[1]) / (self.box[2] - self.box[0]))
 
     def layer(self, fill, frame=None, pattern=0, line=1):
         index = self.layout.layer(len(self.styles) + 1, 0)
@@ -444,6 +476,8 @@ def legend(picture, entries, left, top, columns, column_width, row_height=5.0):
 
 
 def floorplan_picture(layout, cells, arguments):
+    marks = arguments.marks
+    matches = match_marks(layout, marks)
     clock_nets, clock_buffers = trace_clocks(layout, cells, arguments.clock_ports)
     units, by_name, rounds, logic = assign_units(layout, cells, clock_nets, clock_buffers, arguments.max_fanout)
     shares = Counter(units[name] for name in logic)
@@ -488,17 +522,34 @@ def floorplan_picture(layout, cells, arguments):
     if not macros:
         fail("no macro in the layout")
 
+    # Draw the marked instances last, enlarged so that a single cell shows
+    mark_layers = []
+    for (pattern, colour, label), found in zip(marks, matches):
+        layer = picture.layer(colour, "#000000")
+        markers = []
+        for name in found:
+            box = cell_box(layout["components"][name], cells, layout["units"])
+            middle_x, middle_y = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+            half_x, half_y = max(box[2] - box[0], MARK_SIZE) / 2, max(box[3] - box[1], MARK_SIZE) / 2
+            markers.append((middle_x - half_x, middle_y - half_y, middle_x + half_x, middle_y + half_y))
+        insert_boxes(picture.top, layer, markers)
+        mark_layers.append((layer, f"{label}: {len(found):,} cells, drawn enlarged"))
+        progress(f"drew {len(found)} {label}")
+
     # Add the legend below the die
     entries = [(unit_layers[key], f"{words} ({100.0 * shares[key] / total:.1f}%)") for key, words, _, _ in UNITS]
     entries += [(clock_layer, f"clock tree buffers ({100.0 * shares['clock'] / total:.1f}%)"),
                 (other_layer, f"other: unassigned logic ({100.0 * shares['other'] / total:.1f}%)"),
                 (fill_layer, "other: taps, fill, decap"),
                 (macro_layer, "macro"), (halo_layer, "macro halo"),
-                (hard_layer, "placement blockage"), (soft_layer, "soft keep-out strip")]
+                (hard_layer, "placement blockage"), (soft_layer, "soft keep-out strip")] + mark_layers
+    extra = 5.0 * max(0, -(-len(entries) // 2) - 7)
+    picture.extend_down(die[1] - 47 - extra)
     legend(picture, entries, die[0] + 1, die[1] - 4, 2, 102)
-    picture.text(die[0] + 1, die[1] - 40.5, f"Shares are of the {total:,} logic cells, taps and fill left out.",
+    picture.text(die[0] + 1, die[1] - 40.5 - extra, f"Shares are of the {total:,} logic cells, taps and fill left out.",
                  size=13, colour="#404040")
-    picture.text(die[0] + 1, die[1] - 44, "A cell without a unit in its name takes the unit of the cells it connects to.",
+    picture.text(die[0] + 1, die[1] - 44 - extra,
+                 "A cell without a unit in its name takes the unit of the cells it connects to.",
                  size=13, colour="#404040")
     picture.save(arguments.output, arguments.title, arguments.convert)
 
@@ -575,7 +626,11 @@ def main():
     parser.add_argument("--clock-ports", nargs="+", default=["clk", "cfg_clk"])
     parser.add_argument("--max-fanout", type=int, default=32)
     parser.add_argument("--convert", default="convert")
+    parser.add_argument("--mark", action="append", default=[], metavar="PATTERN=COLOUR=LABEL")
     arguments = parser.parse_args()
+    if arguments.mark and arguments.picture != "floorplan":
+        fail("marks are drawn on the floorplan picture only")
+    arguments.marks = read_marks(arguments.mark)
 
     progress(f"reading {arguments.def_file}")
     cells = read_lefs(arguments.lef)

@@ -109,6 +109,11 @@ def base_name(master):
     return match.group(1) if match else master
 
 
+def is_spare(name):
+    """Spare flops of the ECO's array are tied and on no chain"""
+    return name.lstrip("\\").startswith("spare_")
+
+
 def trace(netlist_path):
     inputs, outputs, cells = read_netlist(netlist_path)
     if not cells:
@@ -124,7 +129,7 @@ def trace(netlist_path):
                 driver[net] = (index, pin)
             else:
                 loads[net].append((index, pin))
-        if base.startswith("SDF") and not all(p in pins for p in ("SI", "SE", "CLK", "QN")):
+        if base.startswith("SDF") and not is_spare(name) and not all(p in pins for p in ("SI", "SE", "CLK", "QN")):
             fail(f"scan flop {name} lacks one of SI, SE, CLK, QN")
 
     # Follow a net back through buffers, inverters and gates to a port
@@ -205,7 +210,7 @@ def trace(netlist_path):
         print(f"scan chains: chain {chain} on {CHAIN_CLOCK[chain]}: {len(flops)} flops, "
               f"{'inverting' if parity else 'not inverting'}, {delay} cycles from scan_in to scan_out")
 
-    scan_flops = sum(1 for master, _, _ in cells if base_name(master).startswith("SDF"))
+    scan_flops = sum(1 for master, name, _ in cells if base_name(master).startswith("SDF") and not is_spare(name))
     if scan_flops != len(on_chain):
         fail(f"{scan_flops - len(on_chain)} of {scan_flops} scan flops are on no chain")
     return chains, cells

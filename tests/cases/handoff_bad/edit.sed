@@ -1,0 +1,1 @@
+/^  nom_temperature : /s/100\.0/25.0/
