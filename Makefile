@@ -18,6 +18,7 @@ include flow/integration.mk
 include flow/paths.mk
 include flow/handoff.mk
 include flow/spares.mk
+include flow/xor_arcs.mk
 include tests/tests.mk
 
 # Release 1.1 is signed off as the ECO on release 1.0's layout
