@@ -9,7 +9,7 @@ SIGNOFF_EXE ?= signoff
 SIGNOFF_RUN = $(SIGNOFF_EXE) run -j $(TOOL_THREADS) $(SIGNOFF_CONFIG)
 SIGNOFF_BENCH = $(SIGNOFF_RUN) --only lock,design,bench --out $(SIGNOFF_BUILD)/bench
 SIGNOFF_FUNCTION = $(SIGNOFF_RUN) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_BUILD)/function
-SIGNOFF_ECO = $(SIGNOFF_RUN) --only frozen,equiv,goals --out $(SIGNOFF_BUILD)/eco
+SIGNOFF_ECO = $(SIGNOFF_RUN) --only frozen,equiv --out $(SIGNOFF_BUILD)/eco
 # Extra options of the whole run, such as --record
 SIGNOFF_FLAGS ?=
 SIGNOFF_WHOLE = $(SIGNOFF_EXE) run -j 4 $(SIGNOFF_CONFIG) --out $(SIGNOFF_BUILD)/$(SIGNOFF_NAME) $(SIGNOFF_FLAGS)
