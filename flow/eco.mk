@@ -143,3 +143,13 @@ eco-frozen-check-bad: $(ECO_FROZEN_BUILT)
 	echo "]" >> $(ECO_RESULTS)/frozen_bad.toml
 	! $(MAKE) --no-print-directory eco-frozen-check ECO_FROZEN=$(ECO_RESULTS)/frozen_bad.toml
 	@echo "eco-frozen-check-bad: the table without one removed cell failed, as it must"
+
+# The unit benches of release 1.1, in the copy of its sources
+.PHONY: eco-unit-benches eco-check
+eco-unit-benches: $(ECO_SOURCE)/design.json
+	$(MAKE) -C $(ECO_SOURCE) --no-print-directory unit-benches
+
+# The ECO's layout against its start, and its netlist against the changed synthesis
+eco-check: eco-final
+	@echo "eco-check: the frozen and equivalence checks of sign-off, into $(SIGNOFF_BUILD)/eco"
+	$(SIGNOFF_ECO)
