@@ -1,5 +1,5 @@
 # Inputs timed one by one
 
 # Turn off the router's joint switching of inputs that carry one signal, which
-# sta lacks, so that only the libraries set the two readings apart.
+# sign-off's timer lacks, so that the two read the same paths alike.
 set_joint_inputs 0
