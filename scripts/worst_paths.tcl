@@ -72,6 +72,10 @@ if {[catch { source $sdc } message]} { fail "can't read $sdc: $message" }
 set sta_recovery_removal_checks_enabled 1
 set sta_gated_clock_checks_enabled 1
 if {[catch { read_spef $spef } message]} { fail "can't read $spef: $message" }
+# Time a gate's inputs one by one where the timer would switch inputs of one signal together, as sign-off does
+if {[info exists ::env(WORST_SETTINGS)] && $::env(WORST_SETTINGS) ne ""} {
+  if {[catch { source $::env(WORST_SETTINGS) } message]} { fail "can't read $::env(WORST_SETTINGS): $message" }
+}
 set_cmd_units -time ps -capacitance fF
 puts $report [format "read %s, %s and %s with %d libraries (%d of them sign-off's copies)" \
   [file tail $def] [file tail $spef] $sdc [llength $libraries] $copies]
