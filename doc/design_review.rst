@@ -268,3 +268,57 @@ F1 to F8. Runs are the records in ``runs/``.
        current. The drop lay in the M6 to M8 mesh, so an M7 pair now runs
        over the register files and M8 at half the pitch: 1.14% on VDD.
      - run 007; the IR check of run 008
+
+Review of the released layout
+-----------------------------
+
+A review of release 1.0 before its first change gave G1 to G4. Runs are the
+records in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 30 21
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - Release 1.0 has no spare cells, so any later fix needs every layer
+       again.
+     - serious
+     - The ECO of 1.1 adds 37 groups of 20 spare cells over the core, every
+       logic cell within 18.4 um of a group (specification, Spare cells).
+     - ``flow/eco_spares.tcl`` in run 009, which fails above 20 um;
+       ``make spares-bad``
+   * - G2
+     - The frozen check does not apply in run 008: no change had yet been
+       made against a start database.
+     - moderate
+     - Release 1.1's configuration has a frozen table with the rebuilt 1.0
+       database as its start, shown to be the released one by its digests,
+       and keeps ports, pins, pin order, outline, placement and the clock
+       tree, except the removed gates and the spare flops' clocks.
+     - the frozen check of run 009; ``make eco-start-bad``,
+       ``make eco-frozen-check-bad``
+   * - G3
+     - The hand-off views are not in the repository, so the top must run
+       this flow for a LEF or a Liberty model, and the rebuilt check does
+       not apply.
+     - moderate
+     - ``handoff/`` holds the LEF, both Liberty models and a port-only
+       model, each stamped with its generating command, and the sign-off
+       configuration lists them under rebuilt.
+     - the rebuilt check of run 009; ``make handoff-check-bad``
+   * - G4
+     - The router links its FF corner to the SS cells and drops the
+       unconditional arcs that only the FF library gives both inputs of the
+       RVT XOR2 and XNOR2 cells (STA-1122, 40 times). Sign-off keeps them and
+       reads hold through those 1,042 inputs up to 11.3 ps worse.
+     - low
+     - On the 1.0 layout every such path has at least 43.9 ps of hold slack
+       at FF in both readings, so the flow's hold repair missed nothing, and
+       the ECO's repair keeps the kit's library. The tools notes give the
+       cause (Fast-corner XOR2 and XNOR2 arcs).
+     - the hold check of run 009 at FF; the comparison in the tools notes

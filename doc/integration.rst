@@ -6,7 +6,16 @@ that estimates the interference covariance of one 100 MHz carrier and whitens
 its channel estimates, at 983.04 MHz. The baseband top places four instances,
 one per carrier. These notes give what
 you need to place, clock, feed and connect them. The figures come from the
-hand-off views of run 008 and its sign-off unless a row says otherwise. The
+hand-off views of run 009 and its sign-off unless a row says otherwise.
+
+This is release 1.1 of the block, and its ``ID`` register reads 0x1CE0_0101.
+It differs from release 1.0 in one respect: a register write to the address
+of one of the six event counters clears that counter, whatever the data,
+where 1.0 cleared them only with the core reset. The change was made as an
+ECO on the routed layout of 1.0, so the outline, the pins, the power grid and
+the clock entry are those of 1.0. The interface document gives the register
+map and the outcome of a clear in the cycle in which its counter counts
+(Register map, Where requests meet). The
 macros have only a typical timing view, so the timing, power and IR figures
 are estimates.
 
@@ -66,23 +75,23 @@ registers see the same edge.
 =======  =================  ========  ========  ==============================
 corner   insertion delay    mean      skew      command
 =======  =================  ========  ========  ==============================
-SS       269.9 to 318.3 ps  309.5 ps  48.3 ps   ``make clock-report``
-FF       168.5 to 200.4 ps  188.6 ps  31.9 ps   ``make integration-clock``
+SS       270.0 to 318.6 ps  309.6 ps  48.6 ps   ``make clock-report``
+FF       168.5 to 200.5 ps  188.7 ps  32.0 ps   ``make integration-clock``
 =======  =================  ========  ========  ==============================
 
 Both rows are late arrivals from the ``clk`` pin to every register and macro
-clock pin, with the 5% OCV derate, on the final layout of run 008 with the SPEF
+clock pin, with the 5% OCV derate, on the final layout of run 009 with the SPEF
 of that corner from the views. ``make integration-clock`` also repeats the SS
 row, with the same figures. The port budgets below count from the mean
 arrival at the registers, which the sign-off command takes midway between the
-early and late arrivals: 287.7 ps at SS, 216.0 ps at TT and 176.8 ps at FF
-(sign-off of run 008). Balance your tree against these.
+early and late arrivals: 287.7 ps at SS, 216.1 ps at TT and 176.8 ps at FF
+(sign-off of run 009). Balance your tree against these.
 
 ``cfg_clk`` enters at the north edge as the first pin of the register port,
 and clocks only the config side of the register bridge. It is asynchronous to
 ``clk``, so your ``cfg_clk`` tree need not be balanced against ``clk``. Its
 mean arrival inside the block is 46.6 ps at SS and 25.5 ps at FF (sign-off of
-run 008).
+run 009).
 
 Port budgets
 ~~~~~~~~~~~~
@@ -136,6 +145,10 @@ and ``reg_ack`` is low while the config domain is in reset. After the core
 reset the settings are back at their reset values, so the host must load the
 settings again.
 
+You can also clear each event counter on its own with a register write to its
+address. This leaves the settings and the factor as they are, so you need not
+reset the core to start a new counting interval.
+
 Power
 -----
 
@@ -163,15 +176,15 @@ drop only what is left at the block's pins.
 ================================  ===============================  ==============================
 figure                            value                            from
 ================================  ===============================  ==============================
-power on the workload             50.9 mW, of which the macros     run 008, sign-off power check
+power on the workload             51.0 mW, of which the macros     run 009, sign-off power check
                                   33.6 mW
-current per rail                  72.7 mA                          run 008, 50.9 mW at 0.7 V
-IR drop at the pins, VDD          1.14% (8.0 mV), worst at         run 008, sign-off IR check
+current per rail                  72.8 mA                          run 009, 51.0 mW at 0.7 V
+IR drop at the pins, VDD          1.14% (8.0 mV), worst at         run 009, sign-off IR check
                                   ``u_cov_store.u_ram_1.u_macro``
-IR drop at the pins, VSS          1.12% (7.8 mV)                   run 008, sign-off IR check
-left for your grid                1.86% (13.0 mV) on VDD,          run 008, 3% less its drops
+IR drop at the pins, VSS          1.12% (7.8 mV)                   run 009, sign-off IR check
+left for your grid                1.86% (13.0 mV) on VDD,          run 009, 3% less its drops
                                   1.88% (13.2 mV) on VSS
-four instances                    204 mW, 291 mA per rail          run 008, four times one
+four instances                    204 mW, 291 mA per rail          run 009, four times one
 ================================  ===============================  ==============================
 
 The specification (Power grid) budgets the block at 1.5% and leaves you the
@@ -288,23 +301,58 @@ and DEF orientation of each instance) on the make command line.
 Hand-off views
 --------------
 
-``make views`` writes the views into ``build/flow/views`` from the final
-layout. The present ones are from run 008.
+The views that you place and time the block with are committed in the
+``handoff/`` folder, so you can take them from a checkout without running the
+layout flow:
 
-========================  ===================================  ====================  =======
-file                      content                              corner                run
-========================  ===================================  ====================  =======
-``silkworm_ice.gds``      merged layout                                              008
-``silkworm_ice.lef``      abstract: outline, pins,                                   008
-                          obstructions
-``silkworm_ice.v``        routed netlist                                             008
-``silkworm_ice.sdc``      functional constraints as written    SS libraries          008
+========================  ===============================================  =================
+file                      content                                          corner
+========================  ===============================================  =================
+``silkworm_ice.lef``      abstract: outline, pins, obstructions
+``silkworm_ice_ss.lib``   timing model                                     SS, 0.63 V, 100 C
+``silkworm_ice_ff.lib``   timing model                                     FF, 0.77 V, 0 C
+``silkworm_ice.v``        port-only model: every port with its direction
+                          and width, in the order of the routed netlist
+========================  ===============================================  =================
+
+The first line of each file says that it is generated, by which command, and
+from which release's layout. ``make handoff-views`` writes all four from the
+views of the routed layout: it replaces the first line of the LEF and of both
+Liberty models, writes the port-only model from the routed netlist, and copies
+the four files into ``handoff/``. ``make signoff`` writes them again from the
+layout that it rebuilds, and the sign-off command's rebuilt check compares
+each committed file with the one just built. ``make handoff-check`` compares
+them byte for byte, and ``make handoff-check-bad`` sees it fail on a folder
+with one line edited, one file missing and one file too many.
+
+Read the port-only model where your tools need the block's ports but not its
+logic, such as the top's synthesis or lint. It has no function and no timing.
+
+The other views are build products. ``make views`` writes those of 1.0 into
+``build/flow/views``, and ``make eco-views`` those of 1.1 into
+``build/eco/views``. The present ones are from run 009.
+
+========================  ===================================  ====================
+file                      content                              corner
+========================  ===================================  ====================
+``silkworm_ice.gds``      merged layout
+``silkworm_ice.v``        routed netlist
+``silkworm_ice.sdc``      functional constraints as written    SS libraries
                           from the final layout
-``silkworm_ice_ss.lib``   timing model                         SS, 0.63 V, 100 C     008
-``silkworm_ice_ff.lib``   timing model                         FF, 0.77 V, 0 C       008
-``silkworm_ice_ss.spef``  parasitics of the routed layout      SS                    008
-``silkworm_ice_ff.spef``  parasitics of the routed layout      FF                    008
-========================  ===================================  ====================  =======
+``silkworm_ice_ss.spef``  parasitics of the routed layout      SS
+``silkworm_ice_ff.spef``  parasitics of the routed layout      FF
+========================  ===================================  ====================
+
+Spare cells
+~~~~~~~~~~~
+
+From release 1.1 the block holds 740 spare cells in 37 groups spread over the
+core (specification, Spare cells). They leave the pins, the abstract and the
+timing models as they were, since their inputs are tied inside the block,
+their outputs are open and they lie on no timed path; the 74 spare flops take
+their clock from leaves of the block's tree. A later fix that uses them
+changes only the block's metal and via layers, so the pins and the outline
+stay, and you receive a new GDS, netlist, SPEF and timing models.
 
 Only the functional mode has constraints and timing models among the views.
 The timing models leave out path exceptions given with ``-through`` or

@@ -375,8 +375,7 @@ needs a reason from a report, a review or a failing test, written in its
 commit, and leaves the outline as it is.
 
 One such change was made before release 1.0. Commit 2aa05a9 gives the
-whitening shift, the
-covariance exponent, the factor lanes' rounding shift, the sequence
+whitening shift, the covariance exponent, the factor lanes' rounding shift, the sequence
 generator's phase and its sample output one register copy per consumer,
 because the register-fanout report of the frozen layout found their buffer
 trees on paths within 100 ps of the worst (run 006). The function and the
@@ -446,6 +445,83 @@ the two pin channels. A soft keep-out strip of 4.32 um runs along the
 register-file column's pin face, and the column stands 6.48 um above the
 core's middle, so that the lanes' write traffic passes under it; both came
 from the congestion map of the first global route (run 002).
+
+Spare cells
+~~~~~~~~~~~
+
+From release 1.1 the block carries an array of spare cells, so that a later
+logic fix can be made in the metal and via layers alone. The ECO of 1.1 adds
+it to the routed 1.0 layout before the incremental route and fill. The array
+is laid in groups, one at each point of a grid over the core, and every group
+holds the same 20 LVT cells:
+
+========  ============  =====  ===========================================
+kind      cell          count  inputs
+========  ============  =====  ===========================================
+nand      NAND2x1       3      tied low
+nor       NOR2x1        3      tied high
+inverter  INVx2         3      tied low
+buffer    BUFx4         3      tied low
+aoi       AOI22x1       2      tied high
+oai       OAI21x1       1      tied low
+xor       XOR2x1        1      tied low
+flop      SDFHx1        2      clock from the nearest core-clock leaf net,
+                               data, scan input and scan enable tied low
+tie_high  TIEHIx1       1      drives the group's high inputs
+tie_low   TIELOx1       1      drives the group's low inputs
+========  ============  =====  ===========================================
+
+Every output is left open. Each tie level turns off a stack of two
+transistors, the state of least leakage in the kit's tables for the NAND,
+NOR, AOI and OAI. The cells are LVT, because a metal-only fix cannot change a
+threshold voltage and a spare may be needed on a core-clock path. SLVT is
+left out, since its share is capped. A spare flop's clock hangs on the leaf
+net of its nearest register, because a tied clock would leave it unclocked
+for the timer. The leaves gain at most two sinks each, and the tree is not
+rebuilt.
+
+The grid keeps every logic cell within about 20 um of a group. A cell in a
+tile of w by h lies at most sqrt(w^2 + h^2) / 2 from the tile's centre, and
+1 um of the 20 is kept for legalization, which moves a group's centre by up
+to that. The fewest tiles within 19 um on the 195.264 x 138.240 um core are 8
+columns by 5 rows, at a pitch of 24.41 x 27.65 um (18.44 um from a corner to
+the centre). A grid point on a macro, its halo or a blockage moves to the
+free rows that best cover what its neighbours leave, or is dropped when its
+tile has no free row. The three points on the first residual macro move west
+by 5.4 to 7.9 um, and the three on the blockage beside the register-file
+column are dropped. That leaves 37 groups and 740 cells, 0.98% of the placed
+cells.
+
+Spares are named ``spare_<row>_<column>_<kind><index>``, with the grid row
+counted from the south and the column from the west (``spare_2_3_nand0``),
+and the tie nets ``spare_<row>_<column>_tie_high`` and ``_tie_low``. The
+spares and their nets are dont_touch, so the ECO's repair neither resizes,
+buffers nor removes them, and the spare flops are on no scan chain. To use a
+spare, take one of the needed kind from the group nearest the logic, clear
+dont_touch on it and its tie net, move its inputs from the tie net to the
+fix's nets and connect its output. Only the changed nets are routed again.
+No cell moves, so the base layers and the fill stay as they are.
+
+ECO targets
+~~~~~~~~~~~
+
+An ECO on a released layout keeps the outline, the ports, the pins and their
+order, the placement of every released cell and the clock tree. Besides the
+spares it may add only the changed logic and its repair. The ECO's sign-off
+configuration holds it to these targets:
+
+=====================================  =====================================
+item                                   target
+=====================================  =====================================
+released cells moved                   0
+released cells resized                 0
+cells added, spares included           at most 2% of the 75,560 placed cells
+                                       of 1.0 (1,511)
+cells removed                          only gates that the change leaves
+                                       without loads
+timing, IR drop, DRC and LVS           the limits of the release, repaired
+                                       within the ECO
+=====================================  =====================================
 
 Power grid
 ~~~~~~~~~~

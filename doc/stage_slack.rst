@@ -62,34 +62,36 @@ Result
 ------
 
 The table below was written by ``make stage-slack`` on the signed-off
-layout (run 008: commit 9751947, LANES = 1, ``6_final.odb`` with
-``6_final.spef``). The macros have only a typical timing view, on which the
-macro read (stages 2 and 3) rests, so these figures are estimates.
+layout of release 1.1 (run 009: commit 64d40b2, LANES = 1, the ECO's
+``6_final.odb`` with its ``6_final.spef``). The macros have only a typical
+timing view, on which the macro read (stages 2 and 3) rests, so these
+figures are estimates.
 
 =====  =========  ========  ===============================================  ================================================
 stage  endpoints  slack ps  worst path start                                 worst path end
 =====  =========  ========  ===============================================  ================================================
-0      10         489.6     ``u_factor.u_cholesky.op_entry_q[27]``           ``u_factor.u_cholesky.rd_en[0]``
+0      10         489.7     ``u_factor.u_cholesky.col_l_q[1]``               ``u_factor.u_cholesky.rd_en[0]``
 1      11         497.3     ``u_cov_engine.word_q[1][6]``                    ``u_cov_store.rd_macro_q[2]``
-2      28         489.3     ``u_cov_store.rd_low_q[9]``                      ``u_cov_store.u_ram_0.u_macro/raddr_in[6]``
-3      64         535.4     ``u_cov_store.u_ram_2.u_macro/rdata_out[49]``    ``u_cov_store.rd_word_q[49]``
-4      15         491.2     ``u_cov_store.rd_word_q[33]``                    ``u_factor.u_cholesky.diag_s4_d[0]``
+2      28         488.3     ``u_cov_store.rd_low_q[9]``                      ``u_cov_store.u_ram_0.u_macro/raddr_in[6]``
+3      64         536.1     ``u_cov_store.u_ram_2.u_macro/rdata_out[49]``    ``u_cov_store.rd_word_q[49]``
+4      15         490.6     ``u_cov_store.rd_word_q[33]``                    ``u_factor.u_cholesky.diag_s4_d[0]``
 5      33         541.1     ``u_factor.u_cholesky.diag_s4_d[7]``             ``u_factor.u_rsqrt.diag_s5_m[10]``
-6      49         523.9     ``u_factor.u_rsqrt.diag_s5_m[11]``               ``u_factor.u_rsqrt.diag_s6_y0[5]``
-7      95         488.8     ``u_factor.u_rsqrt.diag_s6_y0[2]``               ``u_factor.u_rsqrt.diag_s7_square_low[21]``
-8      64         489.0     ``u_factor.u_rsqrt.diag_s7_square_low[14]``      ``u_factor.u_rsqrt.diag_s8_t1[14]``
+6      49         522.6     ``u_factor.u_rsqrt.diag_s5_m[11]``               ``u_factor.u_rsqrt.diag_s6_y0[5]``
+7      95         489.0     ``u_factor.u_rsqrt.diag_s6_y0[2]``               ``u_factor.u_rsqrt.diag_s7_square_low[21]``
+8      64         488.8     ``u_factor.u_rsqrt.diag_s7_square_low[14]``      ``u_factor.u_rsqrt.diag_s8_t1[14]``
 9      79         488.4     ``u_factor.u_rsqrt.diag_s8_t1[12]``              ``u_factor.u_rsqrt.diag_s9_product_low[21]``
 10     50         489.5     ``u_factor.u_rsqrt.diag_s9_product_low[8]``      ``u_factor.u_rsqrt.diag_s10_t3[15]``
 11     65         490.1     ``u_factor.u_rsqrt.diag_s10_t3[0]``              ``u_factor.u_rsqrt.diag_s11_product_low[18]``
 12     34         490.0     ``u_factor.u_rsqrt.diag_s11_product_high[0]``    ``u_factor.u_rsqrt.diag_s12_y1[11]``
-13     49         488.7     ``u_factor.u_rsqrt.diag_s12_y1[5]``              ``u_factor.u_cholesky.diag_s13_product_low[21]``
-14     26         493.0     ``u_factor.u_cholesky.diag_s13_product_low[9]``  ``u_factor.u_cholesky.diag_s14_round[30]``
+13     49         488.8     ``u_factor.u_rsqrt.diag_s12_y1[5]``              ``u_factor.u_cholesky.diag_s13_product_low[21]``
+14     26         493.1     ``u_factor.u_cholesky.diag_s13_product_low[9]``  ``u_factor.u_cholesky.diag_s14_round[30]``
 15     76         480.0     ``u_factor.u_lane_0.round_re_q[33]``             ``u_factor.u_cholesky.wr_data[45]``
 =====  =========  ========  ===============================================  ================================================
 
 Register names are shown without the synthesis suffix (``$_DFF_P_``). The
 worst slacks lie between 480.0 ps (stage 15) and 541.1 ps (stage 5), a spread
-of 61.1 ps, so the check passes (47.9 ps on run 005's layout). Run 003's
+of 61.0 ps, so the check passes (61.1 ps on release 1.0's layout in run 008,
+47.9 ps on run 005's). Run 003's
 layout had spread 295.8 ps, with the four multiply stages at 34 to 50 ps. Three changes closed it, each
 recorded in run 004: every multiply was split into two half products that
 the next stage adds, the covariance store registers each channel's word after

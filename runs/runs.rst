@@ -24,6 +24,8 @@ run     commit      LANES   stage       WNS ps    TNS ps    hold ps   overflow  
 008     9751947     1       route       +21.0     0         +13.0     14 edges  0      75,560 placed, clean checkout
 008     9751947     1       sign-off    +25.4     0         +12.8     n/a       0      SIGNOFF PASS, IR 1.14%
 008     3312f90     1       release     +25.4     0         +12.8     n/a       0      SIGNOFF PASS, release 1.0
+009     64d40b2     1       ECO route   +17.6     0         +13.0     n/a       0      76,428 placed, 964 added, 96 removed
+009     64d40b2     1       sign-off    +25.4     0         +12.9     n/a       0      SIGNOFF PASS, release 1.1 ECO
 ======  ==========  ======  ==========  ========  ========  ========  ========  =====  =========================
 
 Records: ``001-lanes.rst`` (choice of LANES), ``002-first-layout.rst``
@@ -34,6 +36,9 @@ trials that balanced the diagonal path; the row is trial 12),
 worst paths), ``006-register-fanout.rst`` (fanout of the datapath's control
 registers, and their clones), ``007-power-grid.rst`` (the grid sized from the
 block's current, and the IR drop by level), ``008-clean-signoff.rst`` (the
-whole sign-off from a clean checkout, and the release run). The flow's figures are
+whole sign-off from a clean checkout, and the release run),
+``009-eco-release.rst`` (release 1.1 as an ECO on the layout of 1.0, with
+the spare cells; the ECO route row is the router's own timing after its
+repair). The flow's figures are
 from its own timing reports, the sign-off rows from the sign-off command;
 overflow is gcell edges over capacity after the first global-route pass.
