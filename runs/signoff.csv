@@ -17,3 +17,21 @@ silkworm_ice,setup_slack_ns,0.025403
 silkworm_ice,synth_cells,65173
 silkworm_ice,timed_endpoints,57004
 silkworm_ice,wire_length_um,464432
+silkworm_ice_eco,bench_cov_cycles_per_symbol,9248
+silkworm_ice_eco,bench_cov_lanes,1
+silkworm_ice_eco,bench_srs_stall_cycles,0
+silkworm_ice_eco,bench_whiten_cycles_per_vector,68
+silkworm_ice_eco,cell_area_um2,11523.6
+silkworm_ice_eco,core_area_um2,26993.3
+silkworm_ice_eco,cov_lane_cycles_per_symbol,9248
+silkworm_ice_eco,die_area_um2,28452.7
+silkworm_ice_eco,excepted_endpoints,296
+silkworm_ice_eco,exceptions,10
+silkworm_ice_eco,hold_slack_ns,0.012926
+silkworm_ice_eco,max_delays_ns,1.01725
+silkworm_ice_eco,period_ns,1.01725
+silkworm_ice_eco,power_mw,50.9824
+silkworm_ice_eco,setup_slack_ns,0.025391
+silkworm_ice_eco,synth_cells,65569
+silkworm_ice_eco,timed_endpoints,57004
+silkworm_ice_eco,wire_length_um,465810
