@@ -388,7 +388,8 @@ Revisions
 release  change
 =======  ====================================================================
 1.0      first release, commit 3312f90
-1.1      a write to an event counter clears it, and ``ID`` reads 0x1CE0_0101
+1.1      a write to an event counter clears it, and ``ID`` reads 0x1CE0_0101;
+         commit 2fd13f8, an ECO on the layout of 1.0
 =======  ====================================================================
 
 In 1.0 only the core reset cleared the event counters. A host that monitors

@@ -36,6 +36,29 @@ sign-off's timer does not. Both were run again on the same build at commit
 b3193b3 and passed; every other own check passed in the run
 (``runs/009/own-checks.txt``).
 
+Release run
+-----------
+
+The views and the ECO were made again in the same build at commit 2fd13f8,
+which adds only documents, own checks and CI targets to 64d40b2; the final
+DEF and the changed synthesis came out with the same digests as the ones
+signed off above. The release run then passed on that build::
+
+    signoff run -j 4 signoff/silkworm_ice_eco.toml --release --out build/signoff/release
+
+.. code-block:: text
+
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS silkworm_ice_eco: 31 passed; not applicable: antenna, levels, faults
+
+Its lines are in ``runs/009/release-summary.txt``. ``signoff/pending`` is
+empty, so release 1.1 is commit 2fd13f8.
+
+A CI rehearsal (``.ci/run`` in a clean clone of 2fd13f8 with an empty
+``HOME``) passed in 1,383 s, with the release run going on beside it: the
+1.1 bench with coverage and mutants took 696 s of that, and the flow to 1.0's
+final layout with the ECO and its frozen and equivalence checks 328 s.
+
 The ECO stage
 -------------
 

@@ -26,6 +26,7 @@ run     commit      LANES   stage       WNS ps    TNS ps    hold ps   overflow  
 008     3312f90     1       release     +25.4     0         +12.8     n/a       0      SIGNOFF PASS, release 1.0
 009     64d40b2     1       ECO route   +17.6     0         +13.0     n/a       0      76,428 placed, 964 added, 96 removed
 009     64d40b2     1       sign-off    +25.4     0         +12.9     n/a       0      SIGNOFF PASS, release 1.1 ECO
+009     2fd13f8     1       release     +25.4     0         +12.9     n/a       0      SIGNOFF PASS, release 1.1
 ======  ==========  ======  ==========  ========  ========  ========  ========  =====  =========================
 
 Records: ``001-lanes.rst`` (choice of LANES), ``002-first-layout.rst``
