@@ -7,6 +7,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 
 include flow/flow.mk
 include flow/eco.mk
+include flow/metal.mk
 include tools/checks.mk
 include tools/equiv.mk
 include flow/own.mk

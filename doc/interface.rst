@@ -152,14 +152,19 @@ Addresses are word indices on ``reg_addr``. Reads of unlisted addresses return
 0 and writes to them are ignored. Writes to read-only registers are ignored.
 Setting registers can be written at any time and take effect at the next
 occasion (specification, Operation). Counters are 16 bits and stop at 65,535.
-A write of any value to a counter clears it to 0, and the core reset clears
-every counter. Sticky flags are cleared by writing 1 to their bit.
+A write of any value to a counter clears it to 0. A write to ``CTRL`` with bit 1
+set clears all six counters in the same core cycle, so their next readings
+cover one interval, and it writes bit 0 as any write to ``CTRL`` does. The core
+reset clears every counter. Sticky flags are
+cleared by writing 1 to their bit.
 
 =======  ================  ======  ===========  ==========================================
 addr     name              access  reset        fields
 =======  ================  ======  ===========  ==========================================
-0x00     ``ID``            RO      0x1CE0_0101  block identifier and version (1.1)
-0x01     ``CTRL``          RW      0            [0] enable: occasions start only when 1
+0x00     ``ID``            RO      0x1CE0_0102  block identifier and version (1.2)
+0x01     ``CTRL``          RW      0            [0] enable: occasions start only when 1,
+                                                [1] clear all counters when written
+                                                as 1; not stored, reads 0
 0x02     ``COMB``          RW      0            [0] comb size: 0 for K = 2, 1 for K = 4
 0x03     ``ZC_LEN``        RW      1627         [10:0] N, the Zadoff-Chu length
 0x04     ``ZC_SCALE``      RW      2639808      [23:0] C, round(2^32 / N)
@@ -217,10 +222,12 @@ as the occasion's first beat                   write. At the ports: a write whos
                                                whose ``reg_req`` rose after it to
                                                the next; in between, either.
 read of a counter in the cycle it counts       Either value; the order is free.
-write to a counter in the cycle it counts      The counter reads 1 afterwards: the
-                                               event counts in the new interval,
-                                               so no event is lost. This holds at
-                                               65,535 too. At the ports, for
+write that clears a counter (to its address,   The counter reads 1 afterwards: the
+or to ``CTRL`` with bit 1 set) in the cycle    event counts in the new interval,
+it counts                                      so no event is lost. This holds at
+                                               65,535 too, and for each counter
+                                               that counts in the cycle of a
+                                               clear of all six. At the ports, for
                                                ``SYM_DROP``, ``FRAME_ERR``,
                                                ``OCC_ABORT`` and ``EST_DROP``: an
                                                event whose beat transferred before

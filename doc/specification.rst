@@ -390,6 +390,9 @@ release  change
 1.0      first release, commit 3312f90
 1.1      a write to an event counter clears it, and ``ID`` reads 0x1CE0_0101;
          commit 2fd13f8, an ECO on the layout of 1.0
+1.2      a write to ``CTRL`` with bit 1 set clears all six event counters in
+         one cycle, and ``ID`` reads 0x1CE0_0102; a metal-only ECO on the
+         layout of 1.1
 =======  ====================================================================
 
 In 1.0 only the core reset cleared the event counters. A host that monitors
@@ -404,6 +407,19 @@ Release 1.1 is carried into the released layout of 1.0 as an ECO, and the RTL
 and layout scripts of 1.0 stay as they are. The RTL change adds no register.
 It changes the next-state logic of the six counters and of the register that
 captures read data for the new ``ID``, and the outline is unchanged.
+
+With 1.1 a host clears the counters one write at a time. Each write crosses to
+the core clock through the register port's handshake on its own, so the six
+counts never start in the same cycle, and a rate compared between two counters
+is off by the events that fall between their clears. From 1.2 a write to
+``CTRL`` with bit 1 set clears all six in one core cycle. Bit 1 is not stored,
+so a read of ``CTRL`` returns 0 there, and bit 0 is written as before. An event
+in the cycle of the clear counts in the new interval, as for a single clear.
+
+Release 1.2 is a metal-only ECO on the routed layout of 1.1, as a fix to a
+block whose base layers are on masks would be. No cell is added, removed,
+moved or resized: the change is wired from spare cells that 1.1 placed
+(Floorplan, Spare cells), and only the nets of the change are routed again.
 
 Floorplan
 ---------
