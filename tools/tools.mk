@@ -17,3 +17,4 @@ VIEW_RUN = QT_QPA_PLATFORM=offscreen $(VIEW_EXE) -exit -no_init -threads $(TOOL_
 
 # Router settings that time the inputs of a gate one by one, as sign-off's timer does
 SEPARATE_INPUTS = tools/separate_inputs.tcl
+METAL_LAYERS_HOOK = tools/metal_layers.tcl
