@@ -22,9 +22,9 @@ include flow/spares.mk
 include flow/xor_arcs.mk
 include tests/tests.mk
 
-# Release 1.1 is signed off as the ECO on release 1.0's layout
-SIGNOFF_CONFIG := signoff/silkworm_ice_eco.toml
-SIGNOFF_NAME := silkworm_ice_eco
+# Release 1.2 is signed off as the metal-only ECO on release 1.1's layout
+SIGNOFF_CONFIG := signoff/silkworm_ice_metal.toml
+SIGNOFF_NAME := silkworm_ice_metal
 SIGNOFF_START_CONFIG := signoff/silkworm_ice.toml
 SIGNOFF_BUILD ?= build/signoff
 PLACED_DEF := $(RESULTS)/3_place.def
@@ -62,6 +62,7 @@ help:
 	@echo "  register-fanout  loads, buffer trees and slack of the datapath's control registers"
 	@echo "  pictures       placement picture coloured by unit, and the clock tree"
 	@echo "  pictures-eco   placement picture with the ECO and spare cells marked"
+	@echo "  pictures-metal placement picture with the used spares and the nets of release 1.2 marked"
 	@echo "  views-check    the Liberty models at SS and FF against the flat routed block's port slacks"
 	@echo "  handoff-views  stamp the LEF, both Liberty models and the port model, and copy them into handoff/"
 	@echo "  handoff-check  compare handoff/ with the views just stamped"
@@ -77,11 +78,11 @@ lint:
 	$(LINT_RUN) $(RTL_FILES) $(MACRO_MODELS) $(KIT_CELLS)
 	@echo "lint: PASS"
 
-bench: eco-source
+bench: metal-source
 	@echo "bench: the testbench under sign-off, into $(SIGNOFF_BUILD)/bench"
 	$(SIGNOFF_BENCH)
 
-function: eco-source
+function: metal-source
 	@echo "function: the testbench, coverage and mutants under sign-off, into $(SIGNOFF_BUILD)/function"
 	$(SIGNOFF_FUNCTION)
 
@@ -124,13 +125,13 @@ tools-check:
 	echo "tools-check: PASS"
 
 # The whole sign-off run and the own checks on the final layout
-signoff: eco-final eco-views $(HANDOFF_STAMPED)
+signoff: metal-final metal-views $(HANDOFF_STAMPED)
 	@echo "signoff: the whole sign-off run, into $(SIGNOFF_BUILD)/$(SIGNOFF_NAME)"
 	@failed=""; \
 	$(SIGNOFF_WHOLE) || failed="$$failed sign-off"; \
 	$(MAKE) --no-print-directory clock-report || failed="$$failed clock-report"; \
 	for check in scan-sim xcheck cell-shares stage-slack latency-sim register-fanout views-check worst-paths \
-	  integration-clock integration pictures pictures-eco handoff-check eco-frozen-check; do \
+	  integration-clock integration pictures pictures-eco pictures-metal handoff-check eco-frozen-check metal-timing; do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	$(MAKE) --no-print-directory flow-check || failed="$$failed flow-check"; \

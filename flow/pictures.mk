@@ -62,3 +62,14 @@ pictures-eco-bad: $(PICTURE_DEF)
 	grep -q "FAIL: no instance matches .*eco_unplaced_\*" $(PICTURE_BAD)/unmatched.log
 	test ! -e $(PICTURE_BAD)/unmatched.png
 	@echo "pictures-eco-bad: the pattern that matches nothing failed, as it must"
+
+# Mark the spares that release 1.2 wires, the nets that they drive and the released nets routed again
+METAL_SPARES_USED = $(shell awk '{ printf "%s%s", (NR > 1 ? "|" : ""), $$3 }' $(METAL_RESULTS)/metal_spares.txt 2>/dev/null)
+METAL_NETS_NEW = $(shell awk '{ printf "%s%s", (NR > 1 ? "|" : ""), $$4 }' $(METAL_RESULTS)/metal_spares.txt 2>/dev/null)
+METAL_MARKS = --mark 'spare_*=\#ffd400=spare cells' --mark '$(METAL_SPARES_USED)=\#e0009a=spares used by release 1.2' \
+  --mark-net '$(METAL_NETS_NEW)=\#e0009a=nets of the used spares'
+.PHONY: pictures-metal
+pictures-metal: $(PICTURE_DIR)/silkworm_ice_metal.png
+$(PICTURE_DIR)/silkworm_ice_metal.png: scripts/layout_pictures.py $(PICTURE_DEF) $(METAL_RESULTS)/metal_spares.txt
+	mkdir -p $(PICTURE_DIR)
+	@$(call PICTURE,floorplan,$(PICTURE_DEF),$@,placement by unit with the spares and nets of release 1.2,$(METAL_MARKS))

@@ -337,17 +337,38 @@ def read_marks(specs):
     return marks
 
 
+# Match a name against patterns separated by '|'
+def matches_any(name, pattern):
+    return any(fnmatch.fnmatchcase(name, part) for part in pattern.split("|"))
+
+
 # Find the instances that each mark's pattern matches, and fail on a pattern that matches none
 def match_marks(layout, marks):
     names = {name: name.replace("\\", "") for name in layout["components"]}
     matches = []
     for pattern, colour, label in marks:
-        found = sorted(name for name, plain in names.items() if fnmatch.fnmatchcase(plain, pattern))
+        found = sorted(name for name, plain in names.items() if matches_any(plain, pattern))
         progress(f"{len(found):6d} instances match {pattern}, drawn in {colour} as {label}")
         matches.append(found)
     empty = [pattern for (pattern, _, _), found in zip(marks, matches) if not found]
     if empty:
         fail(f"no instance matches {', '.join(empty)}")
+    return matches
+
+
+# Find the nets that each net mark's pattern matches, and fail on a pattern that matches none
+def match_net_marks(layout, marks):
+    matches = []
+    for pattern, colour, label in marks:
+        found = sorted(name for name in layout["nets"] if matches_any(name.replace("\\", ""), pattern))
+        progress(f"{len(found):6d} nets match {pattern}, drawn in {colour} as {label}")
+        matches.append(found)
+    empty = [pattern for (pattern, _, _), found in zip(marks, matches) if not found]
+    if empty:
+        fail(f"no net matches {', '.join(empty)}")
+    unrouted = [name for found in matches for name in found if not wire_paths(layout["nets"][name]["routes"])]
+    if unrouted:
+        fail(f"marked nets without wires: {', '.join(unrouted[:5])}")
     return matches
 
 
@@ -478,6 +499,8 @@ def legend(picture, entries, left, top, columns, column_width, row_height=5.0):
 def floorplan_picture(layout, cells, arguments):
     marks = arguments.marks
     matches = match_marks(layout, marks)
+    net_marks = arguments.net_marks
+    net_matches = match_net_marks(layout, net_marks)
     clock_nets, clock_buffers = trace_clocks(layout, cells, arguments.clock_ports)
     units, by_name, rounds, logic = assign_units(layout, cells, clock_nets, clock_buffers, arguments.max_fanout)
     shares = Counter(units[name] for name in logic)
@@ -535,6 +558,20 @@ def floorplan_picture(layout, cells, arguments):
         insert_boxes(picture.top, layer, markers)
         mark_layers.append((layer, f"{label}: {len(found):,} cells, drawn enlarged"))
         progress(f"drew {len(found)} {label}")
+
+    # Draw the marked nets' wires over the cells
+    for (pattern, colour, label), found in zip(net_marks, net_matches):
+        layer = picture.layer(colour)
+        shapes = picture.top.shapes(layer)
+        width = 0.6
+        segments = 0
+        for name in found:
+            for path in wire_paths(layout["nets"][name]["routes"]):
+                points = [db.DPoint(x / layout["units"], y / layout["units"]) for x, y in path]
+                shapes.insert(db.DPath(points, width, width / 2, width / 2))
+                segments += 1
+        mark_layers.append((layer, f"{label}: {len(found)} nets"))
+        progress(f"drew {segments} wire segments of {len(found)} {label}")
 
     # Add the legend below the die
     entries = [(unit_layers[key], f"{words} ({100.0 * shares[key] / total:.1f}%)") for key, words, _, _ in UNITS]
@@ -627,10 +664,12 @@ def main():
     parser.add_argument("--max-fanout", type=int, default=32)
     parser.add_argument("--convert", default="convert")
     parser.add_argument("--mark", action="append", default=[], metavar="PATTERN=COLOUR=LABEL")
+    parser.add_argument("--mark-net", action="append", default=[], metavar="PATTERN=COLOUR=LABEL")
     arguments = parser.parse_args()
     if arguments.mark and arguments.picture != "floorplan":
         fail("marks are drawn on the floorplan picture only")
     arguments.marks = read_marks(arguments.mark)
+    arguments.net_marks = read_marks(arguments.mark_net)
 
     progress(f"reading {arguments.def_file}")
     cells = read_lefs(arguments.lef)
