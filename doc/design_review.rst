@@ -322,3 +322,51 @@ records in ``runs/``.
        the ECO's repair keeps the kit's library. The tools notes give the
        cause (Fast-corner XOR2 and XNOR2 arcs).
      - the hold check of run 009 at FF; the comparison in the tools notes
+
+Review of release 1.1
+---------------------
+
+A review of release 1.1 gave H1 to H3. Runs are the records in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 30 21
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - H1
+     - The six event counters can only be cleared one write at a time. Each
+       write crosses to the core clock on its own, so the counts never start
+       in the same cycle, and a rate compared between two counters is off by
+       the events between their clears.
+     - moderate
+     - Release 1.2: a write to ``CTRL`` with bit 1 set clears all six in one
+       core cycle (interface, Register map and Where requests meet), made as
+       a metal-only ECO on 15 spare cells of 1.1 (specification, Metal-only
+       ECO).
+     - test=counters of the bench, the unit bench of the registers with its
+       planted fault, ``make metal-patch``; run 010
+   * - H2
+     - CI took 1,383 s at 1.1, over its 20-minute aim, because it ran the
+       flow to the final layout and the ECO's layout checks.
+     - low
+     - CI runs what the requirements name for it, on the RTL of the latest
+       release: the bench with coverage and mutants, the unit benches, the
+       four-state check, and the flow through global placement with its
+       checks, early sign-off and equivalence proof. The layout checks of the
+       releases run in ``make signoff`` only (README).
+     - the CI rehearsal of release 1.2
+   * - H3
+     - The route repair of 1.0 placed 947 ``xp`` cells that the flow's own
+       list of barred cells excludes (537 HB1xp67, 277 HB2xp67, 43 XOR2xp5
+       and XNOR2xp5, 90 other gates). Sign-off accepts them, but the bar and
+       the repair disagree.
+     - low
+     - The specification gives one rule for every step that picks cells
+       (Cells by repair step). The released layouts keep the 947 cells,
+       since an ECO resizes and removes no released cell.
+     - the count in the rebuilt 1.0 layout, equal to run 008's by digest;
+       the rule is not yet run on a full layout

@@ -540,6 +540,133 @@ timing, IR drop, DRC and LVS           the limits of the release, repaired
                                        within the ECO
 =====================================  =====================================
 
+Metal-only ECO
+~~~~~~~~~~~~~~
+
+Release 1.2 is made as a fix to a block whose base layers are on masks would
+be: on the routed layout of 1.1, with spare cells only, and with no cell
+added, removed, moved or resized. Its sign-off configuration holds it to these
+targets:
+
+=====================================  =====================================
+item                                   target
+=====================================  =====================================
+cells added, removed, moved, resized   0, fill included
+placement and base layers              as released
+metal and via layers                   only those that the change needs
+                                       differ, and sign-off holds the others
+timing                                 met with spares alone, buffers and
+                                       inverters among them
+timing, IR drop, DRC and LVS           the limits of the release
+=====================================  =====================================
+
+The edits are written by hand as a list on the nets of the 1.1 database and
+checked by simulation against the synthesized 1.2 RTL before the layout step
+(``make metal-patch``). The layout step takes the free spare of the needed
+kind nearest the pins that the gate joins, moves its inputs from the tie net
+to the fix's nets, and routes only the nets whose pins changed, within M2 to
+M6. The wires of those nets are replaced whole, so a net that reached M6
+before changes M6 even where its new route stays lower. If the change cannot
+be mapped onto spares within reach or cannot meet timing with them, the ECO
+stops and reports the cells and distances it would need, and no cell is
+placed instead.
+
+Cells by repair step
+~~~~~~~~~~~~~~~~~~~~
+
+Every step that picks cells by itself keeps to one list of barred cells, the
+flow's ``FLOW_DONT_USE``. It bars the ``xp`` and ``x1p`` cells, the scan flops
+(``SDF*``), the clock gates (``ICG*``) and the two flops that have no scan twin
+(``DFFHQx4`` and ``DFFLQx4``). Synthesis also bars the latches. A cell that a
+script names, such as a scan twin, a clock buffer, a spare or a filler, is
+placed on purpose and is not subject to the list. Repair may use all three
+flavours, within the SLVT share of the timing targets.
+
+The kit bars the ``xp`` and ``x1p`` cells to ease pin access and congestion in
+detailed routing, and the block keeps that bar. The ``xp`` cells are also the
+weakest drivers in the kit. HB1xp67, HB2xp67, XOR2xp5 and NAND2xp5 each take at
+most 23.04 fF, against 46.08 fF for the x1 gates and 92.16 fF for BUFx2. At SS
+an XOR2xp5 that drives 5.76 fF takes 80 ps, against 59 ps for an XOR2x1 (RVT,
+20 ps input slew), which is 8% of the core period.
+
+The hold buffers HB1xp67 and HB2xp67 are barred from hold repair too, and this
+is a choice. They give more hold delay for their area than BUFx2, but less for
+the setup time that they cost. Their delay at FF is 0.49 to 0.53 of their
+delay at SS, against 0.53 to 0.56 for BUFx2 at loads of 1.44 to 5.76 fF. The
+repairs before detailed routing closed hold on 1.0 with BUFx2 and BUFx4 alone,
+2,950 of them after the global route.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - step
+     - cells it may use
+     - reason
+   * - synthesis
+     - LVT, RVT and SLVT cells outside the barred list and the latches. The
+       four clock gates of the RTL are kept as instantiated.
+     - Scan flops come from the scan swap, and clock gates only from the
+       RTL. Latches and the x4 flops cannot go on a scan chain.
+   * - scan swap, at the floorplan
+     - SDFHx1 to SDFHx3, each the twin of a DFFHQNx1 to DFFHQNx3 in its own
+       flavour. The reset synchronizers keep their DFFHQN flops.
+     - Full scan, with the synchronizers on no chain (Clocking).
+   * - floorplan and placement repair (tie fanout, sizing, port buffers,
+       ``repair_design``, ``repair_timing`` with hold)
+     - Any flavour outside the barred list. Hold is padded with BUFx2 and
+       BUFx4.
+     - The bar above. The flow sets the list in these sessions itself,
+       because their stage scripts set none.
+   * - clock tree
+     - A trunk of three BUFx16f, tree buffers BUFx4f, BUFx8, BUFx12f and
+       BUFx16f, a BUFx12f for each macro clock and a BUFx16f at the config
+       clock, all LVT. The clock gates are never resized.
+     - The clock settings name these buffers, and LVT is the choice of the
+       clock plan (Clocking).
+   * - repair after the clock tree and after the global route
+     - As placement repair, at both corners.
+     - The bar above.
+   * - repair after detailed routing
+     - As placement repair. No HB1xp67, HB2xp67, XOR2xp5 or other ``xp`` or
+       ``x1p`` cell, and scan flops keep the size that the swap gave them.
+     - A choice, so that one list holds from synthesis to the routed layout.
+       BUFx2 pads hold at a lower setup cost than the HB cells.
+   * - ECO repair, from 1.1
+     - As placement repair, on the change's own cells only. Every released
+       cell is locked and dont_touch, and the hold margin is just under zero.
+     - An ECO moves and resizes no released cell (Floorplan, ECO targets). A
+       positive margin would pad released hold paths that the change does
+       not touch.
+   * - spare cells, from 1.1
+     - NAND2x1, NOR2x1, INVx2, BUFx4, AOI22x1, OAI21x1, XOR2x1, SDFHx1,
+       TIEHIx1 and TIELOx1, all LVT and dont_touch.
+     - A metal-only fix cannot change a flavour, and SLVT is capped
+       (Floorplan, Spare cells).
+   * - taps and ties
+     - TAPCELL, TIEHIx1 and TIELOx1 in LVT.
+     - The kit's cells in the first flavour that the flow reads.
+   * - fill
+     - FILLER, FILLERxp5 and DECAPx1 to DECAPx10, in all three flavours.
+     - FILLERxp5 is the only cell one site wide, so it alone closes a gap of
+       one site. It has no signal pin, so the bar does not concern it.
+
+You must set the bar in the repair after detailed routing yourself, because
+the flow's detailed-route stage reads no list of its own. In 1.0 that repair
+ran without one. It added 459 HB1xp67 buffers and resized 497 cells into
+barred sizes, so the 1.0 layout holds 947 ``xp`` cells (537 HB1xp67, 277
+HB2xp67, 43 XOR2xp5 and XNOR2xp5 and 90 other gates) and 9 ``x1p`` cells. It
+also resized 164 scan flops. Only 14 endpoints failed hold at that point. Most
+of the hold buffers padded 788 endpoints that already met hold, which the
+repair does at any positive hold margin. Sign-off accepts these cells, and
+releases 1.0, 1.1 and 1.2 keep them, because an ECO neither resizes nor
+removes a released cell.
+
+The rule applies from the next full layout, and it has not yet been run on
+one. Check the routed hold and setup of that layout to see whether BUFx2 and
+BUFx4 are enough. Each BUFx2 that stands in for an HB1xp67 is one site wider,
+about 7 um2 for the 459 buffers of 1.0.
+
 Power grid
 ~~~~~~~~~~
 
