@@ -13,8 +13,8 @@ SIGNOFF_ECO = $(SIGNOFF_RUN) --only frozen,equiv --out $(SIGNOFF_BUILD)/eco
 # Extra options of the whole run, such as --record
 SIGNOFF_FLAGS ?=
 SIGNOFF_WHOLE = $(SIGNOFF_EXE) run -j 4 $(SIGNOFF_CONFIG) --out $(SIGNOFF_BUILD)/$(SIGNOFF_NAME) $(SIGNOFF_FLAGS)
-# The early check reads the placed layout of release 1.0, which the ECO starts from
-SIGNOFF_EARLY = $(SIGNOFF_EXE) run -j $(TOOL_THREADS) $(SIGNOFF_START_CONFIG) --early $(PLACED_DEF) --out $(SIGNOFF_BUILD)/early
+# The early check reads a placed layout under its release's configuration
+SIGNOFF_EARLY = $(SIGNOFF_EXE) run -j $(TOOL_THREADS) $(EARLY_CONFIG) --early $(PLACED_DEF) --out $(SIGNOFF_BUILD)/early
 
 # Every program that the build calls
 BUILD_TOOLS = python3 $(SYNTH_EXE) $(PNR_EXE) $(VIEW_EXE) $(EQUIV_EXE) $(LINT_EXE) $(OWN_SIM_EXE) $(SIGNOFF_EXE)
