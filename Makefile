@@ -29,6 +29,9 @@ SIGNOFF_START_CONFIG := signoff/silkworm_ice.toml
 SIGNOFF_BUILD ?= build/signoff
 PLACED_DEF := $(RESULTS)/3_place.def
 
+# The early check of the 1.0 placement reads 1.0's configuration, which the ECO starts from
+EARLY_CONFIG ?= $(SIGNOFF_START_CONFIG)
+
 # Kit model of the clock-gate cell that the RTL instantiates
 KIT_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 MACRO_MODELS := $(wildcard models/*.sv)
@@ -47,7 +50,10 @@ help:
 	@echo "  flow-check-bad see the floorplan check fail on a bad floorplan"
 	@echo "  early          sign-off's early check of the constraints and taps on the placed design"
 	@echo "  equivalence    prove the placed netlist equal to the RTL"
-	@echo "  ci             everything that CI runs"
+	@echo "  ci             everything that CI runs, on release 1.2's sources"
+	@echo "  metal-place    synthesis and placement of release 1.2's RTL, in build/metal/flow"
+	@echo "  metal-function, metal-unit-benches, metal-xcheck, metal-flow-check, metal-early, metal-equivalence"
+	@echo "                 the other steps of CI, on release 1.2's sources"
 	@echo "  cts, grt       clock tree, global route"
 	@echo "  route, final   detailed route, then fill, GDS merge and final reports"
 	@echo "  views          hand-off views: GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC"
@@ -90,15 +96,18 @@ early: place
 	@echo "early: constraints and taps of $(PLACED_DEF), into $(SIGNOFF_BUILD)/early"
 	$(SIGNOFF_EARLY)
 
-# Run every step even after a failure, so that one run reports them all
-# The steps on the placed design are not tried again when placement has failed.
-CI_STEPS := function eco-unit-benches xcheck place flow-check flow-check-bad early equivalence eco-check
-CI_PLACED_STEPS := flow-check early equivalence eco-check
+# Checks of every landing, on the sources of the latest release (1.2)
+# Every step runs even after a failure, so that one run reports them all. The steps on the
+# placed design are not tried when placement has failed.
+CI_STEPS := metal-function metal-unit-benches metal-xcheck metal-place metal-flow-check flow-check-bad \
+  metal-early metal-equivalence
+CI_PLACE := metal-place
+CI_PLACED_STEPS := metal-flow-check metal-early metal-equivalence
 ci:
 	@failed=""; begin=$$(date +%s); \
 	for step in $(CI_STEPS); do \
 	  case " $$failed : $(CI_PLACED_STEPS) " in \
-	    *" place "*:*" $$step "*) echo "ci: $$step not run, since placement failed"; failed="$$failed $$step"; continue;; \
+	    *" $(CI_PLACE) "*:*" $$step "*) echo "ci: $$step not run, since placement failed"; failed="$$failed $$step"; continue;; \
 	  esac; \
 	  echo "ci: $$step started at $$(date +%T)"; start=$$(date +%s); \
 	  if $(MAKE) --no-print-directory $$step; then \

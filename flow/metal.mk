@@ -114,7 +114,30 @@ HANDOFF_SOURCE := $(METAL_VIEWS)
 HANDOFF_BUILD := $(METAL_BUILD)/handoff
 HANDOFF_RELEASE := 1.2
 
-# The unit benches of release 1.2, in the copy of its sources
-.PHONY: metal-unit-benches
-metal-unit-benches: $(METAL_SOURCE)/design.json
+# Checks of every landing on release 1.2's RTL
+METAL_CONFIG := signoff/silkworm_ice_metal.toml
+METAL_SIGNOFF := $(METAL_BUILD)/signoff
+
+.PHONY: metal-function metal-unit-benches metal-xcheck metal-place metal-flow-check metal-early metal-equivalence
+
+metal-function: SIGNOFF_CONFIG = $(METAL_CONFIG)
+metal-function: SIGNOFF_BUILD = $(METAL_SIGNOFF)
+metal-function: metal-source
+	@echo "metal-function: the testbench, coverage and mutants of release 1.2 under sign-off, into $(METAL_SIGNOFF)/function"
+	$(SIGNOFF_FUNCTION)
+
+metal-unit-benches: metal-source
 	$(MAKE) -C $(METAL_SOURCE) --no-print-directory unit-benches
+
+metal-xcheck: metal-source
+	@$(MAKE) --no-print-directory xcheck OWN_BUILD=$(METAL_BUILD)/own FINAL_SOURCE=$(METAL_SOURCE)/design.json \
+	  FINAL_RTL='$(METAL_RTL)' FINAL_TESTS=$(METAL_SOURCE)/tests FINAL_RTL_DIR=$(METAL_SOURCE)/rtl
+
+# The flow from synthesis of the 1.2 sources, in a folder of its own so that nothing of 1.0's
+# build is placed or proved by mistake. The copy is made first, because the flow hashes its
+# sources as it reads its rules.
+METAL_FLOW := DESIGN_SOURCE=$(METAL_DESIGN) FLOW_BUILD=$(METAL_BUILD)/flow EQUIV_BUILD=$(METAL_BUILD)/equiv \
+  EARLY_CONFIG=$(METAL_CONFIG) SIGNOFF_BUILD=$(METAL_SIGNOFF)
+metal-place metal-flow-check metal-early metal-equivalence: metal-source
+	@echo "$@: make $(@:metal-%=%) on release 1.2's sources, FLOW_BUILD=$(METAL_BUILD)/flow"
+	@$(MAKE) --no-print-directory $(@:metal-%=%) $(METAL_FLOW)
