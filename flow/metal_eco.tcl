@@ -12,8 +12,9 @@ global_route -start_incremental
 # Read the edits
 set metal_gates {}
 set metal_moves {}
+set metal_splits {}
 source $::env(METAL_EDITS)
-puts "metal: [llength $metal_gates] spare gates and [llength $metal_moves] pin moves to make"
+puts "metal: [llength $metal_gates] spare gates, [llength $metal_moves] pin moves and [llength $metal_splits] buffered nets to make"
 
 # Find the free spares of each kind
 set free [dict create]
@@ -61,6 +62,21 @@ foreach move $metal_moves {
   set inst [$block findInst $inst_name]
   if {$inst eq "NULL"} { utl::error FLW 941 "metal: no cell $inst_name" }
   if {$action eq "move"} { dict lappend points $target [$inst getLocation] }
+}
+
+# A buffered net's loads go to the buffer, but for the pins that it keeps
+proc metal_split_loads {net_name kept} {
+  set loads {}
+  foreach term [[[ord::get_db_block] findNet $net_name] getITerms] {
+    if {[[$term getMTerm] getIoType] ne "INPUT"} continue
+    if {"[[$term getInst] getName]/[[$term getMTerm] getName]" in $kept} continue
+    lappend loads $term
+  }
+  return $loads
+}
+foreach split $metal_splits {
+  lassign $split net_name target kept
+  foreach term [metal_split_loads $net_name $kept] { dict lappend points $target [[$term getInst] getLocation] }
 }
 
 # Pick the nearest free spare for each gate
@@ -161,6 +177,24 @@ foreach move $metal_moves {
   $term connect $net
   lappend touched $old_net $net
   puts "metal: $inst_name/$pin from [$old_net getName] to [$net getName]"
+}
+
+# Move the loads of each buffered net onto the buffer's output
+foreach split $metal_splits {
+  lassign $split net_name target kept
+  set net [$block findNet $net_name]
+  set buffer_input {}
+  foreach record $used {
+    if {[lindex $record 1] eq $target} { set buffer_input "[[lindex $record 0] getName]/A" }
+  }
+  set moved 0
+  foreach term [metal_split_loads $net_name [concat $kept [list $buffer_input]]] {
+    $term disconnect
+    $term connect [$block findNet $target]
+    incr moved
+  }
+  lappend touched $net [$block findNet $target]
+  puts "metal: $moved loads of $net_name moved to $target, [llength $kept] kept"
 }
 
 # Report the used spares for the run record

@@ -2,7 +2,7 @@
 
 source $::env(SILKWORM_ROOT)/flow/eco_common.tcl
 eco_read_design $::env(METAL_RESULTS)/metal_2_route.odb
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+extract_parasitics -for_timing -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 
 # Time each spare's output at both corners
 set report [open $::env(METAL_RESULTS)/metal_timing.txt w]
@@ -29,3 +29,7 @@ close $handle
 puts $report [format "worst setup %.1f ps, worst hold %.1f ps, on paths through the used spares" $worst_setup $worst_hold]
 close $report
 puts [format "metal: paths through the used spares: worst setup %.1f ps, worst hold %.1f ps" $worst_setup $worst_hold]
+
+# Show the worst setup path through the first spare in full, for comparison with sign-off
+report_checks -through [get_pins [lindex [split [string trim [exec head -1 $::env(METAL_RESULTS)/metal_spares.txt]]] 2]/Y] \
+  -path_delay max -corner slow -format full_clock_expanded -fields {slew cap fanout} -digits 4

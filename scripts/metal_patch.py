@@ -186,6 +186,12 @@ def read_patch(path):
                 edits.append(("gate", words[1], words[2], pins))
             elif words[0] == "move" and len(words) == 4:
                 edits.append(("move", words[1], words[2], words[3]))
+            elif words[0] == "buffer" and len(words) in (3, 4):
+                kept = words[3].split("=", 1)[1].split(",") if len(words) == 4 and words[3].startswith("keep=") else []
+                if len(words) == 4 and not kept:
+                    fail(f"{path}:{number}: can't read: {line.strip()}")
+                edits.append(("gate", words[1], "buffer", {"A": words[2]}))
+                edits.append(("split", words[2], words[1], [tuple(pin.split("/")) for pin in kept]))
             elif words[0] == "tie" and len(words) == 4 and words[3] in TIE_KINDS:
                 edits.append(("tie", words[1], words[2], words[3]))
             else:
@@ -214,6 +220,17 @@ def apply_patch(netlist, edits, directions):
             netlist.driver[name] = (instance, outputs[0])
             for pin, net in pins.items():
                 netlist.loads.setdefault(net, []).append((instance, pin))
+        elif kind == "split":
+            net, target, kept = fields
+            buffer_input = ("patch:" + target, "A")
+            moving = [load for load in netlist.loads.get(net, []) if load != buffer_input and load not in kept]
+            missing = [pin for pin in kept if pin not in netlist.loads.get(net, [])]
+            if missing or not moving:
+                fail(f"buffer {target}: kept pins {missing} are not loads of {net}, or no load is left to move")
+            for instance, pin in moving:
+                netlist.cells[instance][1][pin] = target
+                netlist.loads.setdefault(target, []).append((instance, pin))
+            netlist.loads[net] = [load for load in netlist.loads[net] if load not in moving]
         else:
             instance, pin, target = fields
             if instance not in netlist.cells:
@@ -307,7 +324,7 @@ def main():
     if after:
         fail(f"{len(after)} points differ after the patch, first {sorted(after)[:5]}; see {args.report}")
     gates = [edit for edit in edits if edit[0] == "gate"]
-    moves = [edit for edit in edits if edit[0] != "gate"]
+    moves = [edit for edit in edits if edit[0] in ("move", "tie")]
     print(f"metal-patch: after the patch all {compared} points equal the changed RTL over "
           f"{args.rounds} x {args.width} vectors ({len(gates)} spare gates, {len(moves)} pins moved)")
 
@@ -319,6 +336,10 @@ def main():
                 name, spare_kind, pins = fields
                 pairs = [f"{pin} {net}" for pin, net in sorted(pins.items())]
                 handle.write(f"lappend metal_gates [list {name} {spare_kind} {tcl_list(pairs)}]\n")
+            elif kind == "split":
+                net, target, kept = fields
+                pins = " ".join(f"{{{instance}/{pin}}}" for instance, pin in kept)
+                handle.write(f"lappend metal_splits [list {net} {target} {tcl_list([pins]) if pins else '{}'}]\n")
             else:
                 instance, pin, target = fields
                 handle.write(f"lappend metal_moves [list {kind} {{{instance}}} {pin} {target}]\n")
