@@ -69,6 +69,9 @@ help:
 	@echo "  pictures       placement picture coloured by unit, and the clock tree"
 	@echo "  pictures-eco   placement picture with the ECO and spare cells marked"
 	@echo "  pictures-metal placement picture with the used spares and the nets of release 1.2 marked"
+	@echo "  metal-patch    release 1.2's edits on spares, simulated against the 1.2 RTL (-bad: a dropped edit fails)"
+	@echo "  metal-final    release 1.2 on the layout of 1.1: spares wired, edited nets routed, GDS"
+	@echo "  metal-timing   slack of the paths through the used spares"
 	@echo "  views-check    the Liberty models at SS and FF against the flat routed block's port slacks"
 	@echo "  handoff-views  stamp the LEF, both Liberty models and the port model, and copy them into handoff/"
 	@echo "  handoff-check  compare handoff/ with the views just stamped"
@@ -140,7 +143,8 @@ signoff: metal-final metal-views $(HANDOFF_STAMPED)
 	$(SIGNOFF_WHOLE) || failed="$$failed sign-off"; \
 	$(MAKE) --no-print-directory clock-report || failed="$$failed clock-report"; \
 	for check in scan-sim xcheck cell-shares stage-slack latency-sim register-fanout views-check worst-paths \
-	  integration-clock integration pictures pictures-eco pictures-metal handoff-check eco-frozen-check metal-timing; do \
+	  integration-clock integration pictures pictures-eco pictures-metal handoff-check eco-frozen-check metal-timing \
+	  metal-start-bad metal-patch-bad; do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	$(MAKE) --no-print-directory flow-check || failed="$$failed flow-check"; \

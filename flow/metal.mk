@@ -64,6 +64,18 @@ $(METAL_EDITS): $(METAL_RESULTS)/start.txt $(METAL_NETLIST) eco/metal_patch.txt 
 	  --patch eco/metal_patch.txt --expect 'u_regs.counter_q[*]' 'u_reg_bridge.hold_rdata_q[*]' \
 	  --tcl $@ --report $(METAL_RESULTS)/metal_patch.txt
 
+# The check must fail on the edits without the move that keeps OCC_ABORT's bit 0 right
+.PHONY: metal-patch-bad
+metal-patch-bad: $(METAL_RESULTS)/start.txt $(METAL_NETLIST)
+	sed -f tests/cases/metal_patch_bad/drop.sed eco/metal_patch.txt > $(METAL_RESULTS)/metal_patch_bad.txt
+	! cmp -s eco/metal_patch.txt $(METAL_RESULTS)/metal_patch_bad.txt
+	! python3 scripts/metal_patch.py --base $(ECO_FINAL)/6_final.v --new $(METAL_NETLIST) --lef $(ECO_LEFS) \
+	  --liberty $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_*VT_SS_nldm_*.lib*) \
+	  --patch $(METAL_RESULTS)/metal_patch_bad.txt --expect 'u_regs.counter_q[*]' 'u_reg_bridge.hold_rdata_q[*]' \
+	  --tcl $(METAL_RESULTS)/metal_edits_bad.tcl --report $(METAL_RESULTS)/metal_patch_bad_report.txt
+	grep -q "differs after: u_regs.counter_q\[32\]/D" $(METAL_RESULTS)/metal_patch_bad_report.txt
+	@echo "metal-patch-bad: the edits without that move failed on OCC_ABORT's bit 0, as they must"
+
 METAL_TOP_LAYER := M6
 METAL_RUN = FLOW_HOME=$(FLOW_HOME) SILKWORM_ROOT=$(SILKWORM_ROOT) METAL_RESULTS=$(METAL_RESULTS) \
   METAL_LAYERS_HOOK=$(METAL_LAYERS_HOOK) METAL_TOP_LAYER=$(METAL_TOP_LAYER) \
