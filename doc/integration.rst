@@ -8,16 +8,17 @@ one per carrier. These notes give what
 you need to place, clock, feed and connect them. The figures come from the
 hand-off views of run 009 and its sign-off unless a row says otherwise.
 
-This is release 1.1 of the block, and its ``ID`` register reads 0x1CE0_0101.
-It differs from release 1.0 in one respect: a register write to the address
-of one of the six event counters clears that counter, whatever the data,
-where 1.0 cleared them only with the core reset. The change was made as an
-ECO on the routed layout of 1.0, so the outline, the pins, the power grid and
-the clock entry are those of 1.0. The interface document gives the register
-map and the outcome of a clear in the cycle in which its counter counts
-(Register map, Where requests meet). The
-macros have only a typical timing view, so the timing, power and IR figures
-are estimates.
+This is release 1.2 of the block, and its ``ID`` register reads 0x1CE0_0102.
+Release 1.1 let a register write to the address of one of the six event
+counters clear that counter. Release 1.2 adds a write to ``CTRL`` with bit 1
+set, which clears all six in the same core cycle. ``CTRL[1]`` is not stored
+and reads 0, and ``CTRL[0]`` takes the written bit as before. Release 1.1 was
+an ECO on the routed layout of 1.0, and 1.2 is a metal-only ECO on that of 1.1,
+so the outline, the pins, the power grid, the clock entry and every cell are
+those of 1.1. The interface document gives the register map and the outcome
+of a clear in the cycle in which its counter counts (Register map, Where
+requests meet). The macros have only a typical timing view, so the timing,
+power and IR figures are estimates.
 
 Outline and obstructions
 ------------------------
@@ -329,8 +330,9 @@ Read the port-only model where your tools need the block's ports but not its
 logic, such as the top's synthesis or lint. It has no function and no timing.
 
 The other views are build products. ``make views`` writes those of 1.0 into
-``build/flow/views``, and ``make eco-views`` those of 1.1 into
-``build/eco/views``. The present ones are from run 009.
+``build/flow/views``, ``make eco-views`` those of 1.1 into
+``build/eco/views``, and ``make metal-views`` those of 1.2 into
+``build/metal/views``. The present ones are from run 009.
 
 ========================  ===================================  ====================
 file                      content                              corner
@@ -353,6 +355,25 @@ their outputs are open and they lie on no timed path; the 74 spare flops take
 their clock from leaves of the block's tree. A later fix that uses them
 changes only the block's metal and via layers, so the pins and the outline
 stay, and you receive a new GDS, netlist, SPEF and timing models.
+
+Release 1.2 is such a fix. It wires 19 spares of three neighbouring groups
+near the register bridge and leaves the other 721 as they were:
+
+=============  ====  ====  ========  ======  ===  ===  ===  ====  ========  =======
+group          nand  nor   inverter  buffer  aoi  oai  xor  flop  tie_high  tie_low
+=============  ====  ====  ========  ======  ===  ===  ===  ====  ========  =======
+``spare_4_2``  2     3     2         3       2    1    1    2     1         1
+``spare_4_3``  0     2     0         0       2    1    1    2     1         1
+``spare_4_4``  0     3     0         2       2    1    1    2     1         1
+each of the    3     3     3         3       2    1    1    2     1         1
+other 34
+all 37         104   110   104       107     74   37   37   74    37        37
+=============  ====  ====  ========  ======  ===  ===  ===  ====  ========  =======
+
+The table counts the cells left free after 1.2 (tie cells stay in use by the
+free cells' inputs). The LEF and the port-only model of 1.2 equal those of 1.1
+but for their first line, and one table index of the Liberty models moved
+from 15.43 to 15.49 fF.
 
 Only the functional mode has constraints and timing models among the views.
 The timing models leave out path exceptions given with ``-through`` or
