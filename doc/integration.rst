@@ -372,8 +372,10 @@ all 37         104   110   104       107     74   37   37   74    37        37
 
 The table counts the cells left free after 1.2 (tie cells stay in use by the
 free cells' inputs). The LEF and the port-only model of 1.2 equal those of 1.1
-but for their first line, and one table index of the Liberty models moved
-from 15.43 to 15.49 fF.
+but for their first line. The Liberty models differ from 1.1's by at most
+1.3 ps at SS (the clock's own constraint, 997.5 to 998.8 ps) and 0.32 ps at
+FF, since the wires that the fix routed again sit beside the clock tree and
+the register bridge.
 
 Only the functional mode has constraints and timing models among the views.
 The timing models leave out path exceptions given with ``-through`` or
