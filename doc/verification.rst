@@ -118,6 +118,20 @@ with the beat at the edge where the sweep first read 1 and must read 1, and
 ``FRAME_ERR`` with the beat one edge earlier must read 0, while ``OCC_ABORT``
 stays at 65,535. The three are then driven back to their stop.
 
+The counters run then checks the clear of all six of release 1.2. With the
+streams idle and every counter but ``OVERRUN`` above 0, writes to ``CTRL``
+with bit 1 clear and writes with bit 1 set to the eight addresses one bit away
+from ``CTRL`` must leave every counter as it was, and ``CTRL[0]`` must read the
+bit written. A write to ``CTRL`` with bits 1:0 = 3 must then leave all six at
+0 with ``CTRL`` reading 1, and after 77 SRS events, 41 discarded groups and
+three estimates on inactive subbands every counter must read its exact count
+since the clear. A second clear with bits 1:0 = 2 must leave ``CTRL`` at 0.
+``CTRL[1]`` must read 0 after every write. The clear of all six is then swept
+across a one-beat SRS symbol and a one-beat estimate group as the single clear
+is, first with both beats at the same edge and then one edge apart, and each
+driven counter must read 0 before and 1 after the edge at which the sweep of
+its own clear first kept the beat.
+
 The other 16-bit counters are not driven to their stop:
 
 ================  ==============================================================
@@ -196,7 +210,7 @@ What the bench does not check
   like a correct clear that lands one cycle later. A copy of the RTL with
   that fault passes the counters run, with its step at the eighth edge
   instead of the seventh. The register file's unit bench checks the rule in
-  the exact cycle.
+  the exact cycle, for the clear of one counter and for the clear of all six.
 - Clears of ``OVERRUN`` above 0 and of ``EST_INACTIVE`` across an event: the
   first cannot count, and the second counts when the whitener takes a vector,
   which no beat times exactly.
@@ -227,7 +241,10 @@ cleared and the read-only registers keep their values), reads of a counter
 and writes without ``acc_valid`` in the cycle of an event, the stop at 65,535
 with clears there with and without an event, and 4,000 cycles of random
 accesses and events with every counter compared with the model's
-``ice_counter`` after each cycle.
+``ice_counter`` after each cycle. For release 1.2 it also clears all six with
+and without an event on each in the same cycle, with bit 0 at 0 and at 1.
+Two planted faults of the clear of all six must fail it: one that drops the
+event of its own cycle, and one that leaves ``OVERRUN`` uncleared.
 
 ``make unit-benches-faults`` plants one fault for each bench in a copy of
 the RTL and expects it to fail, and runs the factor bench on the RTL against
