@@ -27,6 +27,9 @@ run     commit      LANES   stage       WNS ps    TNS ps    hold ps   overflow  
 009     64d40b2     1       ECO route   +17.6     0         +13.0     n/a       0      76,428 placed, 964 added, 96 removed
 009     64d40b2     1       sign-off    +25.4     0         +12.9     n/a       0      SIGNOFF PASS, release 1.1 ECO
 009     2fd13f8     1       release     +25.4     0         +12.9     n/a       0      SIGNOFF PASS, release 1.1
+010     e09a063     1       sign-off    n/a       n/a       n/a       n/a       n/a    stopped: rebuilt check, stale views
+010     3164c3c     1       metal ECO   +44.4     0         +74.9     n/a       0      19 spares, 0 added, 40 nets rerouted
+010     3164c3c     1       sign-off    +25.4     0         +12.9     n/a       0      SIGNOFF PASS, release 1.2 metal ECO
 ======  ==========  ======  ==========  ========  ========  ========  ========  =====  =========================
 
 Records: ``001-lanes.rst`` (choice of LANES), ``002-first-layout.rst``
@@ -43,3 +46,6 @@ the spare cells; the ECO route row is the router's own timing after its
 repair). The flow's figures are
 from its own timing reports, the sign-off rows from the sign-off command;
 overflow is gcell edges over capacity after the first global-route pass.
+``010-metal-release.rst`` (release 1.2 as a metal-only ECO on 19 spares; the
+metal ECO row is the router's slack through the used spares, setup at SS and
+hold at FF).

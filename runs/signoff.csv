@@ -35,3 +35,21 @@ silkworm_ice_eco,setup_slack_ns,0.025391
 silkworm_ice_eco,synth_cells,65569
 silkworm_ice_eco,timed_endpoints,57004
 silkworm_ice_eco,wire_length_um,465810
+silkworm_ice_metal,bench_cov_cycles_per_symbol,9248
+silkworm_ice_metal,bench_cov_lanes,1
+silkworm_ice_metal,bench_srs_stall_cycles,0
+silkworm_ice_metal,bench_whiten_cycles_per_vector,68
+silkworm_ice_metal,cell_area_um2,11523.6
+silkworm_ice_metal,core_area_um2,26993.3
+silkworm_ice_metal,cov_lane_cycles_per_symbol,9248
+silkworm_ice_metal,die_area_um2,28452.7
+silkworm_ice_metal,excepted_endpoints,296
+silkworm_ice_metal,exceptions,10
+silkworm_ice_metal,hold_slack_ns,0.012926
+silkworm_ice_metal,max_delays_ns,1.01725
+silkworm_ice_metal,period_ns,1.01725
+silkworm_ice_metal,power_mw,50.9826
+silkworm_ice_metal,setup_slack_ns,0.02538
+silkworm_ice_metal,synth_cells,65707
+silkworm_ice_metal,timed_endpoints,57004
+silkworm_ice_metal,wire_length_um,466194
