@@ -7,6 +7,8 @@ its channel estimates, at 983.04 MHz. The baseband top places four instances,
 one per carrier. These notes give what
 you need to place, clock, feed and connect them. The figures come from the
 hand-off views of run 009 and its sign-off unless a row says otherwise.
+Release 1.2 (run 010) keeps them: its sign-off gives the same timing, power
+and IR drop, and its timing models differ from 1.1's by at most 1.3 ps.
 
 This is release 1.2 of the block, and its ``ID`` register reads 0x1CE0_0102.
 Release 1.1 let a register write to the address of one of the six event
