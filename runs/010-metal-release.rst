@@ -161,12 +161,26 @@ layers change even where the new routes stay lower. Without a layer range two
 new nets took M7, and one rewired net of ``EST_DROP``'s enable reached M7, so
 the range and the choice of nets keep M7 and above as released.
 
+Release run
+-----------
+
+The release run was made on the same build at commit ce2a387, which adds only
+documents, run records and a tools log excerpt to 3164c3c, so the layout's
+inputs are those signed off above::
+
+    signoff run -j 6 signoff/silkworm_ice_metal.toml --release --out build/signoff/release
+
+.. code-block:: text
+
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS silkworm_ice_metal: 31 passed; not applicable: antenna, levels, faults
+
+Its lines are in ``runs/010/release-summary.txt``. ``signoff/pending`` is
+empty, so release 1.2 is commit ce2a387.
+
 What was not run or not met
 ---------------------------
 
-- The release run (``signoff run --release``) was not made in this session:
-  run 010 took 107 minutes, and there was no time left for a second whole
-  run. Release 1.2 is therefore signed off by run 010 but not yet released.
 - Run 009's own digests of the 1.1 database were never written, so the start
   is shown equal to run 009's through the 1.0 digests and the committed 1.1
   views, not by a digest of its own (see above).

@@ -30,6 +30,7 @@ run     commit      LANES   stage       WNS ps    TNS ps    hold ps   overflow  
 010     e09a063     1       sign-off    n/a       n/a       n/a       n/a       n/a    stopped: rebuilt check, stale views
 010     3164c3c     1       metal ECO   +44.4     0         +74.9     n/a       0      19 spares, 0 added, 40 nets rerouted
 010     3164c3c     1       sign-off    +25.4     0         +12.9     n/a       0      SIGNOFF PASS, release 1.2 metal ECO
+010     ce2a387     1       release     +25.4     0         +12.9     n/a       0      SIGNOFF PASS, release 1.2
 ======  ==========  ======  ==========  ========  ========  ========  ========  =====  =========================
 
 Records: ``001-lanes.rst`` (choice of LANES), ``002-first-layout.rst``
