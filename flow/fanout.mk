@@ -6,7 +6,7 @@ FANOUT_SPEF ?= $(FINAL)/6_final.spef
 .PHONY: register-fanout register-fanout-bad
 
 # The routed layout is read in place and never remade here.
-FANOUT_REPORT_RUN = FANOUT_ODB=$(FINAL)/6_final.odb FANOUT_SPEF=$(FANOUT_SPEF) FANOUT_SDC=constraints/silkworm_ice.func.sdc \
+FANOUT_REPORT_RUN = FANOUT_ODB=$(FINAL)/6_final.odb FANOUT_SPEF=$(FANOUT_SPEF) FANOUT_SDC=$(FUNC_SDC) \
   FANOUT_GROUPS=$(1) FANOUT_REPORT=$(2) FLOW_HOME=$(FLOW_HOME) $(PNR_RUN) scripts/register_fanout.tcl
 
 register-fanout:

@@ -13,8 +13,17 @@ RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open
 else
 RTL_FILES := $(shell grep -v '^\#' $(DESIGN_SOURCE) 2>/dev/null)
 endif
-FLOW_SDC := constraints/silkworm_ice.layout.sdc
-SDC_FILES := $(wildcard constraints/*.sdc)
+# A speed grade gives its own constraints, settings and hooks through these variables.
+FLOW_SDC ?= constraints/silkworm_ice.layout.sdc
+FUNC_SDC ?= constraints/silkworm_ice.func.sdc
+COMMON_SDC ?= constraints/silkworm_ice.common.sdc
+SDC_FILES ?= $(wildcard constraints/*.sdc)
+FLOW_CONFIG ?= flow/config.mk
+FLOORPLAN_HOOKS ?=
+CLOCK_HOOKS ?=
+ROUTE_HOOKS ?=
+DETAIL_HOOKS ?=
+FINISH_HOOKS ?=
 FLOORPLAN_SCRIPTS := flow/config.mk flow/outline.tcl flow/scan_swap.tcl flow/pins.tcl flow/macros.tcl flow/taps.tcl flow/power.tcl
 PLACE_SCRIPTS := flow/config.mk flow/scan_stitch.tcl flow/dont_use.tcl
 CLOCK_SCRIPTS := flow/clock.mk flow/clock_trunk.tcl flow/post_cts.tcl
@@ -39,7 +48,7 @@ FLOW_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
 # The platform resets DONT_USE_CELLS, so the flops without a scan twin are barred on the command line.
 ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(SILKWORM_ROOT)/flow/config.mk WORK_HOME=$(ORFS_WORK) \
+  DESIGN_CONFIG=$(SILKWORM_ROOT)/$(FLOW_CONFIG) WORK_HOME=$(ORFS_WORK) \
   OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(TOOL_THREADS) \
   SILKWORM_ROOT=$(SILKWORM_ROOT) SILKWORM_NETLIST=$(abspath $(NETLIST)) \
   DONT_USE_CELLS='$(FLOW_DONT_USE)'
@@ -73,7 +82,7 @@ $(NETLIST): $(call by_content,synth,$(RTL_FILES) $(DESIGN_SOURCE) tools/synth.tc
 	  || (tail -30 $(SYNTH_DIR)/synth.log; false)
 	cat $(SYNTH_DIR)/counts.txt
 
-$(RESULTS)/2_floorplan.odb: $(NETLIST) $(call by_content,floorplan,$(FLOORPLAN_SCRIPTS) $(SDC_FILES))
+$(RESULTS)/2_floorplan.odb: $(NETLIST) $(call by_content,floorplan,$(FLOORPLAN_SCRIPTS) $(FLOORPLAN_HOOKS) $(SDC_FILES))
 	mkdir -p $(RESULTS)
 	rm -f $(RESULTS)/1_* $(RESULTS)/2_* $(RESULTS)/3_*
 	cp $(NETLIST) $(RESULTS)/1_2_yosys.v
@@ -84,7 +93,7 @@ $(RESULTS)/2_floorplan.odb: $(NETLIST) $(call by_content,floorplan,$(FLOORPLAN_S
 
 # The pins are placed with the floorplan, so the flow's own pin step is left out.
 # Placement ends with a setup repair, whose database becomes the placed one.
-$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(call by_content,place,$(PLACE_SCRIPTS))
+$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(call by_content,place,$(PLACE_SCRIPTS) $(FLOORPLAN_HOOKS))
 	rm -f $(RESULTS)/3_*
 	$(ORFS) do-3_1_place_gp_skip_io
 	cp $(RESULTS)/3_1_place_gp_skip_io.odb $(RESULTS)/3_2_place_iop.odb
@@ -94,26 +103,26 @@ $(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(call by_content,place,$(PLA
 	$(call WRITE_DEF,$(RESULTS)/3_place)
 
 # Clock tree: a trunk from the southwest corner, trees from its end, then repair at both corners
-$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(call by_content,cts,$(CLOCK_SCRIPTS) $(SDC_FILES))
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(call by_content,cts,$(CLOCK_SCRIPTS) $(CLOCK_HOOKS) $(SDC_FILES))
 	rm -f $(RESULTS)/4_*
 	$(ORFS) do-4_1_cts do-4_cts
 	$(call WRITE_DEF,$(RESULTS)/4_cts)
 
 # Global route, with repair on its parasitics
-$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(call by_content,grt,$(ROUTE_SCRIPTS))
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(call by_content,grt,$(ROUTE_SCRIPTS) $(ROUTE_HOOKS))
 	rm -f $(RESULTS)/5_*
 	$(ORFS) do-5_1_grt
 	$(call WRITE_DEF,$(RESULTS)/5_1_grt)
 
 # Detailed route and fill cells
-$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb $(call by_content,route,$(DETAIL_SCRIPTS))
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb $(call by_content,route,$(DETAIL_SCRIPTS) $(DETAIL_HOOKS))
 	rm -f $(RESULTS)/5_2_* $(RESULTS)/5_3_* $(RESULTS)/5_route.*
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(call WRITE_DEF,$(RESULTS)/5_2_route)
 	$(call WRITE_DEF,$(RESULTS)/5_route)
 
 # Final database, DEF, netlist and the merged GDS
-$(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb $(call by_content,final,$(FINISH_SCRIPTS))
+$(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb $(call by_content,final,$(FINISH_SCRIPTS) $(FINISH_HOOKS))
 	rm -f $(RESULTS)/6_*
 	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 
@@ -126,15 +135,15 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
 # VIEW_RULES writes the views of the final layout in folder $(2) into folder $(1).
 VIEWS := $(FLOW_BUILD)/views
 VIEW_TIMING = cd $(1)/sdc && SILKWORM_ODB=$(abspath $(2))/6_final.odb SILKWORM_VIEWS=$(abspath $(1)) FLOW_HOME=$(FLOW_HOME) \
-  SILKWORM_VIEW=timing SILKWORM_CORNER=$(3) SILKWORM_SDC=constraints/silkworm_ice.func.sdc \
+  SILKWORM_VIEW=timing SILKWORM_CORNER=$(3) SILKWORM_SDC=$(FUNC_SDC) \
   $(PNR_RUN) $(SILKWORM_ROOT)/flow/write_views.tcl > ../$(4).log 2>&1 || (tail -20 ../$(4).log; false)
 define VIEW_RULES
-$(1)/sdc/constraints/silkworm_ice.func.sdc: $(call by_content,views,flow/write_views.tcl $(SDC_FILES))
+$(1)/sdc/$(FUNC_SDC): $(call by_content,views,flow/write_views.tcl $(SDC_FILES))
 	mkdir -p $$(@D)
-	sed '/^set_driving_cell/d' constraints/silkworm_ice.common.sdc > $$(@D)/silkworm_ice.common.sdc
-	! grep -q set_driving_cell $$(@D)/silkworm_ice.common.sdc
-	! cmp -s constraints/silkworm_ice.common.sdc $$(@D)/silkworm_ice.common.sdc
-	cp constraints/silkworm_ice.func.sdc $$@
+	sed '/^set_driving_cell/d' $(COMMON_SDC) > $(1)/sdc/$(COMMON_SDC)
+	! grep -q set_driving_cell $(1)/sdc/$(COMMON_SDC)
+	! cmp -s $(COMMON_SDC) $(1)/sdc/$(COMMON_SDC)
+	cp $(FUNC_SDC) $$@
 
 $(1)/silkworm_ice.gds: $(2)/6_final.gds
 	mkdir -p $(1)
@@ -145,18 +154,18 @@ $(1)/silkworm_ice.v: $(2)/6_final.odb
 $(1)/silkworm_ice.lef $(1)/silkworm_ice.sdc &: $(2)/6_final.odb $(call by_content,views,flow/write_views.tcl $(SDC_FILES))
 	mkdir -p $(1)
 	SILKWORM_ODB=$(2)/6_final.odb SILKWORM_VIEWS=$(abspath $(1)) FLOW_HOME=$(FLOW_HOME) SILKWORM_VIEW=layout \
-	  SILKWORM_CORNER=slow SILKWORM_SDC=constraints/silkworm_ice.func.sdc \
+	  SILKWORM_CORNER=slow SILKWORM_SDC=$(FUNC_SDC) \
 	  $(PNR_RUN) flow/write_views.tcl > $(1)/layout.log 2>&1 || (tail -20 $(1)/layout.log; false)
-$(1)/silkworm_ice_ss.lib $(1)/silkworm_ice_ss.spef &: $(2)/6_final.odb $(1)/sdc/constraints/silkworm_ice.func.sdc
+$(1)/silkworm_ice_ss.lib $(1)/silkworm_ice_ss.spef &: $(2)/6_final.odb $(1)/sdc/$(FUNC_SDC)
 	$$(call VIEW_TIMING,$(1),$(2),slow,ss)
-$(1)/silkworm_ice_ff.lib $(1)/silkworm_ice_ff.spef &: $(2)/6_final.odb $(1)/sdc/constraints/silkworm_ice.func.sdc
+$(1)/silkworm_ice_ff.lib $(1)/silkworm_ice_ff.spef &: $(2)/6_final.odb $(1)/sdc/$(FUNC_SDC)
 	$$(call VIEW_TIMING,$(1),$(2),fast,ff)
 endef
 $(eval $(call VIEW_RULES,$(VIEWS),$(RESULTS)))
 views: $(addprefix $(VIEWS)/silkworm_ice,.gds .lef .v .sdc _ss.lib _ff.lib _ss.spef _ff.spef)
 
 # Timing of a stage: setup at SS and hold at FF, each in a session of its own
-STAGE_TIMING = SILKWORM_ODB=$(1) SILKWORM_SDC=constraints/silkworm_ice.func.sdc SILKWORM_CORNER=$(2) SILKWORM_CHECK=$(3) \
+STAGE_TIMING = SILKWORM_ODB=$(1) SILKWORM_SDC=$(FUNC_SDC) SILKWORM_CORNER=$(2) SILKWORM_CHECK=$(3) \
   SILKWORM_PARASITICS=$(4) SILKWORM_CLOCKS=propagated SILKWORM_REPORT=$(5) \
   $(PNR_RUN) flow/stage_timing.tcl > $(5:.txt=.log) 2>&1 || (tail -20 $(5:.txt=.log); false)
 
@@ -173,9 +182,9 @@ $(REPORTS)/timing_route_setup.txt: $(RESULTS)/5_route.odb $(call by_content,timi
 $(REPORTS)/timing_route_hold.txt: $(RESULTS)/5_route.odb $(call by_content,timing,flow/stage_timing.tcl $(SDC_FILES))
 	$(call STAGE_TIMING,$<,fast,hold,extraction,$@)
 
-$(REPORTS)/timing_place.txt: $(RESULTS)/3_place.odb $(call by_content,place_timing,constraints/silkworm_ice.func.sdc flow/report_timing.tcl)
+$(REPORTS)/timing_place.txt: $(RESULTS)/3_place.odb $(call by_content,place_timing,$(FUNC_SDC) flow/report_timing.tcl)
 	mkdir -p $(REPORTS)
-	SILKWORM_ODB=$(RESULTS)/3_place.odb SILKWORM_SDC=constraints/silkworm_ice.func.sdc SILKWORM_MODE=func \
+	SILKWORM_ODB=$(RESULTS)/3_place.odb SILKWORM_SDC=$(FUNC_SDC) SILKWORM_MODE=func \
 	  SILKWORM_REPORT=$@ $(PNR_RUN) flow/report_timing.tcl > $(REPORTS)/timing_place.log 2>&1 || (tail -20 $(REPORTS)/timing_place.log; false)
 
 $(REPORTS)/silkworm_ice_placed.png: $(RESULTS)/3_place.odb $(call by_content,image,flow/image.tcl)

@@ -83,7 +83,7 @@ cell-shares-bad:
 	@echo "cell-shares-bad: both misses were found, as they must"
 
 # Clock insertion delay, skew and port registers at SS, on the tree's estimate and on the routed SPEF
-CLOCK_REPORT = CLOCK_SDC=constraints/silkworm_ice.func.sdc FLOW_HOME=$(FLOW_HOME) $(PNR_RUN) scripts/clock_report.tcl
+CLOCK_REPORT = CLOCK_SDC=$(FUNC_SDC) FLOW_HOME=$(FLOW_HOME) $(PNR_RUN) scripts/clock_report.tcl
 clock-report: $(RESULTS)/4_cts.odb $(FINAL)/6_final.odb $(FINAL_VIEWS)/silkworm_ice_ss.spef
 	mkdir -p $(REPORTS)
 	CLOCK_ODB=$(RESULTS)/4_cts.odb $(CLOCK_REPORT) > $(REPORTS)/clock_cts.txt 2>&1; status=$$?; grep '^clock report' $(REPORTS)/clock_cts.txt; exit $$status

@@ -2,6 +2,8 @@
 
 WORST_SOURCE ?= $(SIGNOFF_BUILD)/$(SIGNOFF_NAME)
 WORST_BUILD = $(REPORTS)/worst_paths
+# Constraints of each mode, as constraints/silkworm_ice.func.sdc
+WORST_SDC_PREFIX ?= constraints/silkworm_ice
 
 # Mode, corner, check and path count of each section
 WORST_SECTIONS := func:SS:setup:5 func:FF:hold:5 shift:SS:setup:1 shift:FF:hold:1
@@ -17,7 +19,7 @@ WORST_PATHS = mkdir -p $(3); failed=""; \
     echo "worst-paths: $$3 in $$1 mode at $$2, from $(1)"; \
     rm -f $(3)/$$name.txt; \
     WORST_SIGNOFF=$(1) WORST_MODE=$$1 WORST_CORNER=$$2 WORST_CHECK=$$3 WORST_COUNT=$$4 WORST_REPORT=$(3)/$$name.txt \
-      WORST_SETTINGS=$(SEPARATE_INPUTS) FLOW_HOME=$(FLOW_HOME) timeout 600 $(PNR_RUN) scripts/worst_paths.tcl > $(3)/$$name.log 2>&1; \
+      WORST_SETTINGS=$(SEPARATE_INPUTS) WORST_SDC_PREFIX=$(WORST_SDC_PREFIX) FLOW_HOME=$(FLOW_HOME) timeout 600 $(PNR_RUN) scripts/worst_paths.tcl > $(3)/$$name.log 2>&1; \
     status=$$?; \
     if [ $$status -ne 0 ]; then echo "worst paths: the session ended with status $$status" >> $(3)/$$name.txt; fi; \
     grep '^worst paths: ' $(3)/$$name.log | tail -1; \

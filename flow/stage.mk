@@ -9,7 +9,7 @@ include tools/stage.mk
 .PHONY: stage-slack stage-slack-bad latency-sim latency-sim-bad latency-sim-diagonal-bad
 
 # The routed layout is read in place and never remade here, so these targets name no flow output as a prerequisite.
-STAGE_SLACK = STAGE_ODB=$(FINAL)/6_final.odb STAGE_SPEF=$(STAGE_SPEF) STAGE_SDC=constraints/silkworm_ice.func.sdc \
+STAGE_SLACK = STAGE_ODB=$(FINAL)/6_final.odb STAGE_SPEF=$(STAGE_SPEF) STAGE_SDC=$(FUNC_SDC) \
   FLOW_HOME=$(FLOW_HOME) $(PNR_RUN) scripts/stage_slack.tcl
 
 stage-slack:

@@ -13,7 +13,7 @@ VIEWS_CHECK_BOUND ?= 5
 # The flat block goes first, since the model's session reads its slacks and reference arrivals. The arguments
 # are view, corner, model, results folder and log.
 VIEWS_CHECK_RUN = (CHECK_VIEW=$(1) CHECK_CORNER=$(2) CHECK_MODEL=$(3) CHECK_RESULTS=$(4) \
-  CHECK_SDC=constraints/silkworm_ice.func.sdc CHECK_ODB=$(FINAL)/6_final.odb \
+  CHECK_SDC=$(FUNC_SDC) CHECK_ODB=$(FINAL)/6_final.odb \
   CHECK_SPEF=$(VIEWS_CHECK_VIEWS)/silkworm_ice_$(subst S,s,$(subst F,f,$(2))).spef \
   CHECK_NETLIST=$(VIEWS_CHECK_VIEWS)/silkworm_ice.v CHECK_LEFS="$(FLOW_LEFS) $(VIEWS_CHECK_VIEWS)/silkworm_ice.lef" \
   CHECK_BOUND=$(VIEWS_CHECK_BOUND) FLOW_HOME=$(FLOW_HOME) $(PNR_RUN) scripts/check_views.tcl > $(4)/$(5) 2>&1; \

@@ -9,7 +9,7 @@ proc fail {message} {
   }
   exit 1
 }
-foreach name {WORST_SIGNOFF WORST_MODE WORST_CORNER WORST_CHECK WORST_COUNT WORST_REPORT FLOW_HOME} {
+foreach name {WORST_SIGNOFF WORST_SDC_PREFIX WORST_MODE WORST_CORNER WORST_CHECK WORST_COUNT WORST_REPORT FLOW_HOME} {
   if {![info exists ::env($name)] || $::env($name) eq ""} { fail "$name is not set" }
 }
 set signoff $::env(WORST_SIGNOFF)
@@ -30,7 +30,7 @@ if {$count == 1} {
 # Find the sign-off's layout, parasitics, constraints and its own report of this check
 set def $signoff/layout/final.def
 set spef $signoff/parasitics/$corner.spef
-set sdc constraints/silkworm_ice.$mode.sdc
+set sdc $::env(WORST_SDC_PREFIX).$mode.sdc
 set signoff_report $signoff/timing/$mode/$corner/$check.rpt
 foreach file [list $def $spef $sdc $signoff_report] {
   if {![file readable $file]} { fail "$file is missing" }
