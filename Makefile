@@ -8,6 +8,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 include flow/flow.mk
 include flow/eco.mk
 include flow/metal.mk
+include flow/fast.mk
 include tools/checks.mk
 include tools/equiv.mk
 include flow/own.mk
@@ -36,7 +37,7 @@ EARLY_CONFIG ?= $(SIGNOFF_START_CONFIG)
 KIT_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 MACRO_MODELS := $(wildcard models/*.sv)
 
-.PHONY: help lint bench function early ci tools-check signoff
+.PHONY: help lint bench function early ci tools-check signoff signoff-whole signoff-1.2
 
 help:
 	@echo "Targets:"
@@ -50,7 +51,7 @@ help:
 	@echo "  flow-check-bad see the floorplan check fail on a bad floorplan"
 	@echo "  early          sign-off's early check of the constraints and taps on the placed design"
 	@echo "  equivalence    prove the placed netlist equal to the RTL"
-	@echo "  ci             everything that CI runs, on release 1.2's sources"
+	@echo "  ci             everything that CI runs: the bench at the fast grade's period, and the grade's placement"
 	@echo "  metal-place    synthesis and placement of release 1.2's RTL, in build/metal/flow"
 	@echo "  metal-function, metal-unit-benches, metal-xcheck, metal-flow-check, metal-early, metal-equivalence"
 	@echo "                 the other steps of CI, on release 1.2's sources"
@@ -58,7 +59,13 @@ help:
 	@echo "  route, final   detailed route, then fill, GDS merge and final reports"
 	@echo "  views          hand-off views: GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC"
 	@echo "  clock-report   insertion delay and skew at SS on the routed design"
-	@echo "  signoff        the whole sign-off run on the final layout, and the own checks"
+	@echo "  signoff        releases 1.0 to 1.2 rebuilt with their digest checks, then the fast grade's layout,"
+	@echo "                 its whole sign-off run and its own checks"
+	@echo "  signoff-1.2    release 1.2's whole sign-off run and own checks"
+	@echo "  fast-synth, fast-place, fast-cts, fast-grt, fast-route, fast-final, fast-views"
+	@echo "                 the flow's steps on the fast grade (2.0), in build/fast"
+	@echo "  fast-function, fast-flow-check, fast-early, fast-equivalence, fast-signoff, fast-spares-report"
+	@echo "                 the checks of the fast grade; fast-<check> runs an own check on its final layout"
 	@echo "  scan-sim       shift a pattern through every scan chain of the final netlist"
 	@echo "  xcheck         four-state simulation: no control output unknown after reset"
 	@echo "  cell-shares    threshold-voltage shares and utilization of the final layout"
@@ -99,13 +106,13 @@ early: place
 	@echo "early: constraints and taps of $(PLACED_DEF), into $(SIGNOFF_BUILD)/early"
 	$(SIGNOFF_EARLY)
 
-# Checks of every landing, on the sources of the latest release (1.2)
+# Checks of every landing, on release 1.2's sources, which the fast grade lays out at its own period
 # Every step runs even after a failure, so that one run reports them all. The steps on the
 # placed design are not tried when placement has failed.
-CI_STEPS := metal-function metal-unit-benches metal-xcheck metal-place metal-flow-check flow-check-bad \
-  metal-early metal-equivalence
-CI_PLACE := metal-place
-CI_PLACED_STEPS := metal-flow-check metal-early metal-equivalence
+CI_STEPS := fast-function metal-unit-benches metal-xcheck fast-place fast-flow-check flow-check-bad \
+  fast-early fast-equivalence
+CI_PLACE := fast-place
+CI_PLACED_STEPS := fast-flow-check fast-early fast-equivalence
 ci:
 	@failed=""; begin=$$(date +%s); \
 	for step in $(CI_STEPS); do \
@@ -136,9 +143,22 @@ tools-check:
 	if [ -n "$$missing" ]; then echo "tools-check: FAIL:$$missing"; exit 1; fi; \
 	echo "tools-check: PASS"
 
-# The whole sign-off run and the own checks on the final layout
+# Release 2.0: rebuild the chain of releases 1.0 to 1.2 with both digest checks and 1.2's hand-off
+# views, then the fast grade's layout, its whole sign-off run and its own checks
 signoff: metal-final metal-views $(HANDOFF_STAMPED)
-	@echo "signoff: the whole sign-off run, into $(SIGNOFF_BUILD)/$(SIGNOFF_NAME)"
+	@failed=""; \
+	$(MAKE) --no-print-directory handoff-check || failed="$$failed handoff-check-1.2"; \
+	$(MAKE) --no-print-directory fast-signoff || failed="$$failed fast-signoff"; \
+	if [ -n "$$failed" ]; then echo "signoff: FAIL:$$failed"; exit 1; fi; \
+	echo "signoff: releases 1.0 to 1.2 rebuilt and the fast grade's own checks passed; the sign-off verdict is the last line of its run"
+
+# One whole sign-off run, of the configuration given
+signoff-whole:
+	$(SIGNOFF_WHOLE)
+
+# Release 1.2's whole sign-off run and own checks on its final layout
+signoff-1.2: metal-final metal-views $(HANDOFF_STAMPED)
+	@echo "signoff-1.2: the whole sign-off run, into $(SIGNOFF_BUILD)/$(SIGNOFF_NAME)"
 	@failed=""; \
 	$(SIGNOFF_WHOLE) || failed="$$failed sign-off"; \
 	$(MAKE) --no-print-directory clock-report || failed="$$failed clock-report"; \
@@ -148,5 +168,5 @@ signoff: metal-final metal-views $(HANDOFF_STAMPED)
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	$(MAKE) --no-print-directory flow-check || failed="$$failed flow-check"; \
-	if [ -n "$$failed" ]; then echo "signoff: FAIL:$$failed"; exit 1; fi; \
-	echo "signoff: own checks passed; the sign-off verdict is the last line of its run"
+	if [ -n "$$failed" ]; then echo "signoff-1.2: FAIL:$$failed"; exit 1; fi; \
+	echo "signoff-1.2: own checks passed; the sign-off verdict is the last line of its run"

@@ -1,0 +1,73 @@
+# Speed grade of release 2.0: release 1.2's function at 1105.92 MHz, in a layout of its own
+
+# The grade takes 1.2's sources and its own constraints, settings and hooks, in a build folder of its
+# own. Each variable below overrides one of the flow's, whose defaults build releases 1.0 to 1.2.
+FAST_BUILD ?= build/fast
+FAST_CONFIG := signoff/silkworm_ice_fast.toml
+FAST_SDC_FILES := $(wildcard constraints/fast/*.sdc)
+FAST_HOOKS := FLOORPLAN_HOOKS='flow/fast/config.mk tools/fast_layout.mk flow/fast/place_repair.tcl tools/fast_repair.tcl' \
+  CLOCK_HOOKS='flow/fast/clock.mk flow/fast/post_cts.tcl flow/fast/spares_registers.tcl tools/fast_repair.tcl' \
+  ROUTE_HOOKS='flow/fast/clock.mk flow/fast/route.mk tools/fast_repair.tcl' \
+  DETAIL_HOOKS='flow/fast/route.mk tools/fast_route_repair.tcl tools/fast_repair.tcl' \
+  FINISH_HOOKS='flow/fast/route.mk'
+FAST_FLOW := DESIGN_SOURCE=design_fast.json FLOW_BUILD=$(FAST_BUILD)/flow EQUIV_BUILD=$(FAST_BUILD)/equiv \
+  FLOW_CONFIG=flow/fast/config.mk FLOW_SDC=constraints/fast/silkworm_ice_fast.layout.sdc \
+  FUNC_SDC=constraints/fast/silkworm_ice_fast.func.sdc COMMON_SDC=constraints/fast/silkworm_ice_fast.common.sdc \
+  SDC_FILES='$(FAST_SDC_FILES)' $(FAST_HOOKS) \
+  EARLY_CONFIG=$(FAST_CONFIG) SIGNOFF_BUILD=$(FAST_BUILD)/signoff
+
+# The flow's steps on the grade, as fast-synth, fast-place and so on
+FAST_STEPS := synth floorplan place cts grt route final views flow-check early equivalence
+.PHONY: $(addprefix fast-,$(FAST_STEPS))
+$(addprefix fast-,$(FAST_STEPS)): metal-source
+	@echo "$@: make $(@:fast-%=%) on the fast grade, FLOW_BUILD=$(FAST_BUILD)/flow"
+	@$(MAKE) --no-print-directory $(@:fast-%=%) $(FAST_FLOW)
+
+# Own checks, pictures and hand-off views on the grade's final layout
+FAST_RESULTS := $(abspath $(FAST_BUILD)/flow/orfs)/results/asap7/silkworm_ice/base
+FAST_VIEWS := $(FAST_BUILD)/flow/views
+FAST_SIGNOFF_NAME := silkworm_ice_fast
+FAST_OWN := $(FAST_FLOW) FINAL=$(FAST_RESULTS) FINAL_VIEWS=$(FAST_VIEWS) OWN_BUILD=$(FAST_BUILD)/own \
+  STAGE_BUILD=$(FAST_BUILD)/stage VIEWS_CHECK_BUILD=$(FAST_BUILD)/views_check INTEGRATION_BUILD=$(FAST_BUILD)/integration \
+  HANDOFF_SOURCE=$(FAST_VIEWS) HANDOFF_BUILD=$(FAST_BUILD)/handoff HANDOFF_DIR=handoff/fast HANDOFF_RELEASE=2.0 \
+  SIGNOFF_CONFIG=$(FAST_CONFIG) SIGNOFF_NAME=$(FAST_SIGNOFF_NAME) WORST_SDC_PREFIX=constraints/fast/silkworm_ice_fast
+FAST_CHECKS := clock-report scan-sim xcheck cell-shares stage-slack latency-sim register-fanout views-check worst-paths \
+  integration-clock pictures handoff-views handoff-check
+.PHONY: $(addprefix fast-,$(FAST_CHECKS)) fast-function fast-whole fast-signoff
+$(addprefix fast-,$(FAST_CHECKS)): metal-source
+	@echo "$@: make $(@:fast-%=%) on the fast grade"
+	@$(MAKE) --no-print-directory $(@:fast-%=%) $(FAST_OWN)
+
+# The bench at the grade's period, with coverage and mutants, as CI runs it
+fast-function: metal-source
+	@$(MAKE) --no-print-directory function $(FAST_OWN)
+
+# The whole sign-off run on the grade
+fast-whole: metal-source
+	@$(MAKE) --no-print-directory fast-final fast-views
+	@$(MAKE) --no-print-directory $(addprefix $(FAST_BUILD)/handoff/,$(HANDOFF_FILES)) $(FAST_OWN)
+	@echo "fast-whole: the whole sign-off run, into $(FAST_BUILD)/signoff/$(FAST_SIGNOFF_NAME)"
+	$(MAKE) --no-print-directory signoff-whole $(FAST_OWN)
+
+# The grade's layout, its whole sign-off run and every own check, each run even after a failure
+fast-signoff: metal-source
+	@failed=""; \
+	$(MAKE) --no-print-directory fast-whole || failed="$$failed sign-off"; \
+	for check in $(filter-out handoff-views,$(FAST_CHECKS)) spares-report flow-check; do \
+	  $(MAKE) --no-print-directory fast-$$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "fast-signoff: FAIL:$$failed"; exit 1; fi; \
+	echo "fast-signoff: own checks passed; the sign-off verdict is the last line of its run"
+
+# The spare array as the clock-tree step placed it
+FAST_CTS_LOG := $(abspath $(FAST_BUILD)/flow/orfs)/logs/asap7/silkworm_ice/base/4_1_cts.log
+.PHONY: fast-spares-report
+fast-spares-report:
+	@test -f $(FAST_CTS_LOG) || (echo "spares-report: FAIL: no clock-tree log at $(FAST_CTS_LOG)"; false)
+	@grep '^spares: ' $(FAST_CTS_LOG) | grep -v '^spares: grid point\|^spares: group '
+	@grep -c '^spares: group ' $(FAST_CTS_LOG) | sed 's/^/spares-report: groups beside the register file: /'
+	@grep -q '^spares: logic cell to the nearest group centre' $(FAST_CTS_LOG) \
+	  && grep -q '^spares: .* groups beside the register file gained' $(FAST_CTS_LOG) \
+	  && ! grep -q '^spares: FAIL' $(FAST_CTS_LOG) \
+	  || (echo "spares-report: FAIL: the clock-tree log lacks the array's summary or reports a failure"; false)
+	@echo "spares-report: PASS"
