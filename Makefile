@@ -72,6 +72,7 @@ help:
 	@echo "  stage-slack    factor engine's worst setup slack per diagonal-path stage"
 	@echo "  latency-sim    whitening and factor latencies, RTL against the final netlist"
 	@echo "  own-checks     all of the above own checks; each has a -bad target that must fail"
+	@echo "  barred-cells   barred cells in the final netlist that a tool picked (-bad: release 1.2's must fail)"
 	@echo "  register-fanout  loads, buffer trees and slack of the datapath's control registers"
 	@echo "  pictures       placement picture coloured by unit, and the clock tree"
 	@echo "  pictures-eco   placement picture with the ECO and spare cells marked"
@@ -148,6 +149,7 @@ tools-check:
 signoff: metal-final metal-views $(HANDOFF_STAMPED)
 	@failed=""; \
 	$(MAKE) --no-print-directory handoff-check || failed="$$failed handoff-check-1.2"; \
+	$(MAKE) --no-print-directory barred-cells-bad || failed="$$failed barred-cells-bad"; \
 	$(MAKE) --no-print-directory fast-signoff || failed="$$failed fast-signoff"; \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL:$$failed"; exit 1; fi; \
 	echo "signoff: releases 1.0 to 1.2 rebuilt and the fast grade's own checks passed; the sign-off verdict is the last line of its run"

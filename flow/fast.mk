@@ -32,7 +32,7 @@ FAST_OWN := $(FAST_FLOW) FINAL=$(FAST_RESULTS) FINAL_VIEWS=$(FAST_VIEWS) OWN_BUI
   HANDOFF_SOURCE=$(FAST_VIEWS) HANDOFF_BUILD=$(FAST_BUILD)/handoff HANDOFF_DIR=handoff/fast HANDOFF_RELEASE=2.0 \
   SIGNOFF_CONFIG=$(FAST_CONFIG) SIGNOFF_NAME=$(FAST_SIGNOFF_NAME) WORST_SDC_PREFIX=constraints/fast/silkworm_ice_fast
 FAST_CHECKS := clock-report scan-sim xcheck cell-shares stage-slack latency-sim register-fanout views-check worst-paths \
-  integration-clock pictures handoff-views handoff-check
+  integration-clock pictures handoff-views handoff-check barred-cells
 .PHONY: $(addprefix fast-,$(FAST_CHECKS)) fast-function fast-whole fast-signoff
 $(addprefix fast-,$(FAST_CHECKS)): metal-source
 	@echo "$@: make $(@:fast-%=%) on the fast grade"

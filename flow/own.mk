@@ -96,3 +96,17 @@ clock-report-bad: | $(RESULTS)/4_cts.odb
 	! CLOCK_ODB=$(RESULTS)/4_cts.odb CLOCK_MAX_SKEW=5 $(CLOCK_REPORT) > $(REPORTS)/clock_bad.txt 2>&1
 	grep '^clock report' $(REPORTS)/clock_bad.txt
 	@echo "clock-report-bad: the report failed on both bad inputs, as it must"
+
+# Barred cells in the final netlist, beside those that a script places on purpose (specification, Cells by repair step)
+BARRED_CELLS = python3 scripts/barred_cells.py $(1) --barred $(foreach pattern,$(FLOW_DONT_USE) DHL* DLL*,'$(pattern)') \
+  --placed 'SDFHx[123]_*=scan flops of the scan swap and spare flops' 'ICGx1_*=clock gates of the RTL'
+.PHONY: barred-cells barred-cells-bad
+barred-cells:
+	@$(call BARRED_CELLS,$(FINAL)/6_final.v)
+
+# Release 1.2's netlist must fail, since it keeps the xp cells of 1.0's routed repair
+barred-cells-bad:
+	mkdir -p $(OWN_BUILD)
+	! $(call BARRED_CELLS,$(ORFS_WORK)/results/asap7/silkworm_ice/metal/6_final.v) > $(OWN_BUILD)/barred_cells_bad.log
+	grep 'HB1xp67\|FAIL' $(OWN_BUILD)/barred_cells_bad.log
+	@echo "barred-cells-bad: release 1.2's xp cells were found, as they must"
