@@ -5,7 +5,8 @@
 FAST_BUILD ?= build/fast
 FAST_CONFIG := signoff/silkworm_ice_fast.toml
 FAST_SDC_FILES := $(wildcard constraints/fast/*.sdc)
-FAST_HOOKS := FLOORPLAN_HOOKS='flow/fast/config.mk tools/fast_layout.mk flow/fast/place_repair.tcl tools/fast_repair.tcl' \
+FAST_HOOKS := FLOORPLAN_HOOKS='flow/fast/config.mk flow/fast/pins.tcl handoff/silkworm_ice.lef tools/fast_layout.mk \
+    flow/fast/place_repair.tcl tools/fast_repair.tcl' \
   CLOCK_HOOKS='flow/fast/clock.mk flow/fast/post_cts.tcl flow/fast/spares_registers.tcl tools/fast_repair.tcl' \
   ROUTE_HOOKS='flow/fast/clock.mk flow/fast/route.mk tools/fast_repair.tcl' \
   DETAIL_HOOKS='flow/fast/route.mk tools/fast_route_repair.tcl tools/fast_repair.tcl' \
@@ -53,7 +54,7 @@ fast-whole: metal-source
 fast-signoff: metal-source
 	@failed=""; \
 	$(MAKE) --no-print-directory fast-whole || failed="$$failed sign-off"; \
-	for check in $(filter-out handoff-views,$(FAST_CHECKS)) spares-report flow-check; do \
+	for check in $(filter-out handoff-views,$(FAST_CHECKS)) spares-report flow-check pins-bad; do \
 	  $(MAKE) --no-print-directory fast-$$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "fast-signoff: FAIL:$$failed"; exit 1; fi; \
@@ -71,3 +72,16 @@ fast-spares-report:
 	  && ! grep -q '^spares: FAIL' $(FAST_CTS_LOG) \
 	  || (echo "spares-report: FAIL: the clock-tree log lacks the array's summary or reports a failure"; false)
 	@echo "spares-report: PASS"
+
+# The pin script must fail on an abstract that lacks one pin
+FAST_PINS_BAD := $(FAST_BUILD)/pins_bad
+.PHONY: fast-pins-bad
+fast-pins-bad:
+	@test -f $(FAST_RESULTS)/2_floorplan.odb || (echo "pins-bad: FAIL: no floorplan at $(FAST_RESULTS)"; false)
+	mkdir -p $(FAST_PINS_BAD)
+	sed -f tests/cases/pins_bad/drop.sed handoff/silkworm_ice.lef > $(FAST_PINS_BAD)/silkworm_ice.lef
+	! cmp -s handoff/silkworm_ice.lef $(FAST_PINS_BAD)/silkworm_ice.lef
+	printf 'read_db %s\nsource flow/fast/pins.tcl\n' $(FAST_RESULTS)/2_floorplan.odb > $(FAST_PINS_BAD)/session.tcl
+	! SILKWORM_PIN_SOURCE=$(FAST_PINS_BAD)/silkworm_ice.lef $(PNR_RUN) $(FAST_PINS_BAD)/session.tcl > $(FAST_PINS_BAD)/session.log 2>&1
+	grep 'port reg_ack has no pin' $(FAST_PINS_BAD)/session.log
+	@echo "pins-bad: the abstract without reg_ack's pin failed, as it must"

@@ -7,6 +7,10 @@ include $(SILKWORM_ROOT)/flow/config.mk
 export SDC_FILE = $(SILKWORM_ROOT)/constraints/fast/silkworm_ice_fast.layout.sdc
 export SILKWORM_SDC = $(SDC_FILE)
 
+# Pins of release 1.2, from its committed abstract
+export IO_CONSTRAINTS = $(SILKWORM_ROOT)/flow/fast/pins.tcl
+export SILKWORM_PIN_SOURCE = $(SILKWORM_ROOT)/handoff/silkworm_ice.lef
+
 # Router settings of the grade
 include $(SILKWORM_ROOT)/tools/fast_layout.mk
 

@@ -1,0 +1,1 @@
+/^  PIN reg_ack$/,/^  END reg_ack$/d
