@@ -151,6 +151,9 @@ signoff: metal-final metal-views $(HANDOFF_STAMPED)
 	$(MAKE) --no-print-directory handoff-check || failed="$$failed handoff-check-1.2"; \
 	$(MAKE) --no-print-directory barred-cells-bad || failed="$$failed barred-cells-bad"; \
 	$(MAKE) --no-print-directory fast-signoff || failed="$$failed fast-signoff"; \
+	for check in fast-classes fast-classes-bad; do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL:$$failed"; exit 1; fi; \
 	echo "signoff: releases 1.0 to 1.2 rebuilt and the fast grade's own checks passed; the sign-off verdict is the last line of its run"
 

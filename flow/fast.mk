@@ -85,3 +85,26 @@ fast-pins-bad:
 	! SILKWORM_PIN_SOURCE=$(FAST_PINS_BAD)/silkworm_ice.lef $(PNR_RUN) $(FAST_PINS_BAD)/session.tcl > $(FAST_PINS_BAD)/session.log 2>&1
 	grep 'port reg_ack has no pin' $(FAST_PINS_BAD)/session.log
 	@echo "pins-bad: the abstract without reg_ack's pin failed, as it must"
+
+# Worst setup slack by class at the grade's period: release 1.2's placement and routed layout before,
+# the grade's after. Routed layouts are timed with the SS extraction of their views.
+FAST_CLASSES := $(FAST_BUILD)/classes
+CLASS_RUN = CLASS_ODB=$(1) CLASS_SDC=constraints/fast/silkworm_ice_fast.func.sdc CLASS_PARASITICS=$(2) CLASS_SPEF=$(3) \
+  CLASS_TITLE='$(4)' CLASS_REPORT=$(FAST_CLASSES)/$(5).txt FLOW_HOME=$(FLOW_HOME) $(PNR_RUN) scripts/class_slack.tcl \
+  > $(FAST_CLASSES)/$(5).log 2>&1 || (tail -5 $(FAST_CLASSES)/$(5).log; false)
+.PHONY: fast-classes fast-classes-bad
+fast-classes:
+	mkdir -p $(FAST_CLASSES)
+	$(call CLASS_RUN,$(RESULTS)/3_place.odb,placement,,placement of 1.0 and 1.2 at 904.22 ps,before_placed)
+	$(call CLASS_RUN,$(METAL_FINAL)/6_final.odb,spef,$(METAL_VIEWS)/silkworm_ice_ss.spef,routed layout of 1.2 at 904.22 ps,before_routed)
+	$(call CLASS_RUN,$(FAST_RESULTS)/3_place.odb,placement,,placement of the fast grade,after_placed)
+	$(call CLASS_RUN,$(FAST_RESULTS)/6_final.odb,spef,$(FAST_VIEWS)/silkworm_ice_ss.spef,routed layout of the fast grade,after_routed)
+	cat $(addprefix $(FAST_CLASSES)/,before_placed.txt before_routed.txt after_placed.txt after_routed.txt) > $(FAST_CLASSES)/classes.txt
+	@echo "classes: report in $(FAST_CLASSES)/classes.txt"
+
+# The report must fail on a routed layout without its parasitics
+fast-classes-bad:
+	mkdir -p $(FAST_CLASSES)
+	! $(call CLASS_RUN,$(FAST_RESULTS)/6_final.odb,spef,$(FAST_CLASSES)/missing.spef,no parasitics,bad)
+	grep -q 'class slack: FAIL: no readable CLASS_SPEF' $(FAST_CLASSES)/bad.log
+	@echo "classes-bad: the layout without parasitics failed, as it must"
