@@ -17,7 +17,16 @@ set_output_delay {*}$config_edge 0 $config_scan_output
 # budget, because the worst slacks of these stages must lie within 100 ps of
 # each other at sign-off.
 # Sign-off times these paths against the clock alone.
-set factor_stage_budget 550
+# At 904.22 ps the normalize and table-seed stages keep about 470 ps against the
+# clock, and the others met 550 ps with only 358 to 377 ps, a spread of 112 ps.
+# The layout settings therefore give 520 ps (SILKWORM_STAGE_BUDGET). Synthesis
+# reads no settings and keeps 550 ps, because at 520 ps its cells raised the
+# floorplan's density after growth from 0.593 to 0.603, over the 0.60 limit.
+if {[info exists ::env(SILKWORM_STAGE_BUDGET)]} {
+  set factor_stage_budget $::env(SILKWORM_STAGE_BUDGET)
+} else {
+  set factor_stage_budget 550
+}
 set factor_stage_cells [get_cells {
   u_factor.u_cholesky.rd_en* u_factor.u_cholesky.rd_addr*
   u_cov_store.rd_en_q* u_cov_store.rd_macro_q* u_cov_store.rd_low_q*

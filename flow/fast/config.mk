@@ -7,6 +7,9 @@ include $(SILKWORM_ROOT)/flow/config.mk
 export SDC_FILE = $(SILKWORM_ROOT)/constraints/fast/silkworm_ice_fast.layout.sdc
 export SILKWORM_SDC = $(SDC_FILE)
 
+# Budget of each stage of the factor engine's diagonal path, from placement on
+export SILKWORM_STAGE_BUDGET = 520
+
 # Pins of release 1.2, from its committed abstract
 export IO_CONSTRAINTS = $(SILKWORM_ROOT)/flow/fast/pins.tcl
 export SILKWORM_PIN_SOURCE = $(SILKWORM_ROOT)/handoff/silkworm_ice.lef
