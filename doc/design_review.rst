@@ -370,3 +370,125 @@ A review of release 1.1 gave H1 to H3. Runs are the records in ``runs/``.
        since an ECO resizes and removes no released cell.
      - the count in the rebuilt 1.0 layout, equal to run 008's by digest;
        the rule is not yet run on a full layout
+
+Review of release 1.2
+---------------------
+
+A review of release 1.2 gave J1 and J2. H2 of the review of 1.1 stays open
+and is listed again. Runs are the records in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 30 21
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - J1
+     - The metal-only fix of 1.2 changed 11 masks (M1 to M6 and V1 to V5).
+       The router replaced the wires of each rewired net whole, so layers
+       changed where the new routes did not reach.
+     - low
+     - No change to 1.2. The specification (Metal-only ECO) now states how a
+       later metal-only fix keeps the unchanged wires of a rewired net, and
+       which masks it is expected to change.
+     - the specification's Metal-only ECO section; the method has not been
+       run yet, because no metal-only fix has followed 1.2
+   * - J2
+     - The three spare groups beside the register bridge ran out of NAND2
+       and inverters in 1.2, so spares were taken up to 26.5 um from their
+       pins.
+     - low
+     - The spare array of the speed grade holds more NAND2 and inverters in
+       the groups near the register bridge and the register file
+       (specification, Speed grade).
+     - the spare report of the grade's layout, run 011
+   * - H2
+     - CI took 1,676 s at 1.2, over its 20-minute aim. The rehearsal ran
+       beside a whole sign-off run, so the figure does not show what CI takes
+       alone.
+     - low
+     - One rehearsal of CI on a machine with no other run, recorded in the
+       runs, with CI running the checks of the speed grade (K5).
+     - a CI rehearsal at the commit of 2.0, not yet run
+
+Review of the speed grade
+-------------------------
+
+The plan of release 2.0 and its limits were reviewed in one reading before
+the grade's layout work, against the budgets and limits and at mode changes.
+Each finding was checked against the records of the released layouts. It gave
+K1 to K5, and the specification (Speed grade), the grade's limits and CI
+now carry the fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 30 21
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - K1
+     - The grade's repair rule, spare mix and period would live in files that
+       the 1.0 flow and the 1.1 ECO read (the route repair hook, the spare
+       script, the common constraints). Editing them changes the rebuilt 1.0
+       or 1.1 database, the digest checks of the 1.2 chain fail, and 1.2 no
+       longer rebuilds.
+     - serious
+     - The grade has constraints, settings and hooks of its own, chosen by
+       make variables whose defaults are the files of 1.x, so every input of
+       1.0 to 1.2 stays byte for byte as released.
+     - ``make signoff`` at the commit of 2.0, with both digest checks of the
+       1.2 chain passing
+   * - K2
+     - At 904.22 ps every setup slack on the core clock loses 113 ps. The
+       multiplies then miss by about 88 ps, the factor class by about 56 ps,
+       the other class by about 70 ps and ``wht_tready`` by about 40 ps,
+       while the ``est_`` inputs keep about 55 ps. A plan that allowed only
+       multiply splits left the port path with no remedy.
+     - serious
+     - Timing is reported by class. The flavour mix and sizing are tried
+       first, and an RTL change (a multiply split into registered halves, a ready
+       path behind a skid buffer) is made only where a report shows that
+       cells cannot close a path, with the port protocol, the bench and the
+       cycle figures unchanged.
+     - the record of run 011, with placed and routed timing by class; the
+       bench of 1.2, unchanged, at the grade's period
+   * - K3
+     - A limit on die area alone would let a 190 x 149.7 um die (1.27:1)
+       pass, which does not fit the top's instance pitch of 149.04 um.
+     - moderate
+     - Sign-off goals bound the die's width and height to 199.584 x
+       142.560 um, and the frozen check against the routed layout of 1.2
+       holds the pins and their order.
+     - the goals and the frozen check of the grade's sign-off
+   * - K4
+     - The grade's limits kept the 3% IR drop of 1.x, but the specification
+       (Power grid) gives the block 1.5% of it, since the top's drop adds.
+       The current rises by 9/8, which takes the 1.14% of 1.x to about
+       1.28%.
+     - moderate
+     - The grade's IR drop limit is 1.5% a rail, with the macros at 2.25 and
+       1.125 mW.
+     - the IR check of the grade's sign-off
+   * - K5
+     - If the grade's early check left CI when CI ran long, a landing could
+       break the grade's constraints unseen.
+     - low
+     - CI runs the grade's early check on every landing.
+     - the ``fast-early`` step of CI, on the grade's placement
+
+The same reading found these sound at the faster clock: the macro powers
+scaled by 9/8, hold, scan shift and its port budgets, the insertion delay and
+skew limits (which are absolute), the diagonal path's stages (367 to 428 ps
+left), the register bridge's crossings (bounded at one core period in the
+grade's constraints), and the throughput goals, which are counted in cycles.
+The bench takes its period from ``+period_ns`` and counts its time-outs in
+cycles, so it runs at the grade's period unchanged. The core reset's minimum
+of 64 ``clk`` cycles covers the config side's return to idle, which is about
+30 ``clk`` cycles at 983.04 MHz and 33 at 1105.92 MHz (specification,
+Resets).

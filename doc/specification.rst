@@ -7,6 +7,8 @@ subband, and whitens channel estimates with the factor. It is one flat ASAP7
 hard macro clocked at 983.04 MHz (8 x 122.88 Msps, period 1017.25 ps), with
 three ``fakeram_256x128`` and three ``fakeregfile_128x64`` macros. A 64T64R
 radio unit's baseband ASIC carries four instances, one per carrier.
+Release 2.0 is a speed grade of the same function at 1105.92 MHz (Speed
+grade).
 
 The ports, the stream framing, the register map and the register handshake are
 given in the interface document (*Silkworm-ICE interface*). The division into
@@ -360,7 +362,10 @@ reset             minimum length         what it clears
 
 The core reset's length covers its synchronizer (3 cycles), the deepest
 pipeline it clears, and the config side's view of the handshake returning to
-idle (3 ``cfg_clk`` cycles, about 30 ``clk`` cycles). The config reset's length
+idle. That view takes 3 ``cfg_clk`` cycles (30 ns), which is about 30 ``clk``
+cycles at 983.04 MHz and 33 at the 1105.92 MHz of the speed grade
+(30 / 0.90422 = 33.2), so the minimum of 64 ``clk`` cycles covers both
+grades. The config reset's length
 covers its synchronizer and the round trip of the handshake through the core
 domain. A reset of one domain alone leaves the other running: what happens to a
 register access that meets a reset is given in the interface document.
@@ -393,6 +398,8 @@ release  change
 1.2      a write to ``CTRL`` with bit 1 set clears all six event counters in
          one cycle, and ``ID`` reads 0x1CE0_0102; a metal-only ECO on the
          layout of 1.1
+2.0      the function of 1.2 in a new layout closed at 1105.92 MHz in the
+         outline, pins and pin order of 1.2 (speed grade)
 =======  ====================================================================
 
 In 1.0 only the core reset cleared the event counters. A host that monitors
@@ -571,6 +578,26 @@ be mapped onto spares within reach or cannot meet timing with them, the ECO
 stops and reports the cells and distances it would need, and no cell is
 placed instead.
 
+Because the wires were replaced whole, release 1.2 changed 11 masks (M1 to M6
+and V1 to V5). A later metal-only fix must keep the unchanged wires of every
+rewired net, so that only the layers of its new segments change. The router
+leaves special wires in place, and the fix uses that in a scratch session
+that reads the routed DEF, not the database:
+
+1. Make each net whose wires must stay special, with its existing shapes as
+   special wires.
+2. Give each changed net only its new connections, that is the segments from
+   the spare's pins to the nearest point of the kept wiring.
+3. Route those segments and splice their wiring into the patched DEF.
+4. Check that the shapes of every layer that the fix does not need are
+   identical, with sign-off's frozen check listing those layers.
+
+The fix then changes only the layers of its new segments and the vias
+between them. A fix routed on M2 to M4 is expected to change M2, M3 and M4
+and V1 to V3, six masks instead of 11. V1 is among them because the cells'
+pins are on M1, and every new pin connection starts with a V1 via. This
+method has not yet been run on the block.
+
 Cells by repair step
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -662,10 +689,16 @@ repair does at any positive hold margin. Sign-off accepts these cells, and
 releases 1.0, 1.1 and 1.2 keep them, because an ECO neither resizes nor
 removes a released cell.
 
-The rule applies from the next full layout, and it has not yet been run on
-one. Check the routed hold and setup of that layout to see whether BUFx2 and
-BUFx4 are enough. Each BUFx2 that stands in for an HB1xp67 is one site wider,
-about 7 um2 for the 459 buffers of 1.0.
+The rule applies from the next full layout, the speed grade (2.0). Its repair
+after detailed routing sets the barred list itself, and ``make barred-cells``
+finds no barred cell that a tool picked in its final netlist (run 011), with
+hold met by BUFx2 and BUFx4 alone. The same check counts 1,012 such cells in
+the netlist of release 1.2, all placed by 1.0's repair after detailed routing
+(none are in 1.0's layout at the global route): the 947 ``xp`` cells, 9
+``x1p`` gates (NAND2x1p5 and NOR2x1p5) and 56 SDFHx4 scan flops, which the
+rule bars because scan flops keep the size that the swap gave them. Releases
+1.0 to 1.2 keep them as released, and ``make barred-cells-bad`` uses that
+netlist as the check's failing case.
 
 Power grid
 ~~~~~~~~~~
@@ -780,3 +813,109 @@ A stream's budget applies to its ``tready`` too. Budgets count from the mean
 clock arrival at the registers. The macros have only a typical timing view,
 so they carry a 10% derate, and every figure that rests on them is an
 estimate.
+
+Speed grade
+-----------
+
+Release 2.0 is a second speed grade of the block. It is the function of 1.2,
+built from the same RTL, in a new layout closed at 1105.92 MHz
+(9 x 122.88 Msps, period 904.22 ps). It serves a baseband top whose datapath
+clock runs at that rate, where the block then needs no clock crossing.
+``ID`` reads 0x1CE0_0102, as in 1.2. The grade keeps the outline, the pins and
+their order, the six macros, scan, clock gating and the spare array of 1.1,
+so it drops into the same slot of the four-instance top. Releases 1.0 to 1.2
+stay as released and can still be built.
+
+The grade is signed off with ``signoff/silkworm_ice_fast.toml`` (level
+``silkworm_ice_fast``) against the limits in
+``signoff/silkworm_ice_fast.limits.toml``. These targets differ from 1.x:
+
+==================  ==================================  ==================================
+item                1.x                                 2.0
+==================  ==================================  ==================================
+core clock          983.04 MHz (1017.25 ps)             1105.92 MHz (904.22 ps)
+static IR drop      at most 3% a rail, with the macros  at most 1.5% a rail, with the
+                    at 2.0 and 1.0 mW                   macros at 2.25 and 1.125 mW
+outline             1.4:1 at 54%, die area at most      die width and height held to
+                    28,453 um2                          199.584 x 142.560 um
+pins and order      placed by the pin script            those of 1.2, held by sign-off's
+                                                        frozen check
+==================  ==================================  ==================================
+
+Every other target of 1.x holds unchanged. The IR drop limit is the block's
+share of the 3% (Power grid), since the top's drop adds to it, and the macro
+powers are the 983.04 MHz figures scaled by 9/8. The frozen check against the
+routed layout of 1.2 keeps the ports, pins, pin order and outline only, since
+the rest of the layout is new.
+
+Margins
+~~~~~~~
+
+At 904.22 ps every setup slack on the core clock is 113.0 ps smaller than in
+1.x (1017.25 - 904.22). A register-to-register path on the core clock has
+904.22 - 30 = 874.2 ps, less the 5% OCV on its launch and capture clock
+paths. The stream budgets stay in picoseconds, because the neighbours set
+them, so the time left inside the block for a port path shrinks by the same
+113.0 ps:
+
+===========  ======  ==========  ==========
+ports        budget  left, 1.x   left, 2.0
+===========  ======  ==========  ==========
+``srs_``     460 ps  527.25 ps   414.22 ps
+``est_``     550 ps  437.25 ps   324.22 ps
+``wht_``     410 ps  577.25 ps   464.22 ps
+===========  ======  ==========  ==========
+
+Each figure is the period less the budget and the 30 ps setup uncertainty
+(for ``wht_tready``, 904.22 - 410 - 30 = 464.22 ps), and the logic behind the
+pin must fit in it with its setup time and derate. The register port keeps
+its 5 ns on ``cfg_clk``. Against the slacks of 1.x, the multiplies miss by
+about 88 ps, the factor class by about 56 ps, the other class by about 70 ps
+and ``wht_tready`` by about 40 ps, while the ``est_`` inputs keep about 55 ps
+and the diagonal path's stages 367 ps or more (*Design review*, Review of the
+speed grade). LVT is unrestricted and SLVT stands at 11% of its 32% cap, so
+the flavour mix and sizing are tried first. The RTL changes only where a
+report shows that cells cannot close a path, and then keeps the port
+protocol, the bench of 1.2 and the cycle figures.
+
+Build
+~~~~~
+
+The grade has constraints, settings and hooks of its own, and leaves every
+input of releases 1.0 to 1.2 byte for byte as released. The constraints in
+``constraints/fast/`` are copies of those of 1.x with the core period at
+904.22 ps and the register bridge's crossing bounds and the reset bounds at
+one core period. ``flow/fast/config.mk`` reads the settings of 1.x and then
+the grade's constraints, and ``flow/fast/`` holds the grade's clock, route,
+post-clock-tree and spare hooks. The flow's make variables for the settings,
+the constraints and each stage's hooks default to the files of 1.x, so
+``make signoff`` still rebuilds the chain of 1.2 with both digest checks.
+The grade's design file for sign-off, ``design_fast.json``, lists the sources
+of 1.2 with the clock at 0.90422 ns, so the bench runs at the grade's period.
+``make fast-synth`` to ``make fast-final`` build the layout in
+``build/fast``, and ``make fast-views`` writes its views.
+
+Three settings differ from 1.x beyond the period. Every pin is placed on the
+layer and rectangle that 1.2's committed abstract gives it, because the pin
+placer shifted whole groups with the grade's netlist. The factor engine's
+stages get a budget of 520 ps from placement on (550 ps in 1.x): at 904.22 ps
+a stage's slack against the clock lies about 354 ps above its slack against
+the budget, and with 550 ps the stages spread over 112 ps. Synthesis keeps 550
+ps, because at 520 ps its cells raised the floorplan's density after growth to
+0.603, over the limit of 0.60 (Floorplan). The router's repairs pay up to 20%
+of area for 1% of the period, where 1.x kept the router's default.
+
+Spare cells of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade places the spare array of 1.1 (Spare cells) after the clock tree,
+with the same grid and mix. Release 1.2 used up the nand and inverter spares
+of the groups beside the register bridge, so each group whose centre lies
+within 20 um of a cell of the register bridge (``u_reg_bridge``) or the
+register file (``u_regs``) then gains 4 more nand and 4 more inverter spares.
+In run 011, 4 groups (spare_3_3, spare_4_2, spare_4_3 and spare_4_4) gain 32
+cells, and the array holds 772 cells, 1.0% of the placed cells.
+
+The grade's repair after detailed routing sets the barred list itself, so
+the rule of Cells by repair step holds in its final netlist with no
+exception.

@@ -268,6 +268,25 @@ write of its result, whose value the testbench checks against the pivot.
 path is one stage deeper (17 cycles) and on the netlist against a 15-cycle
 limit.
 
+Speed grade
+-----------
+
+The fast grade (release 2.0) is release 1.2's RTL in a layout of its own, so
+it runs the bench, the model and both patches of 1.2 unchanged. Its design
+file gives the core clock 0.90422 ns, which the sign-off command passes to
+every run of the table above as ``+period_ns``; the bench counts its
+time-outs in cycles, so its runs are the same at either period. The grade's
+sign-off run repeats the bench, coverage and mutants at that period and the
+gate simulation on the grade's own netlist, and CI runs the first three on
+every landing (``make fast-function``). The own checks run on the grade's
+final layout as ``make fast-<check>``. Three are the grade's own:
+``make barred-cells`` finds the barred cells that a tool picked in a final
+netlist, and fails on release 1.2's (``make barred-cells-bad``);
+``flow/fast/pins.tcl`` fails the floorplan when a pin of 1.2's abstract is
+missing (``make fast-pins-bad``); and ``make fast-classes`` reports the worst
+setup slack by class at the grade's period, failing on a layout without
+parasitics (``make fast-classes-bad``).
+
 Known weaknesses
 ----------------
 

@@ -31,6 +31,14 @@ run     commit      LANES   stage       WNS ps    TNS ps    hold ps   overflow  
 010     3164c3c     1       metal ECO   +44.4     0         +74.9     n/a       0      19 spares, 0 added, 40 nets rerouted
 010     3164c3c     1       sign-off    +25.4     0         +12.9     n/a       0      SIGNOFF PASS, release 1.2 metal ECO
 010     ce2a387     1       release     +25.4     0         +12.9     n/a       0      SIGNOFF PASS, release 1.2
+011     none        1       route       -17.0     -285.5    +10.4     21 edges  0      76,093 placed, fast grade layout 1
+011     none        1       route       -4.0      -4.0      +11.2     21 edges  0      76,907 placed, layout 2
+011     b84bbab     1       route       +11.7     0         +8.8      12 edges  0      77,128 placed, layout 3
+011     b84bbab     1       slack       +19.3     0         +8.5      n/a       n/a    layout 3; frozen pins failed
+011     8fe88be     1       route       +20.2     0         +13.5     19 edges  0      76,896 placed, layout 4
+011     c9a093b     1       sign-off    +26.8     0         +13.3     n/a       n/a    layout 4, stopped: stage spread 112.4 ps
+011     5742fc3     1       route       +0.1      0         +9.4      33 edges  0      76,296 placed, layout 5, spread 85.3 ps
+011     5742fc3     1       slack       +7.9      0         +7.3      n/a       n/a    layout 5
 ======  ==========  ======  ==========  ========  ========  ========  ========  =====  =========================
 
 Records: ``001-lanes.rst`` (choice of LANES), ``002-first-layout.rst``
@@ -49,4 +57,7 @@ from its own timing reports, the sign-off rows from the sign-off command;
 overflow is gcell edges over capacity after the first global-route pass.
 ``010-metal-release.rst`` (release 1.2 as a metal-only ECO on 19 spares; the
 metal ECO row is the router's slack through the used spares, setup at SS and
-hold at FF).
+hold at FF). ``011-fast-grade.rst`` (the five layouts that closed the fast
+grade at 904.22 ps; slack rows are sign-off's slack check alone, every 011
+row is at 904.22 ps, and layouts 1 and 2 ran from the working tree before
+the grade's first commit).
