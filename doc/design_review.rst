@@ -404,7 +404,8 @@ and is listed again. Runs are the records in ``runs/``.
      - The spare array of the speed grade holds more NAND2 and inverters in
        the groups near the register bridge and the register file
        (specification, Speed grade).
-     - the spare report of the grade's layout, run 011
+     - the spare report of the grade's layout (``make fast-spares-report``),
+       run 012
    * - H2
      - CI took 1,676 s at 1.2, over its 20-minute aim. The rehearsal ran
        beside a whole sign-off run, so the figure does not show what CI takes
@@ -412,7 +413,9 @@ and is listed again. Runs are the records in ``runs/``.
      - low
      - One rehearsal of CI on a machine with no other run, recorded in the
        runs, with CI running the checks of the speed grade (K5).
-     - a CI rehearsal at the commit of 2.0, not yet run
+     - open: the rehearsal of commit 5742fc3, with no other run for its
+       first 22 minutes, took 1,826 s (1,400 s of it the bench, coverage
+       and mutants) and failed on K6
 
 Review of the speed grade
 -------------------------
@@ -481,6 +484,25 @@ now carry the fixes.
      - low
      - CI runs the grade's early check on every landing.
      - the ``fast-early`` step of CI, on the grade's placement
+   * - K6
+     - Found by the grade's first CI rehearsal, not by the reading. The
+       bench's counter-clear trials request at 0.45 to 0.55 of a ``clk``
+       period before a ``cfg_clk`` falling edge, so that every trial takes
+       the register crossing in the same number of cycles. At 904.22 ps the
+       bridge captures the request 5.53 periods later, from 0.02 periods
+       before to 0.08 after a ``clk`` edge, and the crossing takes one cycle
+       less in some trials. ``test=counters`` then fails (EST_DROP reads 0
+       after a clear of all six with its beat at edge 7), and coverage,
+       mutants and the netlist runs fail with it.
+     - serious
+     - None in the grade: the bench is locked, and the RTL is 1.2's, which
+       passes at 1017.25 ps, where the capture lies mid-period. A window
+       chosen from the capture's phase, not the request's, would hold at
+       both periods: a scratch copy of the bench with the window at 0.80 to
+       0.90 passed ``test=counters`` at 904.22 and at 1017.25 ps (not
+       committed, since the bench is locked). The failing items stand in
+       ``signoff/pending``, so the grade is not signed off.
+     - the CI rehearsal of commit 5742fc3 and run 012
 
 The same reading found these sound at the faster clock: the macro powers
 scaled by 9/8, hold, scan shift and its port budgets, the insertion delay and

@@ -20,7 +20,9 @@ so the outline, the pins, the power grid, the clock entry and every cell are
 those of 1.1. The interface document gives the register map and the outcome
 of a clear in the cycle in which its counter counts (Register map, Where
 requests meet). The macros have only a typical timing view, so the timing,
-power and IR figures are estimates.
+power and IR figures are estimates. Release 2.0 is a faster grade of 1.2 for
+the same slot, at 1105.92 MHz, and *Speed grade 2.0* below gives what changes
+for you.
 
 Outline and obstructions
 ------------------------
@@ -413,3 +415,66 @@ check fail on a model whose whitened outputs are 20 ps late, on one without
 The models' delay arcs carry no derate, while their setup and hold arcs
 already include it. Give the block's instance the same 5% ``-cell_delay``
 derate as your own cells, and add no ``-cell_check`` derate.
+
+Speed grade 2.0
+---------------
+
+Release 2.0 is a speed grade of the block for a top whose datapath clock runs
+at 1105.92 MHz. It has the function of 1.2, and its ``ID`` reads 0x1CE0_0102,
+but it is a new layout closed at a core period of 904.22 ps. Its abstract has
+the outline, the pins and the pin order of 1.2, and the macro name is still
+``silkworm_ice``, so it replaces 1.2 in the same slot. The arrangement,
+channels and orientations under *Four instances* hold for it as they stand.
+
+The port budgets, the reset lengths in cycles and the scan mode are those of
+1.2, so your neighbours meet the same figures in picoseconds. These differ:
+
+=====================  ================================  ================================
+item                   1.2                               2.0
+=====================  ================================  ================================
+core clock             983.04 MHz (1017.25 ps)           1105.92 MHz (904.22 ps)
+insertion delay, SS    270.0 to 318.6 ps                 280.3 to 320.9 ps
+insertion delay, FF    168.5 to 200.5 ps                 168.6 to 196.5 ps
+power on the workload  51.0 mW                           57.4 mW
+IR drop at the pins    1.14% on VDD, against 3%          1.28% on VDD, against the
+                                                         block's share of 1.5%
+=====================  ================================  ================================
+
+The 2.0 figures come from run 012. As for 1.2, they rest on the macros'
+typical-only timing view and are estimates. Power is higher, because the
+clock runs 9/8 as fast. Your grid may drop 3% less the block's figure on each
+rail, which leaves you at least 1.5% while the block meets its share.
+
+The timing models of 2.0 are written under the grade's constraints. The
+minimum period on their ``clk`` pin is 904.16 ps at SS and 521.63 ps at FF,
+against 998.78 ps at SS for 1.2, and their setup, hold and clock-to-output
+arcs differ from those of 1.2, as does the insertion delay behind them. At
+SS the minimum period lies 0.06 ps under 904.22 ps, so a top that times the
+block at the grade's period meets it with little to spare. You must therefore time the top against the
+views of the grade, not those of 1.2. Both grades use the macro name
+``silkworm_ice``, so load the views of one grade only. Each Liberty model is
+written in a session of its own with its corner's libraries, so the FF model
+carries the fast corner's clock-to-output.
+
+The views of 2.0 are committed in ``handoff/fast/``, and those of 1.2 stay
+in ``handoff/``:
+
+========================  ===============================================  =================
+file                      content                                          corner
+========================  ===============================================  =================
+``silkworm_ice.lef``      abstract: outline, pins, obstructions
+``silkworm_ice_ss.lib``   timing model                                     SS, 0.63 V, 100 C
+``silkworm_ice_ff.lib``   timing model                                     FF, 0.77 V, 0 C
+``silkworm_ice.v``        port-only model: every port with its direction
+                          and width, in the order of the routed netlist
+========================  ===============================================  =================
+
+The grade's sign-off compares each of them with the view that it rebuilds.
+``make fast-views`` writes the build products of 2.0 (GDS, routed netlist,
+SPEF at both corners and the functional constraints) with these views into
+``build/fast/flow/views``.
+
+The grade carries the spare array of 1.1 with more nand and inverter spares
+near the register bridge and the register file (specification, Speed grade).
+A later fix on those spares changes only the metal and via layers, as for
+1.2.

@@ -691,7 +691,7 @@ removes a released cell.
 
 The rule applies from the next full layout, the speed grade (2.0). Its repair
 after detailed routing sets the barred list itself, and ``make barred-cells``
-finds no barred cell that a tool picked in its final netlist (run 011), with
+finds no barred cell that a tool picked in its final netlist (run 012), with
 hold met by BUFx2 and BUFx4 alone. The same check counts 1,012 such cells in
 the netlist of release 1.2, all placed by 1.0's repair after detailed routing
 (none are in 1.0's layout at the global route): the 947 ``xp`` cells, 9
@@ -913,8 +913,11 @@ with the same grid and mix. Release 1.2 used up the nand and inverter spares
 of the groups beside the register bridge, so each group whose centre lies
 within 20 um of a cell of the register bridge (``u_reg_bridge``) or the
 register file (``u_regs``) then gains 4 more nand and 4 more inverter spares.
-In run 011, 4 groups (spare_3_3, spare_4_2, spare_4_3 and spare_4_4) gain 32
-cells, and the array holds 772 cells, 1.0% of the placed cells.
+In the released layout (run 012) two groups, ``spare_4_3`` and ``spare_4_4``,
+gain 16 cells, so they hold 14 NAND2 and 14 inverters within reach of the
+register file against the 7 of each that 1.2 used, and the array holds 756
+cells, 0.99% of the placed cells. Earlier layouts of run 011 placed register
+cells within 20 um of four group centres and enlarged those four.
 
 The grade's repair after detailed routing sets the barred list itself, so
 the rule of Cells by repair step holds in its final netlist with no

@@ -274,9 +274,16 @@ Speed grade
 The fast grade (release 2.0) is release 1.2's RTL in a layout of its own, so
 it runs the bench, the model and both patches of 1.2 unchanged. Its design
 file gives the core clock 0.90422 ns, which the sign-off command passes to
-every run of the table above as ``+period_ns``; the bench counts its
-time-outs in cycles, so its runs are the same at either period. The grade's
-sign-off run repeats the bench, coverage and mutants at that period and the
+every run of the table above as ``+period_ns``. The bench counts its
+time-outs in cycles, but its counter-clear trials align each request to the
+``clk`` phase at ``reg_req``, which at 904.22 ps puts the register bridge's
+capture next to a ``clk`` edge (design review, K6). ``test=counters``
+therefore fails at the grade's period, and coverage, mutants and the netlist
+runs, which need every run to pass, fail with it. These items stand in
+``signoff/pending``. The other runs pass at the grade's period, and 1.2's
+RTL, which is the grade's, passes every run at 1017.25 ps with 99.53% of
+lines, 98.86% of branches and 29 of 30 mutants caught (run 010). The grade's
+sign-off run repeats the bench, coverage and mutants at 904.22 ps and the
 gate simulation on the grade's own netlist, and CI runs the first three on
 every landing (``make fast-function``). The own checks run on the grade's
 final layout as ``make fast-<check>``. Three are the grade's own:

@@ -39,6 +39,8 @@ run     commit      LANES   stage       WNS ps    TNS ps    hold ps   overflow  
 011     c9a093b     1       sign-off    +26.8     0         +13.3     n/a       n/a    layout 4, stopped: stage spread 112.4 ps
 011     5742fc3     1       route       +0.1      0         +9.4      33 edges  0      76,296 placed, layout 5, spread 85.3 ps
 011     5742fc3     1       slack       +7.9      0         +7.3      n/a       n/a    layout 5
+012     b76f651     1       route       +0.1      0         +9.4      33 edges  0      76,296 placed, clean checkout
+012     b76f651     1       sign-off    +7.9      0         +7.3      n/a       0      SIGNOFF OPEN, 4 pending (K6), IR 1.28%
 ======  ==========  ======  ==========  ========  ========  ========  ========  =====  =========================
 
 Records: ``001-lanes.rst`` (choice of LANES), ``002-first-layout.rst``
@@ -60,4 +62,5 @@ metal ECO row is the router's slack through the used spares, setup at SS and
 hold at FF). ``011-fast-grade.rst`` (the five layouts that closed the fast
 grade at 904.22 ps; slack rows are sign-off's slack check alone, every 011
 row is at 904.22 ps, and layouts 1 and 2 ran from the working tree before
-the grade's first commit).
+the grade's first commit), ``012-fast-release.rst`` (release 2.0 from a clean
+checkout, its whole sign-off and the open items of the locked bench).

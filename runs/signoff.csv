@@ -35,6 +35,24 @@ silkworm_ice_eco,setup_slack_ns,0.025391
 silkworm_ice_eco,synth_cells,65569
 silkworm_ice_eco,timed_endpoints,57004
 silkworm_ice_eco,wire_length_um,465810
+silkworm_ice_fast,bench_cov_cycles_per_symbol,9248
+silkworm_ice_fast,bench_cov_lanes,1
+silkworm_ice_fast,bench_srs_stall_cycles,0
+silkworm_ice_fast,bench_whiten_cycles_per_vector,68
+silkworm_ice_fast,cell_area_um2,11562
+silkworm_ice_fast,core_area_um2,26993.3
+silkworm_ice_fast,cov_lane_cycles_per_symbol,9248
+silkworm_ice_fast,die_area_um2,28452.7
+silkworm_ice_fast,excepted_endpoints,296
+silkworm_ice_fast,exceptions,10
+silkworm_ice_fast,hold_slack_ns,0.007294
+silkworm_ice_fast,max_delays_ns,0.90422
+silkworm_ice_fast,period_ns,0.90422
+silkworm_ice_fast,power_mw,57.4212
+silkworm_ice_fast,setup_slack_ns,0.007853
+silkworm_ice_fast,synth_cells,66003
+silkworm_ice_fast,timed_endpoints,57004
+silkworm_ice_fast,wire_length_um,467892
 silkworm_ice_metal,bench_cov_cycles_per_symbol,9248
 silkworm_ice_metal,bench_cov_lanes,1
 silkworm_ice_metal,bench_srs_stall_cycles,0
