@@ -144,7 +144,7 @@ Figures
      - +7.9 ps, 0
      - +25.4 ps, 0
    * - hold WNS at FF and SS (sign-off)
-     - +7.3 ps
+     - FF +7.3 ps (shift mode; +8.6 ps functional), SS +32.1 ps
      - +12.9 ps
    * - insertion delay and skew at SS
      - 280.3 to 320.9 ps, 40.6 ps
