@@ -206,9 +206,22 @@ b76f651::
 
     signoff run -j 6 signoff/silkworm_ice_fast.toml --release --out build/signoff/release
 
-It bars every open item, so it cannot pass while the four items of K6 stand.
-Its verdict is in the README and in ``runs/012/release-summary.txt`` once
-it ends.
+It bars every open item, so it cannot pass while the four items of K6
+stand, and it failed on exactly those:
+
+.. code-block:: text
+
+   FAIL  bench        15 of 16 items passed, 2264 s
+   ERROR coverage     1 of 2 items passed, 2576 s
+   ERROR mutants      0 of 1 items passed, 3145 s
+   FAIL  gatesim      22 of 24 items passed, 3159 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF FAIL silkworm_ice_fast (not signed off): 27 passed; failed: bench, coverage, mutants, gatesim; not applicable: antenna, levels, faults
+
+Every other check passed again, and the record check found the run's 20
+main figures within 2% of those that run 012 wrote to ``runs/signoff.csv``.
+It took 53 minutes. Its lines are in ``runs/012/release-summary.txt``.
+Release 2.0 is commit b76f651 as built, not signed off.
 
 What was not run or not met
 ---------------------------

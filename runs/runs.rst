@@ -41,6 +41,7 @@ run     commit      LANES   stage       WNS ps    TNS ps    hold ps   overflow  
 011     5742fc3     1       slack       +7.9      0         +7.3      n/a       n/a    layout 5
 012     b76f651     1       route       +0.1      0         +9.4      33 edges  0      76,296 placed, clean checkout
 012     b76f651     1       sign-off    +7.9      0         +7.3      n/a       0      SIGNOFF OPEN, 4 pending (K6), IR 1.28%
+012     e1a9882     1       release     +7.9      0         +7.3      n/a       0      SIGNOFF FAIL on the 4 items of K6
 ======  ==========  ======  ==========  ========  ========  ========  ========  =====  =========================
 
 Records: ``001-lanes.rst`` (choice of LANES), ``002-first-layout.rst``
