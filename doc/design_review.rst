@@ -486,8 +486,9 @@ now carry the fixes.
      - the ``fast-early`` step of CI, on the grade's placement
    * - K6
      - Found by the grade's first CI rehearsal, not by the reading. The
-       bench's counter-clear trials request at 0.45 to 0.55 of a ``clk``
-       period before a ``cfg_clk`` falling edge, so that every trial takes
+       bench's counter-clear trials request at a ``cfg_clk`` falling edge
+       that lies 0.45 to 0.55 of a ``clk`` period after a ``clk`` edge, so
+       that every trial takes
        the register crossing in the same number of cycles. At 904.22 ps the
        bridge captures the request 5.53 periods later, from 0.02 periods
        before to 0.08 after a ``clk`` edge, and the crossing takes one cycle
