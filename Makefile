@@ -9,6 +9,7 @@ include flow/flow.mk
 include flow/eco.mk
 include flow/metal.mk
 include flow/fast.mk
+include flow/clear_phase.mk
 include tools/checks.mk
 include tools/equiv.mk
 include flow/own.mk
@@ -66,6 +67,8 @@ help:
 	@echo "                 the flow's steps on the fast grade (2.0), in build/fast"
 	@echo "  fast-function, fast-flow-check, fast-early, fast-equivalence, fast-signoff, fast-spares-report"
 	@echo "                 the checks of the fast grade; fast-<check> runs an own check on its final layout"
+	@echo "  fast-clear-phase  the bench's counters run with its clear window moved off the grade's clk edges,"
+	@echo "                 on the RTL and both netlists (stand-in for finding K6); fast-clear-phase-bad its failing case"
 	@echo "  scan-sim       shift a pattern through every scan chain of the final netlist"
 	@echo "  xcheck         four-state simulation: no control output unknown after reset"
 	@echo "  cell-shares    threshold-voltage shares and utilization of the final layout"

@@ -54,7 +54,7 @@ fast-whole: metal-source
 fast-signoff: metal-source
 	@failed=""; \
 	$(MAKE) --no-print-directory fast-whole || failed="$$failed sign-off"; \
-	for check in $(filter-out handoff-views,$(FAST_CHECKS)) spares-report flow-check pins-bad; do \
+	for check in $(filter-out handoff-views,$(FAST_CHECKS)) spares-report flow-check pins-bad clear-phase clear-phase-bad; do \
 	  $(MAKE) --no-print-directory fast-$$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "fast-signoff: FAIL:$$failed"; exit 1; fi; \
