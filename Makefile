@@ -112,43 +112,31 @@ early: place
 
 # Checks of every landing, on release 1.2's sources, which the fast grade lays out at its own period
 # Every step runs even after a failure, so that one run reports them all. The steps on the
-# placed design are not tried when placement has failed. The bench with its coverage and mutants
-# (CI_BESIDE) takes most of the time, in the sign-off command's simulator builds, so it runs beside
-# the other steps with fewer threads, and its log is printed when it ends. Both stamps of the copy of
-# 1.2's sources are made first, since a step that finds its stamp stale makes the copy anew.
-CI_BESIDE := fast-function
-CI_BESIDE_THREADS := 6
-CI_STEPS := metal-unit-benches metal-xcheck fast-place fast-flow-check flow-check-bad fast-early fast-equivalence
+# placed design are not tried when placement has failed. The steps run one at a time; the bench with
+# its coverage and mutants, which takes most of the time, gets every core of the machine
+# (CI_FUNCTION_THREADS), since its runs repeat at any thread count. The layout steps keep the pinned count.
+CI_STEPS := fast-function metal-unit-benches metal-xcheck fast-place fast-flow-check flow-check-bad \
+  fast-early fast-equivalence
 CI_PLACE := fast-place
 CI_PLACED_STEPS := fast-flow-check fast-early fast-equivalence
-CI_LOG := build/ci
+CI_FUNCTION := fast-function
+CI_FUNCTION_THREADS ?= $(shell nproc)
 ci:
-	@failed=""; begin=$$(date +%s); rm -rf $(CI_LOG); mkdir -p $(CI_LOG); \
-	if ! { $(MAKE) --no-print-directory metal-source && $(MAKE) --no-print-directory metal-source $(FAST_FLOW); } \
-	  > $(CI_LOG)/source.log 2>&1; then cat $(CI_LOG)/source.log; echo "ci: FAIL: the copy of 1.2's sources"; exit 1; fi; \
-	echo "ci: $(CI_BESIDE) started at $$(date +%T) beside the other steps, on $(CI_BESIDE_THREADS) threads"; \
-	( start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory $(CI_BESIDE) TOOL_THREADS=$(CI_BESIDE_THREADS) > $(CI_LOG)/$(CI_BESIDE).log 2>&1; \
-	  then echo "passed in $$(( $$(date +%s) - start )) s"; else echo "FAILED after $$(( $$(date +%s) - start )) s"; fi \
-	  > $(CI_LOG)/$(CI_BESIDE).verdict ) & beside=$$!; \
+	@failed=""; begin=$$(date +%s); \
 	for step in $(CI_STEPS); do \
 	  case " $$failed : $(CI_PLACED_STEPS) " in \
 	    *" $(CI_PLACE) "*:*" $$step "*) echo "ci: $$step not run, since placement failed"; failed="$$failed $$step"; continue;; \
 	  esac; \
-	  echo "ci: $$step started at $$(date +%T)"; start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory $$step; then \
+	  threads=; [ $$step = $(CI_FUNCTION) ] && threads="TOOL_THREADS=$(CI_FUNCTION_THREADS)"; \
+	  echo "ci: $$step started at $$(date +%T)$${threads:+ with $$threads}"; start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step $$threads; then \
 	    echo "ci: $$step passed in $$(( $$(date +%s) - start )) s"; \
 	  else \
 	    echo "ci: $$step FAILED after $$(( $$(date +%s) - start )) s"; failed="$$failed $$step"; \
 	  fi; \
 	done; \
-	wait $$beside; \
-	echo "ci: the log of $(CI_BESIDE)"; cat $(CI_LOG)/$(CI_BESIDE).log 2>/dev/null; \
-	verdict=$$(cat $(CI_LOG)/$(CI_BESIDE).verdict 2>/dev/null); \
-	echo "ci: $(CI_BESIDE) $${verdict:-FAILED, with no verdict}"; \
-	case "$$verdict" in passed*) ;; *) failed="$(CI_BESIDE)$$failed";; esac; \
 	echo "ci: $$(( $$(date +%s) - begin )) s in all"; \
-	if [ -n "$$failed" ]; then echo "ci: FAIL: $$failed"; exit 1; fi; \
+	if [ -n "$$failed" ]; then echo "ci: FAIL:$$failed"; exit 1; fi; \
 	echo "ci: PASS"
 
 tools-check:
