@@ -415,7 +415,11 @@ and is listed again. Runs are the records in ``runs/``.
        runs, with CI running the checks of the speed grade (K5).
      - open: the rehearsal of commit 5742fc3, with no other run for its
        first 22 minutes, took 1,826 s (1,400 s of it the bench, coverage
-       and mutants) and failed on K6
+       and mutants) and failed on K6. Run 013 rehearsed three ways on a
+       quiet machine, each passing: every step on 8 threads 1,559 s, the
+       bench beside the other steps 1,729 s (taken back), and the bench on
+       every core 1,486 s, of which the bench, coverage and mutants took
+       946 s. The sign-off command's simulator builds bound it.
 
 Review of the speed grade
 -------------------------
@@ -502,8 +506,15 @@ now carry the fixes.
        both periods: a scratch copy of the bench with the window at 0.80 to
        0.90 passed ``test=counters`` at 904.22 and at 1017.25 ps (not
        committed, since the bench is locked). The failing items stand in
-       ``signoff/pending``, so the grade is not signed off.
-     - the CI rehearsal of commit 5742fc3 and run 012
+       ``signoff/pending``, so the grade is not signed off. Stand-in:
+       ``make fast-clear-phase`` builds the same bench with only the window
+       moved to 0.80 to 0.90 and runs ``test=counters`` on the RTL at both
+       periods and on the grade's synthesized and routed netlists at
+       904.22 ps; all four pass, and ``make fast-clear-phase-bad`` sees the
+       locked window fail at 904.22 ps. It stands in for the bench and
+       netlist runs of ``test=counters`` only, not for coverage or mutants.
+     - the CI rehearsal of commit 5742fc3, run 012, and run 013 (the
+       stand-in)
 
 The same reading found these sound at the faster clock: the macro powers
 scaled by 9/8, hold, scan shift and its port budgets, the insertion delay and

@@ -294,6 +294,19 @@ missing (``make fast-pins-bad``); and ``make fast-classes`` reports the worst
 setup slack by class at the grade's period, failing on a layout without
 parasitics (``make fast-classes-bad``).
 
+For the counters run alone, ``make fast-clear-phase`` stands in while the
+locked bench's items are open. It copies the bench at build time, moves only
+the counter-clear window (from 0.45 to 0.55 to 0.80 to 0.90 of a ``clk``
+period after a ``clk`` edge, checking that just those two lines change), so
+that both the request and the bridge's capture lie at least 0.1 of a period
+from a ``clk`` edge at 904.22 ps, and runs ``test=counters`` on the RTL at
+904.22 and 1017.25 ps and on the grade's synthesized and routed netlists at
+904.22 ps (cells renamed to RVT, random start values). In run 013 all four
+passed, and ``make fast-clear-phase-bad``, the locked window on the RTL at
+904.22 ps, failed as it must. It is no sign-off item: the bench, gatesim,
+coverage and mutants items stay open, and the stand-in gives no coverage or
+mutant figure at the grade's period.
+
 Known weaknesses
 ----------------
 

@@ -42,6 +42,7 @@ run     commit      LANES   stage       WNS ps    TNS ps    hold ps   overflow  
 012     b76f651     1       route       +0.1      0         +9.4      33 edges  0      76,296 placed, clean checkout
 012     b76f651     1       sign-off    +7.9      0         +7.3      n/a       0      SIGNOFF OPEN, 4 pending (K6), IR 1.28%
 012     e1a9882     1       release     +7.9      0         +7.3      n/a       0      SIGNOFF FAIL on the 4 items of K6
+013     794af95     1       stand-in    n/a       n/a       n/a       n/a       n/a    counters run, window moved: 4 of 4 pass
 ======  ==========  ======  ==========  ========  ========  ========  ========  =====  =========================
 
 Records: ``001-lanes.rst`` (choice of LANES), ``002-first-layout.rst``
@@ -64,4 +65,6 @@ hold at FF). ``011-fast-grade.rst`` (the five layouts that closed the fast
 grade at 904.22 ps; slack rows are sign-off's slack check alone, every 011
 row is at 904.22 ps, and layouts 1 and 2 ran from the working tree before
 the grade's first commit), ``012-fast-release.rst`` (release 2.0 from a clean
-checkout, its whole sign-off and the open items of the locked bench).
+checkout, its whole sign-off and the open items of the locked bench),
+``013-clear-phase.rst`` (the stand-in for the locked bench's counters run at
+the grade's period, and three CI rehearsals).
