@@ -6,8 +6,23 @@ rebuilt the fast grade's flow in the working folder (``make fast-final``,
 then ``make fast-views`` and ``make fast-handoff-check``: the four committed
 views of ``handoff/fast`` are byte-equal to the ones rebuilt, so the layout
 is run 012's), added a stand-in for the locked bench's ``test=counters`` run
-at the grade's period (finding K6), and rehearsed CI once on a quiet
+at the grade's period (finding K6), and rehearsed CI three times on a quiet
 machine (finding H2).
+
+Commit 9f15272 was then cloned into an empty checkout with ``build/`` linked
+to an empty folder, and ``make signoff SIGNOFF_FLAGS=--record
+PICTURE_RUN=013`` rebuilt everything in 96 minutes on this machine: both
+digest checks passed (the rebuilt 1.0 and 1.1 databases equal the released
+ones), 1.2's views equal ``handoff/``, the grade's final DEF is byte-equal to
+the working folder's, and the grade's whole sign-off gave the verdict of
+run 012, with setup +7.9 ps and hold +7.3 ps::
+
+   SIGNOFF OPEN silkworm_ice_fast (not signed off): 26 passed; open: bench, coverage, mutants, gatesim; not applicable: antenna, levels, faults, record
+
+Every own check passed, the stand-in and its failing case among them.
+``runs/013/signoff-summary.txt`` holds the check lines. The release run was
+not made again: nothing that it reads has changed since run 012 but the
+pending rows' reasons and the stand-in, and it bars the same four items.
 
 The stand-in
 ------------
@@ -41,8 +56,9 @@ With the locked window the single clears keep their beats from edge 7 on,
 and the clears of all six step one edge away from them (``EST_DROP`` read 0
 with its beat at edge 7; ``EST_INACTIVE`` stepped at edge 2 against 3
 alone), which is the failure of run 012.
-``runs/013/clear-phase.txt`` holds the excerpt. The four runs took 7.2
-minutes side by side, the netlist runs about 7 minutes each.
+``runs/013/clear-phase.txt`` holds the excerpt from the clean rebuild. In
+the working folder the four runs took 7.2 minutes side by side, the netlist
+runs about 7 minutes each.
 
 The stand-in is no sign-off item. The bench, coverage, mutants and gatesim
 items stay open in ``signoff/pending``, and the stand-in gives no coverage

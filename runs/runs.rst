@@ -43,6 +43,7 @@ run     commit      LANES   stage       WNS ps    TNS ps    hold ps   overflow  
 012     b76f651     1       sign-off    +7.9      0         +7.3      n/a       0      SIGNOFF OPEN, 4 pending (K6), IR 1.28%
 012     e1a9882     1       release     +7.9      0         +7.3      n/a       0      SIGNOFF FAIL on the 4 items of K6
 013     794af95     1       stand-in    n/a       n/a       n/a       n/a       n/a    counters run, window moved: 4 of 4 pass
+013     9f15272     1       sign-off    +7.9      0         +7.3      n/a       0      SIGNOFF OPEN, 4 pending (K6), clean checkout
 ======  ==========  ======  ==========  ========  ========  ========  ========  =====  =========================
 
 Records: ``001-lanes.rst`` (choice of LANES), ``002-first-layout.rst``
