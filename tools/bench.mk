@@ -1,4 +1,4 @@
-# Simulator commands of the top-level bench's own runs (make fast-clear-phase)
+# Simulator commands of the top-level bench's own runs (make fast-bench-phase)
 
 BENCH_SIM_EXE ?= poppy
 BENCH_THREADS ?= 4
