@@ -9,7 +9,7 @@ include flow/flow.mk
 include flow/eco.mk
 include flow/metal.mk
 include flow/fast.mk
-include flow/clear_phase.mk
+include flow/fast_bench.mk
 include tools/checks.mk
 include tools/equiv.mk
 include flow/own.mk
@@ -67,8 +67,9 @@ help:
 	@echo "                 the flow's steps on the fast grade (2.0), in build/fast"
 	@echo "  fast-function, fast-flow-check, fast-early, fast-equivalence, fast-signoff, fast-spares-report"
 	@echo "                 the checks of the fast grade; fast-<check> runs an own check on its final layout"
-	@echo "  fast-clear-phase  the bench's counters run with its clear window moved off the grade's clk edges,"
-	@echo "                 on the RTL and both netlists (stand-in for finding K6); fast-clear-phase-bad its failing case"
+	@echo "  fast-source    the grade's bench: 1.2's with the capture-edge correction (eco/capture_edge.patch)"
+	@echo "  fast-bench-phase  the corrected bench's counters run at six periods; fast-bench-phase-bad the"
+	@echo "                 uncorrected bench at the grade's period; fast-bench-faults planted faults of the clears"
 	@echo "  scan-sim       shift a pattern through every scan chain of the final netlist"
 	@echo "  xcheck         four-state simulation: no control output unknown after reset"
 	@echo "  cell-shares    threshold-voltage shares and utilization of the final layout"
@@ -152,7 +153,7 @@ tools-check:
 	if [ -n "$$missing" ]; then echo "tools-check: FAIL:$$missing"; exit 1; fi; \
 	echo "tools-check: PASS"
 
-# Release 2.0: rebuild the chain of releases 1.0 to 1.2 with both digest checks and 1.2's hand-off
+# Release 2.1: rebuild the chain of releases 1.0 to 1.2 with both digest checks and 1.2's hand-off
 # views, then the fast grade's layout, its whole sign-off run and its own checks
 signoff: metal-final metal-views $(HANDOFF_STAMPED)
 	@failed=""; \

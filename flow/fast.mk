@@ -1,6 +1,6 @@
 # Speed grade of release 2.0: release 1.2's function at 1105.92 MHz, in a layout of its own
 
-# The grade takes 1.2's sources and its own constraints, settings and hooks, in a build folder of its
+# The grade takes 1.2's sources, its bench with the correction of release 2.1, and its own constraints, settings and hooks, in a build folder of its
 # own. Each variable below overrides one of the flow's, whose defaults build releases 1.0 to 1.2.
 FAST_BUILD ?= build/fast
 FAST_CONFIG := signoff/silkworm_ice_fast.toml
@@ -20,7 +20,7 @@ FAST_FLOW := DESIGN_SOURCE=design_fast.json FLOW_BUILD=$(FAST_BUILD)/flow EQUIV_
 # The flow's steps on the grade, as fast-synth, fast-place and so on
 FAST_STEPS := synth floorplan place cts grt route final views flow-check early equivalence
 .PHONY: $(addprefix fast-,$(FAST_STEPS))
-$(addprefix fast-,$(FAST_STEPS)): metal-source
+$(addprefix fast-,$(FAST_STEPS)): fast-source
 	@echo "$@: make $(@:fast-%=%) on the fast grade, FLOW_BUILD=$(FAST_BUILD)/flow"
 	@$(MAKE) --no-print-directory $(@:fast-%=%) $(FAST_FLOW)
 
@@ -35,26 +35,26 @@ FAST_OWN := $(FAST_FLOW) FINAL=$(FAST_RESULTS) FINAL_VIEWS=$(FAST_VIEWS) OWN_BUI
 FAST_CHECKS := clock-report scan-sim xcheck cell-shares stage-slack latency-sim register-fanout views-check worst-paths \
   integration-clock pictures handoff-views handoff-check barred-cells
 .PHONY: $(addprefix fast-,$(FAST_CHECKS)) fast-function fast-whole fast-signoff
-$(addprefix fast-,$(FAST_CHECKS)): metal-source
+$(addprefix fast-,$(FAST_CHECKS)): fast-source
 	@echo "$@: make $(@:fast-%=%) on the fast grade"
 	@$(MAKE) --no-print-directory $(@:fast-%=%) $(FAST_OWN)
 
 # The bench at the grade's period, with coverage and mutants, as CI runs it
-fast-function: metal-source
+fast-function: fast-source
 	@$(MAKE) --no-print-directory function $(FAST_OWN)
 
 # The whole sign-off run on the grade
-fast-whole: metal-source
+fast-whole: fast-source
 	@$(MAKE) --no-print-directory fast-final fast-views
 	@$(MAKE) --no-print-directory $(addprefix $(FAST_BUILD)/handoff/,$(HANDOFF_FILES)) $(FAST_OWN)
 	@echo "fast-whole: the whole sign-off run, into $(FAST_BUILD)/signoff/$(FAST_SIGNOFF_NAME)"
 	$(MAKE) --no-print-directory signoff-whole $(FAST_OWN)
 
 # The grade's layout, its whole sign-off run and every own check, each run even after a failure
-fast-signoff: metal-source
+fast-signoff: fast-source
 	@failed=""; \
 	$(MAKE) --no-print-directory fast-whole || failed="$$failed sign-off"; \
-	for check in $(filter-out handoff-views,$(FAST_CHECKS)) spares-report flow-check pins-bad clear-phase clear-phase-bad; do \
+	for check in $(filter-out handoff-views,$(FAST_CHECKS)) spares-report flow-check pins-bad bench-phase bench-phase-bad bench-faults; do \
 	  $(MAKE) --no-print-directory fast-$$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "fast-signoff: FAIL:$$failed"; exit 1; fi; \
