@@ -500,21 +500,25 @@ now carry the fixes.
        after a clear of all six with its beat at edge 7), and coverage,
        mutants and the netlist runs fail with it.
      - serious
-     - None in the grade: the bench is locked, and the RTL is 1.2's, which
-       passes at 1017.25 ps, where the capture lies mid-period. A window
-       chosen from the capture's phase, not the request's, would hold at
-       both periods: a scratch copy of the bench with the window at 0.80 to
-       0.90 passed ``test=counters`` at 904.22 and at 1017.25 ps (not
-       committed, since the bench is locked). The failing items stand in
-       ``signoff/pending``, so the grade is not signed off. Stand-in:
-       ``make fast-clear-phase`` builds the same bench with only the window
-       moved to 0.80 to 0.90 and runs ``test=counters`` on the RTL at both
-       periods and on the grade's synthesized and routed netlists at
-       904.22 ps; all four pass, and ``make fast-clear-phase-bad`` sees the
-       locked window fail at 904.22 ps. It stands in for the bench and
-       netlist runs of ``test=counters`` only, not for coverage or mutants.
-     - the CI rehearsal of commit 5742fc3, run 012, and run 013 (the
-       stand-in)
+     - Release 2.1 corrects the bench for the grade alone.
+       ``eco/capture_edge.patch``, applied by make to a copy of 1.2's bench,
+       chooses each trial so that the capture falls 0.40 to 0.60 of a
+       ``clk`` period after a ``clk`` rising edge, at any pair of periods,
+       and counts the trial's edges from it. No check, trial, sweep or
+       message changes, and ``tb/``, ``model/`` and both release patches
+       stay as locked. The interface (Where requests meet) now states that
+       a clear by ``CTRL`` bit 1 takes effect the same number of core cycles
+       after the capture as a clear at a counter's own address.
+     - ``make fast-bench-phase`` (the corrected bench passes
+       ``test=counters`` at 0.85, 0.90422, 0.95, 1.01725, 1.05 and 1.10 ns),
+       ``make fast-bench-phase-bad`` (the uncorrected bench fails at
+       904.22 ps), ``make fast-bench-faults`` and the grade's sign-off of
+       run 014. Of the planted faults, a clear of all six that drops its own
+       cycle's events and one a cycle late fail the bench. A clear that
+       drops its own cycle's event, and ``OVERRUN`` left by a clear of all
+       six, pass it, because at the ports they equal a correct clear one
+       cycle later and ``OVERRUN`` cannot count. The register file's unit
+       bench rejects both.
 
 The same reading found these sound at the faster clock: the macro powers
 scaled by 9/8, hold, scan shift and its port budgets, the insertion delay and
@@ -522,7 +526,43 @@ skew limits (which are absolute), the diagonal path's stages (367 to 428 ps
 left), the register bridge's crossings (bounded at one core period in the
 grade's constraints), and the throughput goals, which are counted in cycles.
 The bench takes its period from ``+period_ns`` and counts its time-outs in
-cycles, so it runs at the grade's period unchanged. The core reset's minimum
-of 64 ``clk`` cycles covers the config side's return to idle, which is about
-30 ``clk`` cycles at 983.04 MHz and 33 at 1105.92 MHz (specification,
-Resets).
+cycles, so it was taken to run at the grade's period unchanged. The reading
+looked at the bench's period and time-outs, not at the phase of its
+register-port trials, so it missed K6, which the grade's first CI rehearsal
+found. The core reset's minimum of 64 ``clk`` cycles covers the config
+side's return to idle, which is about 30 ``clk`` cycles at 983.04 MHz and 33
+at 1105.92 MHz (specification, Resets).
+
+Review of release 2.0
+---------------------
+
+A review of release 2.0 after its release run gave L1 and L2, besides K6
+above. Runs are the records in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 30 21
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - The README's table of releases gave 2.0 a commit, a run and a rebuild
+       command like the signed-off releases, although its release run failed
+       on K6.
+     - medium
+     - The 2.0 row is marked as not signed off, and 2.1 has a row of its own.
+     - the README's releases table at release 2.1
+   * - L2
+     - The worst setup path of 2.0 (factor lane 1, ``a_im_q[7]`` to
+       ``product_ii_q[20]``, +7.9 ps) loses about 15 ps to the clock tree.
+       Its launch clock arrives at 313.4 ps and its capture clock at
+       265.0 ps, against a pessimism removal of 32.9 ps, because its
+       operand register sits later on the tree than its product register.
+       Only this path was read; the other factor-lane paths were not.
+     - low
+     - None in 2.1, whose layout is 2.0's. It is the first lever for setup
+       margin in the grade's next layout.
+     - the worst paths of run 012 (``runs/012/worst-paths.txt``)

@@ -20,8 +20,8 @@ so the outline, the pins, the power grid, the clock entry and every cell are
 those of 1.1. The interface document gives the register map and the outcome
 of a clear in the cycle in which its counter counts (Register map, Where
 requests meet). The macros have only a typical timing view, so the timing,
-power and IR figures are estimates. Release 2.0 is a faster grade of 1.2 for
-the same slot, at 1105.92 MHz, and *Speed grade 2.0* below gives what changes
+power and IR figures are estimates. Release 2.1 is a faster grade of 1.2 for
+the same slot, at 1105.92 MHz, and *Speed grade 2.1* below gives what changes
 for you.
 
 Outline and obstructions
@@ -416,12 +416,15 @@ The models' delay arcs carry no derate, while their setup and hold arcs
 already include it. Give the block's instance the same 5% ``-cell_delay``
 derate as your own cells, and add no ``-cell_check`` derate.
 
-Speed grade 2.0
+Speed grade 2.1
 ---------------
 
-Release 2.0 is a speed grade of the block for a top whose datapath clock runs
-at 1105.92 MHz. It has the function of 1.2, and its ``ID`` reads 0x1CE0_0102,
-but it is a new layout closed at a core period of 904.22 ps. Its abstract has
+Release 2.1 is a speed grade of the block for a top whose datapath clock runs
+at 1105.92 MHz, and the grade to integrate. It has the function of 1.2, and
+its ``ID`` reads 0x1CE0_0102, but it is a new layout closed at a core period
+of 904.22 ps. Its layout and views are those of release 2.0, which was not
+signed off, and 2.1 signs them off with a corrected top-level bench, so the
+figures and views below, labelled 2.0, hold for 2.1 unchanged. Its abstract has
 the outline, the pins and the pin order of 1.2, and the macro name is still
 ``silkworm_ice``, so it replaces 1.2 in the same slot. The arrangement,
 channels and orientations under *Four instances* hold for it as they stand.

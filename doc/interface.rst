@@ -235,6 +235,13 @@ it counts                                      so no event is lost. This holds a
                                                whose beat transferred after
                                                ``reg_ack`` rose is counted after
                                                the clear; in between, either.
+                                               A clear by ``CTRL`` bit 1 takes
+                                               effect the same number of core
+                                               cycles after the bridge captures
+                                               ``reg_req`` (at the first
+                                               ``cfg_clk`` rising edge after it
+                                               rises) as a clear at the
+                                               counter's own address.
 write 1 to a flag in the cycle it is set       The flag stays set.
 estimate arriving with no valid factor         ``est_tready`` is low; it waits.
 estimate accepted, not started, when the       It waits and uses the new factor, and

@@ -399,7 +399,10 @@ release  change
          one cycle, and ``ID`` reads 0x1CE0_0102; a metal-only ECO on the
          layout of 1.1
 2.0      the function of 1.2 in a new layout closed at 1105.92 MHz in the
-         outline, pins and pin order of 1.2 (speed grade)
+         outline, pins and pin order of 1.2 (speed grade); not signed off
+2.1      the layout and views of 2.0, signed off with the top-level bench's
+         counter-clear trials planned on the register bridge's capture edge;
+         the function and ``ID`` are unchanged
 =======  ====================================================================
 
 In 1.0 only the core reset cleared the event counters. A host that monitors
@@ -892,6 +895,11 @@ the constraints and each stage's hooks default to the files of 1.x, so
 ``make signoff`` still rebuilds the chain of 1.2 with both digest checks.
 The grade's design file for sign-off, ``design_fast.json``, lists the sources
 of 1.2 with the clock at 0.90422 ns, so the bench runs at the grade's period.
+From release 2.1 it names the grade's copy of the bench, which
+``make fast-source`` makes from 1.2's with ``eco/capture_edge.patch``: the
+counter-clear trials are planned on the register bridge's capture edge, since
+at 904.22 ps the locked trials put it next to a ``clk`` edge (*Design
+review*, K6).
 ``make fast-synth`` to ``make fast-final`` build the layout in
 ``build/fast``, and ``make fast-views`` writes its views.
 

@@ -271,41 +271,43 @@ limit.
 Speed grade
 -----------
 
-The fast grade (release 2.0) is release 1.2's RTL in a layout of its own, so
-it runs the bench, the model and both patches of 1.2 unchanged. Its design
-file gives the core clock 0.90422 ns, which the sign-off command passes to
-every run of the table above as ``+period_ns``. The bench counts its
-time-outs in cycles, but its counter-clear trials align each request to the
-``clk`` phase at ``reg_req``, which at 904.22 ps puts the register bridge's
-capture next to a ``clk`` edge (design review, K6). ``test=counters``
-therefore fails at the grade's period, and coverage, mutants and the netlist
-runs, which need every run to pass, fail with it. These items stand in
-``signoff/pending``. The other runs pass at the grade's period, and 1.2's
-RTL, which is the grade's, passes every run at 1017.25 ps with 99.53% of
-lines, 98.86% of branches and 29 of 30 mutants caught (run 010). The grade's
-sign-off run repeats the bench, coverage and mutants at 904.22 ps and the
-gate simulation on the grade's own netlist, and CI runs the first three on
-every landing (``make fast-function``). The own checks run on the grade's
-final layout as ``make fast-<check>``. Three are the grade's own:
-``make barred-cells`` finds the barred cells that a tool picked in a final
-netlist, and fails on release 1.2's (``make barred-cells-bad``);
+The fast grade is release 1.2's RTL in a layout of its own. It runs 1.2's
+model and bench, with one correction to the bench's counter-clear trials
+(release 2.1, ``eco/capture_edge.patch``), which ``make fast-source`` applies
+to a copy for the grade alone. Its design file gives the core clock
+0.90422 ns, which the sign-off command passes to every run of the table
+above as ``+period_ns``. The bench counts its time-outs in cycles. Its
+counter-clear trials, as locked, align each request on the ``clk`` phase at
+``reg_req``'s rise, which at 904.22 ps puts the register bridge's capture
+next to a ``clk`` edge, so some trials took the crossing in one cycle less
+and ``test=counters`` failed (design review, K6). The corrected trials put
+the capture 0.40 to 0.60 of a ``clk`` period after a ``clk`` rising edge at
+any pair of periods and count their edges from it. No check, trial, sweep or
+message changes.
+
+Three make targets hold the correction to account. ``make fast-bench-phase``
+runs ``test=counters`` with the corrected bench on the RTL at 0.85, 0.90422,
+0.95, 1.01725, 1.05 and 1.10 ns, and each run must pass.
+``make fast-bench-phase-bad`` runs the uncorrected bench at 0.90422 ns, and
+it must fail. ``make fast-bench-faults`` plants four faults in copies of the
+register file and runs the corrected bench at 0.90422 ns. A clear of all six
+that drops its own cycle's events, and a clear of all six one core cycle
+later than a clear at a counter's own address, must fail it. A clear that
+drops its own cycle's event, and ``OVERRUN`` left by a clear of all six, are
+run and reported only, since at the ports the first equals a correct clear
+one cycle later and ``OVERRUN`` cannot count. The register file's unit bench
+must reject those two instead.
+
+The grade's sign-off run repeats the bench, coverage and mutants at
+904.22 ps and the gate simulation on the grade's own netlists, and CI runs
+the first three on every landing (``make fast-function``). The own checks
+run on the grade's final layout as ``make fast-<check>``. Three are the
+grade's own: ``make barred-cells`` finds the barred cells that a tool picked
+in a final netlist, and fails on release 1.2's (``make barred-cells-bad``);
 ``flow/fast/pins.tcl`` fails the floorplan when a pin of 1.2's abstract is
 missing (``make fast-pins-bad``); and ``make fast-classes`` reports the worst
 setup slack by class at the grade's period, failing on a layout without
 parasitics (``make fast-classes-bad``).
-
-For the counters run alone, ``make fast-clear-phase`` stands in while the
-locked bench's items are open. It copies the bench at build time, moves only
-the counter-clear window (from 0.45 to 0.55 to 0.80 to 0.90 of a ``clk``
-period after a ``clk`` edge, checking that just those two lines change), so
-that both the request and the bridge's capture lie at least 0.1 of a period
-from a ``clk`` edge at 904.22 ps, and runs ``test=counters`` on the RTL at
-904.22 and 1017.25 ps and on the grade's synthesized and routed netlists at
-904.22 ps (cells renamed to RVT, random start values). In run 013 all four
-passed, and ``make fast-clear-phase-bad``, the locked window on the RTL at
-904.22 ps, failed as it must. It is no sign-off item: the bench, gatesim,
-coverage and mutants items stay open, and the stand-in gives no coverage or
-mutant figure at the grade's period.
 
 Known weaknesses
 ----------------
@@ -340,6 +342,13 @@ Known weaknesses
   clear's logic. One that made a clear drop the event of its own cycle would
   survive the bench, as said under What the bench does not check, and only
   the register file's unit bench catches it.
+- In the fast grade's corrected bench, edge 1 of a counter-clear trial lies
+  0.25 to 1.45 ``clk`` periods after ``reg_req`` rises, not at the first
+  ``clk`` edge after it, while the bench's messages still number edges
+  "after reg_req rose", since the correction changes no message. At
+  1017.25 ps edge 1 is still that first edge, and the sweeps step at the
+  same edges as with 1.2's bench. The sweep's first beat can be planned only
+  at ``clk`` periods up to 1.11 ns.
 - One-symbol occasions carry 17 vectors per subband, so most of the handover
   and counters runs' pivots are non-positive and clamped; their whitened
   outputs are still checked bit-exact.

@@ -44,6 +44,8 @@ run     commit      LANES   stage       WNS ps    TNS ps    hold ps   overflow  
 012     e1a9882     1       release     +7.9      0         +7.3      n/a       0      SIGNOFF FAIL on the 4 items of K6
 013     794af95     1       stand-in    n/a       n/a       n/a       n/a       n/a    counters run, window moved: 4 of 4 pass
 013     9f15272     1       sign-off    +7.9      0         +7.3      n/a       0      SIGNOFF OPEN, 4 pending (K6), clean checkout
+014     a84cbf7     1       bench       n/a       n/a       n/a       n/a       n/a    corrected counters run: 6 periods pass
+014     a84cbf7     1       sign-off    +7.9      0         +7.3      n/a       0      SIGNOFF PASS, 2.1, clean checkout
 ======  ==========  ======  ==========  ========  ========  ========  ========  =====  =========================
 
 Records: ``001-lanes.rst`` (choice of LANES), ``002-first-layout.rst``
@@ -68,4 +70,7 @@ row is at 904.22 ps, and layouts 1 and 2 ran from the working tree before
 the grade's first commit), ``012-fast-release.rst`` (release 2.0 from a clean
 checkout, its whole sign-off and the open items of the locked bench),
 ``013-clear-phase.rst`` (the stand-in for the locked bench's counters run at
-the grade's period, and three CI rehearsals).
+the grade's period, and three CI rehearsals), ``014-fast-bench-release.rst``
+(release 2.1: the grade's bench corrected on the register bridge's capture
+edge, its runs at six periods and planted faults, and the whole sign-off of
+2.0's layout from a clean checkout).
