@@ -206,6 +206,30 @@ the same length, and with the dates of their library and structure headers
 digest, so only the write time differs. ``runs/014/digests.txt`` keeps run
 014's digests for the next comparison.
 
+Release run
+-----------
+
+The release run was made on the same build at commit a9bc0ea, which adds
+only documents and run records to a84cbf7::
+
+    signoff run -j 8 signoff/silkworm_ice_fast.toml --release --out build/signoff/release
+
+It bars every open item, and ``signoff/pending`` is empty. It passed every
+check in 52 minutes, and the record check found the run's 20 main figures
+within 2% of ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 2126 s
+   PASS  coverage     3 of 3 items passed, 2400 s
+   PASS  gatesim      24 of 24 items passed, 3044 s
+   PASS  mutants      2 of 2 items passed, 3124 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS silkworm_ice_fast: 31 passed; not applicable: antenna, levels, faults
+
+Its check lines are in ``runs/014/release-summary.txt``. Release 2.1 is
+commit a9bc0ea as built.
+
 What stays open
 ---------------
 

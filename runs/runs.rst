@@ -46,6 +46,7 @@ run     commit      LANES   stage       WNS ps    TNS ps    hold ps   overflow  
 013     9f15272     1       sign-off    +7.9      0         +7.3      n/a       0      SIGNOFF OPEN, 4 pending (K6), clean checkout
 014     a84cbf7     1       bench       n/a       n/a       n/a       n/a       n/a    corrected counters run: 6 periods pass
 014     a84cbf7     1       sign-off    +7.9      0         +7.3      n/a       0      SIGNOFF PASS, 2.1, clean checkout
+014     a9bc0ea     1       release     +7.9      0         +7.3      n/a       0      SIGNOFF PASS, release 2.1
 ======  ==========  ======  ==========  ========  ========  ========  ========  =====  =========================
 
 Records: ``001-lanes.rst`` (choice of LANES), ``002-first-layout.rst``
