@@ -443,7 +443,8 @@ IR drop at the pins    1.14% on VDD, against 3%          1.28% on VDD, against t
                                                          block's share of 1.5%
 =====================  ================================  ================================
 
-The 2.0 figures come from run 012. As for 1.2, they rest on the macros'
+The 2.0 figures come from run 012, and run 014, which signed off 2.1 on
+the same layout, gave the same. As for 1.2, they rest on the macros'
 typical-only timing view and are estimates. Power is higher, because the
 clock runs 9/8 as fast. Your grid may drop 3% less the block's figure on each
 rail, which leaves you at least 1.5% while the block meets its share.
