@@ -10,6 +10,7 @@ include flow/eco.mk
 include flow/metal.mk
 include flow/fast.mk
 include flow/fast_bench.mk
+include flow/compact.mk
 include tools/checks.mk
 include tools/equiv.mk
 include flow/own.mk

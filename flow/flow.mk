@@ -198,7 +198,10 @@ $(REPORTS)/silkworm_ice_routed.png: $(RESULTS)/6_final.odb $(call by_content,ima
 	  $(VIEW_RUN) flow/image.tcl > $(REPORTS)/image_routed.log 2>&1 || (tail -20 $(REPORTS)/image_routed.log; false)
 
 # Floorplan and scan check, at the floorplan and after placement
-CHECK_RUN = CHECK_LEFS="$(FLOW_LEFS)" CHECK_CONFIG=flow/config.mk CHECK_POWER=flow/power.tcl \
+# A level with settings of its own gives them after 1.x's, and its power grid script.
+CHECK_CONFIGS ?= flow/config.mk
+CHECK_POWER ?= flow/power.tcl
+CHECK_RUN = CHECK_LEFS="$(FLOW_LEFS)" CHECK_CONFIG="$(CHECK_CONFIGS)" CHECK_POWER=$(CHECK_POWER) \
   $(VIEW_RUN) scripts/check_floorplan.tcl
 flow-check: $(RESULTS)/2_floorplan.odb $(RESULTS)/3_place.odb
 	CHECK_STAGE=floorplan CHECK_DEF=$(RESULTS)/2_floorplan.def CHECK_COUNTS=$(SYNTH_DIR)/counts.txt $(CHECK_RUN)

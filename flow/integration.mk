@@ -7,10 +7,13 @@ INTEGRATION_CASES := tests/cases/integration_bad
 
 # Trial top: one column of four at N, sources to the west, the weight computation to the east
 # The routing share and a pair of M8 straps (1.6 um wide, 1.6 um apart, like the block's own) size the channels.
+# A derivative of another outline gives its own die, places and copies for the notes.
 INTEGRATION_SHARE := 0.5
 INTEGRATION_STRAPS := 4.8
-INTEGRATION_DIE := 223.344 602.640
-INTEGRATION_PLACES := ice_0 10.800 6.480 N ice_1 10.800 155.520 N ice_2 10.800 304.560 N ice_3 10.800 453.600 N
+INTEGRATION_DIE ?= 223.344 602.640
+INTEGRATION_PLACES ?= ice_0 10.800 6.480 N ice_1 10.800 155.520 N ice_2 10.800 304.560 N ice_3 10.800 453.600 N
+INTEGRATION_PICTURE ?= doc/integration_top.png
+INTEGRATION_TABLES ?= doc/generated/integration_top.rst
 
 .PHONY: integration integration-bad integration-doc integration-clock
 
@@ -36,8 +39,8 @@ integration:
 	  test $$status -eq 0 && grep -q '^integration: PASS' $(INTEGRATION_BUILD)/top.log
 	@test $$(stat -c %s $(INTEGRATION_BUILD)/integration_top.png) -lt 200000 \
 	  || (echo "integration: FAIL: the picture is 200 kB or more"; false)
-	cp $(INTEGRATION_BUILD)/integration_top.png doc/integration_top.png
-	cp $(INTEGRATION_BUILD)/integration_top.rst doc/generated/integration_top.rst
+	cp $(INTEGRATION_BUILD)/integration_top.png $(INTEGRATION_PICTURE)
+	cp $(INTEGRATION_BUILD)/integration_top.rst $(INTEGRATION_TABLES)
 
 # Each bad case must fail with exactly the faults that it expects
 integration-bad:

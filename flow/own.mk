@@ -67,7 +67,9 @@ xcheck-bad: $(FINAL_SOURCE)
 	@echo "xcheck-bad: the unreset reg_ack was reported unknown, as it must"
 
 # Threshold-voltage shares and utilization
-CELL_SHARES = python3 scripts/cell_shares.py $(1) --lef $(FLOW_LEFS) --outline-log $(2)
+# The outline target is the specification's 54%, or a derivative's own.
+CELL_SHARES_UTILIZATION ?= 54
+CELL_SHARES = python3 scripts/cell_shares.py $(1) --lef $(FLOW_LEFS) --outline-log $(2) --utilization $(CELL_SHARES_UTILIZATION)
 
 cell-shares:
 	$(call CELL_SHARES,$(FINAL)/6_final.def,$(FLOW_LOGS)/2_1_floorplan.log)

@@ -59,15 +59,17 @@ set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 proc um {value} { expr {double($value) / $::units} }
 
-# Read the settings as make would see their plain assignments
+# Read the settings as make would see their plain assignments, a later file's over an earlier one's
 set settings [dict create]
-set handle [open $::env(CHECK_CONFIG)]
-foreach line [split [read $handle] "\n"] {
-  if {[regexp {^\s*(?:export\s+)?(\w+)\s*\??=\s*(.*?)\s*$} $line -> key value]} {
-    dict set settings $key $value
+foreach file $::env(CHECK_CONFIG) {
+  set handle [open $file]
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp {^\s*(?:export\s+)?(\w+)\s*\??=\s*(.*?)\s*$} $line -> key value]} {
+      dict set settings $key $value
+    }
   }
+  close $handle
 }
-close $handle
 foreach key {SILKWORM_UTILIZATION SILKWORM_ASPECT SILKWORM_HALO MAX_ROUTING_LAYER} {
   if {![dict exists $settings $key]} {
     fail "$::env(CHECK_CONFIG) does not set $key"
@@ -117,7 +119,10 @@ set die_width [um [$die dx]]
 set die_height [um [$die dy]]
 set ratio [expr {$die_width / $die_height}]
 need {abs($ratio - [dict get $settings SILKWORM_ASPECT]) < 0.002} [format "die %.3f x %.3f um, ratio %.4f" $die_width $die_height $ratio]
-need {[dict get $settings SILKWORM_UTILIZATION] == 54} "the settings size the outline for 54% utilization"
+# The specification's 54%, or a derivative's own outline target where its settings give one
+set target_utilization [expr {[dict exists $settings SILKWORM_OUTLINE_TARGET] ? [dict get $settings SILKWORM_OUTLINE_TARGET] : 54}]
+need {[dict get $settings SILKWORM_UTILIZATION] == $target_utilization} \
+  "the settings give the outline target of $target_utilization% utilization"
 set macros {}
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -135,7 +140,8 @@ if {$stage eq "floorplan"} {
     finish
   }
   set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
-  need {abs($utilization - 54.0) <= 0.25} [format "synthesized cells %.1f um2 and macros %.1f um2 fill %.2f%% of the core" $cell_area $macro_area $utilization]
+  need {abs($utilization - $target_utilization) <= 0.25} \
+    [format "synthesized cells %.1f um2 and macros %.1f um2 fill %.2f%% of the core" $cell_area $macro_area $utilization]
 }
 
 # Macros
