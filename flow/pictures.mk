@@ -73,3 +73,22 @@ pictures-metal: $(PICTURE_DIR)/silkworm_ice_metal.png
 $(PICTURE_DIR)/silkworm_ice_metal.png: scripts/layout_pictures.py $(PICTURE_DEF) $(METAL_RESULTS)/metal_spares.txt
 	mkdir -p $(PICTURE_DIR)
 	@$(call PICTURE,floorplan,$(PICTURE_DEF),$@,placement by unit with the spares and nets of release 1.2,$(METAL_MARKS))
+
+# Draw the global router's overflow gcells over the placement
+CONGESTION_DEF ?= $(RESULTS)/5_1_grt.def
+CONGESTION_REPORT ?= $(ORFS_WORK)/reports/asap7/silkworm_ice/base/congestion.rpt
+.PHONY: congestion-map congestion-map-bad
+congestion-map: $(PICTURE_DIR)/silkworm_ice_congestion.png
+
+# A missing layout or report is left to the script, which fails on a file that it can't read.
+$(PICTURE_DIR)/silkworm_ice_congestion.png: scripts/layout_pictures.py $(wildcard $(CONGESTION_DEF) $(CONGESTION_REPORT))
+	mkdir -p $(PICTURE_DIR)
+	@$(call PICTURE,floorplan,$(CONGESTION_DEF),$@,global-route overflow,--congestion $(CONGESTION_REPORT))
+
+# A congestion report with a broken bbox line must fail
+congestion-map-bad:
+	mkdir -p $(PICTURE_BAD)
+	! ($(call PICTURE,floorplan,$(CONGESTION_DEF),$(PICTURE_BAD)/congestion.png,global-route overflow,--congestion tests/cases/congestion_bad/congestion.rpt))
+	grep -q "FAIL: can't read the bbox at tests/cases/congestion_bad/congestion.rpt line 8" $(PICTURE_BAD)/congestion.log
+	test ! -e $(PICTURE_BAD)/congestion.png
+	@echo "congestion-map-bad: the report with a broken bbox line failed, as it must"

@@ -27,6 +27,9 @@ GATE_CELL = re.compile(r"^ICG")
 SCAN_PINS = {"SI", "SE"}
 FONT = "DejaVu-Sans"
 MARK_SIZE = 1.4
+CONGESTION_COLOUR = "#ff00ff"
+CONGESTION_SIZE = 2.0
+CONGESTION_LINE = 2
 
 
 def fail(message):
@@ -372,6 +375,49 @@ def match_net_marks(layout, marks):
     return matches
 
 
+# Read the overflow gcells of a global router's congestion report
+def read_congestion(path):
+    try:
+        lines = open(path).read().split("\n")
+    except (OSError, UnicodeDecodeError) as error:
+        fail(f"can't read {path}: {error}")
+    number = r"(-?\d+(?:\.\d*)?)"
+    bbox = re.compile(rf"bbox\s*=\s*\(\s*{number}\s*,\s*{number}\s*\)\s*-\s*\(\s*{number}\s*,\s*{number}\s*\)"
+                      r"(\s+on\s+Layer\s+\S+)?")
+    records = []
+    for line_number, line in enumerate(lines, 1):
+        words = line.strip()
+        if not words:
+            continue
+
+        # Start a record at each violation type
+        kind = re.fullmatch(r"violation type:\s*(.*)", words)
+        if kind:
+            direction = kind.group(1).split(" ")[0].lower()
+            if direction not in ("horizontal", "vertical"):
+                fail(f"{path} line {line_number}: unknown violation type '{kind.group(1)}'")
+            records.append({"line": line_number, "direction": direction, "box": None})
+            continue
+        if not records:
+            fail(f"{path} line {line_number} is not part of a violation record: {words}")
+
+        # Read the record's box, lower left corner first
+        if words.startswith("bbox"):
+            match = bbox.fullmatch(words)
+            box = [float(value) for value in match.groups()[:4]] if match else None
+            if not box or box[0] >= box[2] or box[1] >= box[3] or records[-1]["box"]:
+                fail(f"can't read the bbox at {path} line {line_number}: {words}")
+            records[-1]["box"] = tuple(box)
+
+    missing = [record["line"] for record in records if not record["box"]]
+    if missing:
+        fail(f"no bbox in the violation record at {path} line {missing[0]}")
+    directions = Counter(record["direction"] for record in records)
+    progress(f"{len(records)} gcell edges over capacity in {path}, {directions['horizontal']} horizontal "
+             f"and {directions['vertical']} vertical")
+    return [record["box"] for record in records]
+
+
 # Draw boxes on a layer of the picture, in micrometres
 def insert_boxes(cell, layer, boxes):
     shapes = cell.shapes(layer)
@@ -573,6 +619,22 @@ def floorplan_picture(layout, cells, arguments):
         mark_layers.append((layer, f"{label}: {len(found)} nets"))
         progress(f"drew {segments} wire segments of {len(found)} {label}")
 
+    # Draw the overflow gcells over everything, enlarged so that one gcell shows
+    if arguments.congestion_boxes is not None:
+        gcells = arguments.congestion_boxes
+        layer = picture.layer(CONGESTION_COLOUR, CONGESTION_COLOUR, pattern=1, line=CONGESTION_LINE)
+        markers = []
+        for box in gcells:
+            middle_x, middle_y = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+            half_x, half_y = max(box[2] - box[0], CONGESTION_SIZE) / 2, max(box[3] - box[1], CONGESTION_SIZE) / 2
+            markers.append((middle_x - half_x, middle_y - half_y, middle_x + half_x, middle_y + half_y))
+        insert_boxes(picture.top, layer, markers)
+        if gcells:
+            mark_layers.append((layer, f"gcell edges over capacity ({len(gcells)}), drawn enlarged"))
+        else:
+            mark_layers.append((layer, "no gcell edge over capacity"))
+        progress(f"drew {len(gcells)} gcell boxes")
+
     # Add the legend below the die
     entries = [(unit_layers[key], f"{words} ({100.0 * shares[key] / total:.1f}%)") for key, words, _, _ in UNITS]
     entries += [(clock_layer, f"clock tree buffers ({100.0 * shares['clock'] / total:.1f}%)"),
@@ -665,11 +727,15 @@ def main():
     parser.add_argument("--convert", default="convert")
     parser.add_argument("--mark", action="append", default=[], metavar="PATTERN=COLOUR=LABEL")
     parser.add_argument("--mark-net", action="append", default=[], metavar="PATTERN=COLOUR=LABEL")
+    parser.add_argument("--congestion", metavar="REPORT")
     arguments = parser.parse_args()
     if arguments.mark and arguments.picture != "floorplan":
         fail("marks are drawn on the floorplan picture only")
     arguments.marks = read_marks(arguments.mark)
     arguments.net_marks = read_marks(arguments.mark_net)
+    if arguments.congestion is not None and arguments.picture != "floorplan":
+        fail("congestion is drawn on the floorplan picture only")
+    arguments.congestion_boxes = None if arguments.congestion is None else read_congestion(arguments.congestion)
 
     progress(f"reading {arguments.def_file}")
     cells = read_lefs(arguments.lef)
