@@ -12,7 +12,10 @@ SIGNOFF_FUNCTION = $(SIGNOFF_RUN) --only lock,design,bench,coverage,mutants --ou
 SIGNOFF_ECO = $(SIGNOFF_RUN) --only frozen,equiv --out $(SIGNOFF_BUILD)/eco
 # Extra options of the whole run, such as --record
 SIGNOFF_FLAGS ?=
-SIGNOFF_WHOLE = $(SIGNOFF_EXE) run -j 4 $(SIGNOFF_CONFIG) --out $(SIGNOFF_BUILD)/$(SIGNOFF_NAME) $(SIGNOFF_FLAGS)
+# Eight jobs, since make signoff now runs three levels: one level's whole run took 102 minutes at four
+# jobs (run 014) and 52 minutes at eight (its release run)
+SIGNOFF_JOBS ?= 8
+SIGNOFF_WHOLE = $(SIGNOFF_EXE) run -j $(SIGNOFF_JOBS) $(SIGNOFF_CONFIG) --out $(SIGNOFF_BUILD)/$(SIGNOFF_NAME) $(SIGNOFF_FLAGS)
 # The early check reads a placed layout under its release's configuration
 SIGNOFF_EARLY = $(SIGNOFF_EXE) run -j $(TOOL_THREADS) $(EARLY_CONFIG) --early $(PLACED_DEF) --out $(SIGNOFF_BUILD)/early
 
