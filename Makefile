@@ -53,7 +53,8 @@ help:
 	@echo "  flow-check-bad see the floorplan check fail on a bad floorplan"
 	@echo "  early          sign-off's early check of the constraints and taps on the placed design"
 	@echo "  equivalence    prove the placed netlist equal to the RTL"
-	@echo "  ci             everything that CI runs: the bench at the fast grade's period, and the grade's placement"
+	@echo "  ci             everything that CI runs: the bench at the fast grade's period, and the placements of the"
+	@echo "                 fast grade and the compact derivative with their checks"
 	@echo "  metal-place    synthesis and placement of release 1.2's RTL, in build/metal/flow"
 	@echo "  metal-function, metal-unit-benches, metal-xcheck, metal-flow-check, metal-early, metal-equivalence"
 	@echo "                 the other steps of CI, on release 1.2's sources"
@@ -61,8 +62,8 @@ help:
 	@echo "  route, final   detailed route, then fill, GDS merge and final reports"
 	@echo "  views          hand-off views: GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC"
 	@echo "  clock-report   insertion delay and skew at SS on the routed design"
-	@echo "  signoff        releases 1.0 to 1.2 rebuilt with their digest checks, then the fast grade's layout,"
-	@echo "                 its whole sign-off run and its own checks"
+	@echo "  signoff        releases 1.0 to 1.2 rebuilt with their digest checks, then the layouts of the fast grade"
+	@echo "                 and the compact derivative, each with its whole sign-off run and its own checks"
 	@echo "  signoff-1.2    release 1.2's whole sign-off run and own checks"
 	@echo "  fast-synth, fast-place, fast-cts, fast-grt, fast-route, fast-final, fast-views"
 	@echo "                 the flow's steps on the fast grade (2.0), in build/fast"
@@ -71,6 +72,11 @@ help:
 	@echo "  fast-source    the grade's bench: 1.2's with the capture-edge correction (eco/capture_edge.patch)"
 	@echo "  fast-bench-phase  the corrected bench's counters run at six periods; fast-bench-phase-bad the"
 	@echo "                 uncorrected bench at the grade's period; fast-bench-faults planted faults of the clears"
+	@echo "  compact-synth, compact-place, compact-cts, compact-grt, compact-route, compact-final, compact-views"
+	@echo "                 the flow's steps on the compact derivative (3.0), in build/compact"
+	@echo "  compact-function, compact-flow-check, compact-early, compact-equivalence, compact-signoff, compact-integration"
+	@echo "                 the checks of the compact derivative; compact-<check> runs an own check on its final layout"
+	@echo "  congestion-map the global router's overflow gcells over the placement (-bad: a broken report must fail)"
 	@echo "  scan-sim       shift a pattern through every scan chain of the final netlist"
 	@echo "  xcheck         four-state simulation: no control output unknown after reset"
 	@echo "  cell-shares    threshold-voltage shares and utilization of the final layout"
@@ -112,22 +118,22 @@ early: place
 	@echo "early: constraints and taps of $(PLACED_DEF), into $(SIGNOFF_BUILD)/early"
 	$(SIGNOFF_EARLY)
 
-# Checks of every landing, on release 1.2's sources, which the fast grade lays out at its own period
+# Checks of every landing, on release 1.2's sources, which the fast grade and the compact derivative lay out
 # Every step runs even after a failure, so that one run reports them all. The steps on the
 # placed design are not tried when placement has failed. The steps run one at a time; the bench with
 # its coverage and mutants, which takes most of the time, gets every core of the machine
 # (CI_FUNCTION_THREADS), since its runs repeat at any thread count. The layout steps keep the pinned count.
 CI_STEPS := fast-function metal-unit-benches metal-xcheck fast-place fast-flow-check flow-check-bad \
-  fast-early fast-equivalence
-CI_PLACE := fast-place
-CI_PLACED_STEPS := fast-flow-check fast-early fast-equivalence
+  fast-early fast-equivalence compact-place compact-flow-check compact-early compact-equivalence
+CI_PLACED_STEPS := fast-flow-check fast-early fast-equivalence compact-flow-check compact-early compact-equivalence
 CI_FUNCTION := fast-function
 CI_FUNCTION_THREADS ?= $(shell nproc)
 ci:
 	@failed=""; begin=$$(date +%s); \
 	for step in $(CI_STEPS); do \
+	  place=$${step%%-*}-place; \
 	  case " $$failed : $(CI_PLACED_STEPS) " in \
-	    *" $(CI_PLACE) "*:*" $$step "*) echo "ci: $$step not run, since placement failed"; failed="$$failed $$step"; continue;; \
+	    *" $$place "*:*" $$step "*) echo "ci: $$step not run, since $$place failed"; failed="$$failed $$step"; continue;; \
 	  esac; \
 	  threads=; [ $$step = $(CI_FUNCTION) ] && threads="TOOL_THREADS=$(CI_FUNCTION_THREADS)"; \
 	  echo "ci: $$step started at $$(date +%T)$${threads:+ with $$threads}"; start=$$(date +%s); \
@@ -154,8 +160,9 @@ tools-check:
 	if [ -n "$$missing" ]; then echo "tools-check: FAIL:$$missing"; exit 1; fi; \
 	echo "tools-check: PASS"
 
-# Release 2.1: rebuild the chain of releases 1.0 to 1.2 with both digest checks and 1.2's hand-off
-# views, then the fast grade's layout, its whole sign-off run and its own checks
+# Release 3.0: rebuild the chain of releases 1.0 to 1.2 with both digest checks and 1.2's hand-off
+# views, then the layouts of the fast grade and the compact derivative, each with its whole sign-off
+# run and its own checks
 signoff: metal-final metal-views $(HANDOFF_STAMPED)
 	@failed=""; \
 	$(MAKE) --no-print-directory handoff-check || failed="$$failed handoff-check-1.2"; \
@@ -164,8 +171,13 @@ signoff: metal-final metal-views $(HANDOFF_STAMPED)
 	for check in fast-classes fast-classes-bad; do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
+	$(MAKE) --no-print-directory compact-signoff || failed="$$failed compact-signoff"; \
+	for check in compact-classes congestion-map-bad; do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL:$$failed"; exit 1; fi; \
-	echo "signoff: releases 1.0 to 1.2 rebuilt and the fast grade's own checks passed; the sign-off verdict is the last line of its run"
+	echo "signoff: releases 1.0 to 1.2 rebuilt and the own checks of the fast grade and the compact derivative passed;" \
+	  "the sign-off verdicts are the last lines of their runs"
 
 # One whole sign-off run, of the configuration given
 signoff-whole:

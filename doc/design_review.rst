@@ -566,3 +566,72 @@ above. Runs are the records in ``runs/``.
      - None in 2.1, whose layout is 2.0's. It is the first lever for setup
        margin in the grade's next layout.
      - the worst paths of run 012 (``runs/012/worst-paths.txt``)
+
+Review of the compact derivative
+--------------------------------
+
+The plan of release 3.0 and its limits were reviewed in one reading before the
+derivative's layout work, against the budgets and limits and the released
+floorplan scripts. It gave M1 to M5, and the specification (Compact
+derivative), the derivative's settings and its checks now carry the fixes.
+Runs are the records in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 30 21
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - A die of about 187 x 134 um is 25,058 um2 and 134 um tall, over the
+       limits of 25,000 um2 and 133.7 um. Sized for 62% utilization, the
+       outline script steps from 478 to 479 rows (25,007 um2) once the cell
+       area is 0.6% above 1.x's frozen 9,516 um2, which 1.2's netlist
+       already is.
+     - serious
+     - The outline is fixed, not sized: 478 rows by 3,378 sites, a die of
+       186.732 x 133.380 um (24,906 um2, ratio 1.40000). Its utilization
+       is a result.
+     - sign-off goals of run 015 (area, width, height); the outline
+       script's ratio check
+   * - M2
+     - A density of 0.589 after growth was measured at 1.08 um halos, but
+       the plan mixed it with 3 um halos. At 1.08 um the placeable area
+       falls from 20,575 to 17,123 um2 and the density after growth rises to
+       0.71, so the floorplan check stops at its 0.60 limit and the placer
+       at its 0.62 target.
+     - serious
+     - Halos stay 1.08 um. The derivative's floorplan check takes a limit of
+       0.72 and the placer its own target (0.70), each with its reason in the
+       settings, while 1.x keeps 0.60 and 0.62. A trial global route of
+       1.2's netlist on the fixed outline comes first.
+     - the trials of run 015 (overflow and congestion map of each); its
+       global route with no gcell edge short of tracks
+   * - M3
+     - The specification's outline is at 54%, and the floorplan check and
+       the cell-shares check hold a level to it, so the derivative's 61.9%
+       either fails them or goes unstated.
+     - medium
+     - The specification states 61.9% as the derivative's own outline
+       target, for that level alone, and both checks take a level's figure
+       from its settings, 54% by default.
+     - ``make compact-flow-check`` in CI and ``make compact-cell-shares``
+       in run 015
+   * - M4
+     - The plan's arithmetic: wires come out about 6.5% shorter (core width
+       195.264 to 182.412 um), not 9%, and the standard-cell area falls by
+       17%, not a quarter.
+     - low
+     - Restated in the plan.
+     - none needed
+   * - M5
+     - At the default band split the register-file column moves about 10 um
+       from the VDD strap of M9 that it sits under in 1.x, which costs about
+       1 mV of a 2.5 mV IR margin.
+     - low
+     - The derivative's grid script sets the M9 straps' offset from the
+       column, so a VDD strap runs over its middle wherever the bands put it.
+     - sign-off IR check of run 015

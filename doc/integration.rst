@@ -482,3 +482,81 @@ The grade carries the spare array of 1.1 with more nand and inverter spares
 near the register bridge and the register file (specification, Speed grade).
 A later fix on those spares changes only the metal and via layers, as for
 1.2.
+
+Compact derivative 3.0
+----------------------
+
+Release 3.0 is a compact derivative of the block for a top that must place
+its four instances in less area. It has the function of 1.2 at the same
+983.04 MHz, and its ``ID`` reads 0x1CE0_0102, but it is a new layout in an
+outline of 186.732 x 133.380 um, 12.5% smaller than that of 1.x. Its macro
+name is still ``silkworm_ice``, so load the views of one release only.
+
+The pins lie on the same edges, in the same groups and in the same order
+along each edge as in 1.2, and sign-off's frozen check holds their edges and
+order to 1.2's layout. Their places along the edges differ, because the
+edges are shorter:
+
+=======================  ==========  ======================  ======================
+pins                     edge        1.2, um                 3.0, um
+=======================  ==========  ======================  ======================
+``srs_`` (69)            west        127.980 to 134.508      117.996 to 124.524
+``est_`` (69)            west        60.684 to 67.212        45.804 to 52.332
+``wht_`` (70)            east        54.732 to 61.356        45.804 to 52.428
+register port (77)       north       85.548 to 92.844        83.628 to 90.924
+scan (18)                south       96.300 to 97.932        92.076 to 93.708
+``clk``, ``rst_n``       south       5.868, 5.964            5.868, 5.964
+=======================  ==========  ======================  ======================
+
+Each figure is the centre of the first and last pin of the group along its
+edge, from the committed abstracts. The port budgets, the reset lengths in
+cycles, the scan mode and the clock entry at the southwest corner are those
+of 1.2. These differ:
+
+=====================  ================================  ================================
+item                   1.2                               3.0
+=====================  ================================  ================================
+outline                199.584 x 142.560 um              186.732 x 133.380 um
+                       (28,452.7 um2)                    (24,906.3 um2)
+insertion delay, SS    270.0 to 318.6 ps                 256.8 to 309.4 ps
+insertion delay, FF    168.5 to 200.5 ps                 156.1 to 188.0 ps
+minimum period, SS     998.78 ps                         997.09 ps
+minimum period, FF     not given here                    573.04 ps
+=====================  ================================  ================================
+
+The 3.0 figures come from run 015 and rest, as for 1.2, on the macros'
+typical-only timing view, so they are estimates. The timing models of 3.0
+are written under the constraints of 1.x, and their arcs differ from those of
+1.2, so time the top against the views of 3.0.
+
+The power grid has the straps of 1.x, but its M9 straps sit at an offset of
+their own, so that a VDD strap runs over the register-file column. The
+supply pins are therefore at other x positions than in 1.2: take them from
+the abstract of 3.0 when you lay your grid.
+
+Four instances of 3.0 place in one column as under *Four instances*, with
+the same channels, at a pitch of 139.86 um (133.38 um and a 6.48 um channel)
+in a column of 210.492 x 565.920 um, against 223.344 x 602.640 um for 1.x.
+``make compact-integration`` builds this trial top from the derivative's
+abstract and checks it as ``make integration`` does:
+
+.. image:: integration_top_compact.png
+   :width: 240
+   :alt: trial top of four compact derivatives in one column
+
+.. include:: generated/integration_top_compact.rst
+   :start-after: .. channels
+   :end-before: .. instances
+
+.. include:: generated/integration_top_compact.rst
+   :start-after: .. instances
+   :end-before: .. end
+
+The views of 3.0 are committed in ``handoff/compact/``, with the same four
+files as ``handoff/`` (*Hand-off views*), and the derivative's sign-off
+compares each of them with the view that it rebuilds. ``make compact-views``
+writes the build products (GDS, routed netlist, SPEF at both corners and the
+functional constraints) with these views into ``build/compact/flow/views``.
+
+The derivative carries a spare array of the fast grade's mix, with more nand
+and inverter spares near the register bridge and the register file.

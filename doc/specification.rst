@@ -403,6 +403,8 @@ release  change
 2.1      the layout and views of 2.0, signed off with the top-level bench's
          counter-clear trials planned on the register bridge's capture edge;
          the function and ``ID`` are unchanged
+3.0      the function of 1.2 in a new layout at 983.04 MHz in an outline of
+         186.732 x 133.380 um, 12.5% smaller than 1.x (compact derivative)
 =======  ====================================================================
 
 In 1.0 only the core reset cleared the event counters. A host that monitors
@@ -930,3 +932,122 @@ cells within 20 um of four group centres and enlarged those four.
 The grade's repair after detailed routing sets the barred list itself, so
 the rule of Cells by repair step holds in its final netlist with no
 exception.
+
+Compact derivative
+------------------
+
+Release 3.0 is a compact derivative of the block, for a baseband top that must
+place its four instances in less area. It is the function of 1.2, built from
+the same RTL and constraints and closed at the same 983.04 MHz, in a new layout
+whose outline is 12.5% smaller than that of 1.x. ``ID`` reads 0x1CE0_0102, as
+in 1.2. The clocks, modes, ports, the six macros, scan, clock gating and the
+spare array's mix are those of 1.2 and the fast grade, and the pins keep their
+edges and their order along each edge. Releases 1.0 to 1.2 and 2.1 stay as
+released and can still be built.
+
+The derivative is signed off with ``signoff/silkworm_ice_compact.toml`` (level
+``silkworm_ice_compact``) against the limits in
+``signoff/silkworm_ice_compact.limits.toml``. These targets differ from 1.x:
+
+==================  ==================================  ==================================
+item                1.x                                 3.0
+==================  ==================================  ==================================
+outline             1.4:1 at 54%, die area at most      1.4:1, die area at most 25,000
+                    28,453 um2                          um2, width 183.4 to 187.2 um,
+                                                        height 131.0 to 133.7 um
+static IR drop      at most 3% a rail                   at most 1.5% a rail
+pins and order      placed by the pin script            placed by the same script,
+                                                        edges and order held to 1.2's by
+                                                        sign-off's frozen check
+==================  ==================================  ==================================
+
+The IR drop limit is the block's share of the 3% (Power grid), with the macros
+at 2.0 and 1.0 mW. Every other target of 1.x holds unchanged.
+
+Outline of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The outline is fixed, not sized from the netlist. With 479 rows the die would
+be 25,007 um2, over the limit, and sizing for a utilization would step to it
+with 0.6% more cell area, which 1.2's netlist already has (*Design review*,
+M1). Its 61.9% utilization on 1.x's frozen cell area is the derivative's own
+outline target, for this level alone, in place of the 54% of Outline. The
+floorplan check and the cell-shares check take it from the derivative's
+settings.
+
+======================================  =====================================
+item                                    value
+======================================  =====================================
+rows and sites                          478 rows of 0.27 um, 3,378 sites of
+                                        0.054 um
+core                                    182.412 x 129.060 um (23,542.1 um2),
+                                        a 2.16 um margin all round
+die                                     186.732 x 133.380 um (24,906.3 um2,
+                                        ratio 1.40000)
+utilization at freeze                   (9,516.4 + 5,056.1) / 23,542.1 =
+                                        61.9%; 62.04% with 1.2's netlist
+register-file column                    102.96 um with halos, in a 129.06 um
+                                        core
+placeable area                          16,900.9 um2
+placeable density after 15% growth      0.719 (at most 0.72)
+======================================  =====================================
+
+The macros, halos, the blocked gap and the pin strip take about the same area
+as in 1.x, so the placeable area falls by 18% while the cells do not. The
+floorplan check's limit is therefore 0.72 after growth (0.60 in 1.x), and the
+placer's target density 0.70 (0.62 in 1.x), which spreads the cells more than
+0.76 did at the macros' read pins in the trials of run 015.
+
+Floorplan of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The arrangement is that of 1.x (Floorplan), with the bands sized from the
+placed cell area of each unit rather than by a fixed share. In 1.2's layout
+the front (SRS receiver, sequence generator, despreader) holds 21% of the
+logic, the lanes and the residual read path 11%, and the factor engine,
+whitener, estimate receiver and output 60%. The bands therefore are:
+
+=================  ========  ================================================
+band               width     sized by
+=================  ========  ================================================
+west band          29.4 um   the front's cell area at the derivative's
+                             density, 1.x's 2,690 um2 over the full core
+                             height
+lane channel       30.0 um   the lanes' cell area, with room for the 384-bit
+                             read word to fan out to both port-select muxes
+narrow channel     8.64 um   the third residual macro's registers, as in 1.x
+east band          53.7 um   the rest, for the factor engine, which also
+                             fills the corridor below the row
+=================  ========  ================================================
+
+The residual row and the register-file column both stand on y = 28.08 um,
+3.24 um and 11.88 um above their centred places. The corridor below them,
+24.8 um of rows, carries the lanes' read-modify-write traffic to the store's
+pins on the column's east face, and the trials routed with more overflow
+when it was lower. The soft keep-out strip along the column's pin face is
+6.48 um wide (4.32 um in 1.x), because the first global routes overflowed
+there. Halos stay 1.08 um, and the gap between the row and the column stays
+blocked.
+
+The power grid is that of 1.x (Power grid), but the derivative's grid script
+sets the offset of the M9 straps from the column's position, so that a VDD
+strap of M9 runs over the column's middle, where it lies in 1.x (*Design
+review*, M5).
+
+Build of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative reads the sources of 1.2 and the constraints of 1.x, which
+already give 1017.25 ps, and the bench that ``make fast-source`` makes: 1.2's
+with both release patches and the capture-edge correction of 2.1, run at the
+derivative's period (``design_compact.json``). ``flow/compact/config.mk``
+reads the settings of 1.x and then its own: the fixed outline, the band
+widths and rises, the density limit and target, the pin strip, and its macro
+and grid scripts in ``flow/compact/``. It takes the fast grade's post-clock
+tree, spare and route repair hooks, so every repair step bars the flow's cells
+(Cells by repair step) and the spare array has the grade's richer mix beside
+the register bridge and register file. It keeps the router's default price of
+area, as 1.x does. ``make compact-synth`` to ``make compact-final`` build the
+layout in ``build/compact``, ``make compact-views`` writes its views, and
+``make compact-handoff-views`` stamps them into ``handoff/compact``. No input
+of another level changes.

@@ -309,6 +309,24 @@ missing (``make fast-pins-bad``); and ``make fast-classes`` reports the worst
 setup slack by class at the grade's period, failing on a layout without
 parasitics (``make fast-classes-bad``).
 
+Compact derivative
+------------------
+
+The compact derivative is release 1.2's RTL in a smaller layout at 1017.25 ps.
+It runs the fast grade's copy of the bench, with the capture-edge correction,
+at its own period through ``design_compact.json``: the correction plans the
+trials at any pair of periods, and ``make fast-bench-phase`` already runs
+``test=counters`` at 1.01725 ns. The derivative's sign-off run repeats the
+bench, coverage and mutants at that period and the gate simulation on its
+own netlists, and the own checks run on its final layout as
+``make compact-<check>``. The floorplan check and the cell-shares check hold
+the derivative to its own outline target of 61.9%, where 1.x keeps the
+specification's 54%. ``make congestion-map`` draws the gcells that the
+first global route put over capacity, and fails on a report that it can't
+read (``make congestion-map-bad``). ``make compact-classes`` reports the
+worst setup slack by class for 1.2's routed layout and the derivative's
+placement and routed layout.
+
 Known weaknesses
 ----------------
 

@@ -66,3 +66,18 @@ compact-signoff: fast-source
 	done; \
 	if [ -n "$$failed" ]; then echo "compact-signoff: FAIL: $$failed"; exit 1; fi; \
 	echo "compact-signoff: own checks passed; the sign-off verdict is the last line of its run"
+
+# Worst setup slack by class: release 1.2's routed layout beside the derivative's placement and routed layout.
+# Routed layouts are timed with the SS extraction of their views.
+COMPACT_CLASSES := $(COMPACT_BUILD)/classes
+COMPACT_CLASS_RUN = CLASS_ODB=$(1) CLASS_SDC=$(FUNC_SDC) CLASS_PARASITICS=$(2) CLASS_SPEF=$(3) \
+  CLASS_TITLE='$(4)' CLASS_REPORT=$(COMPACT_CLASSES)/$(5).txt FLOW_HOME=$(FLOW_HOME) $(PNR_RUN) scripts/class_slack.tcl \
+  > $(COMPACT_CLASSES)/$(5).log 2>&1 || (tail -5 $(COMPACT_CLASSES)/$(5).log; false)
+.PHONY: compact-classes
+compact-classes:
+	mkdir -p $(COMPACT_CLASSES)
+	$(call COMPACT_CLASS_RUN,$(METAL_FINAL)/6_final.odb,spef,$(METAL_VIEWS)/silkworm_ice_ss.spef,routed layout of 1.2,release_1.2)
+	$(call COMPACT_CLASS_RUN,$(COMPACT_RESULTS)/3_place.odb,placement,,placement of the compact derivative,placed)
+	$(call COMPACT_CLASS_RUN,$(COMPACT_RESULTS)/6_final.odb,spef,$(COMPACT_VIEWS)/silkworm_ice_ss.spef,routed layout of the compact derivative,routed)
+	cat $(addprefix $(COMPACT_CLASSES)/,release_1.2.txt placed.txt routed.txt) > $(COMPACT_CLASSES)/classes.txt
+	@echo "classes: report in $(COMPACT_CLASSES)/classes.txt"
