@@ -22,7 +22,9 @@ of a clear in the cycle in which its counter counts (Register map, Where
 requests meet). The macros have only a typical timing view, so the timing,
 power and IR figures are estimates. Release 2.1 is a faster grade of 1.2 for
 the same slot, at 1105.92 MHz, and *Speed grade 2.1* below gives what changes
-for you.
+for you. Release 3.0 is a compact derivative of 1.2 at 983.04 MHz in a
+smaller outline, and *Compact derivative 3.0* gives its footprint and what
+differs.
 
 Outline and obstructions
 ------------------------
@@ -522,10 +524,15 @@ insertion delay, SS    270.0 to 318.6 ps                 256.8 to 309.4 ps
 insertion delay, FF    168.5 to 200.5 ps                 156.1 to 188.0 ps
 minimum period, SS     998.78 ps                         997.09 ps
 minimum period, FF     not given here                    573.04 ps
+power on the workload  51.0 mW                           50.97 mW
+IR drop at the pins    1.14% on VDD, against 3%          1.11% on VDD, 1.10% on VSS,
+                                                         against the block's share of
+                                                         1.5%
 =====================  ================================  ================================
 
 The 3.0 figures come from run 015 and rest, as for 1.2, on the macros'
-typical-only timing view, so they are estimates. The timing models of 3.0
+typical-only timing view, so they are estimates. Your grid may drop 3% less
+the block's figure on each rail. The timing models of 3.0
 are written under the constraints of 1.x, and their arcs differ from those of
 1.2, so time the top against the views of 3.0.
 

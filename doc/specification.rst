@@ -995,8 +995,8 @@ placeable density after 15% growth      0.719 (at most 0.72)
 The macros, halos, the blocked gap and the pin strip take about the same area
 as in 1.x, so the placeable area falls by 18% while the cells do not. The
 floorplan check's limit is therefore 0.72 after growth (0.60 in 1.x), and the
-placer's target density 0.70 (0.62 in 1.x), which spreads the cells more than
-0.76 did at the macros' read pins in the trials of run 015.
+placer's target density 0.70 (0.62 in 1.x). With 0.76 the trials of run
+015 overflowed at the macros' read pins.
 
 Floorplan of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1023,8 +1023,7 @@ east band          53.7 um   the rest, for the factor engine, which also
 The residual row and the register-file column both stand on y = 28.08 um,
 3.24 um and 11.88 um above their centred places. The corridor below them,
 24.8 um of rows, carries the lanes' read-modify-write traffic to the store's
-pins on the column's east face, and the trials routed with more overflow
-when it was lower. The soft keep-out strip along the column's pin face is
+pins on the column's east face, and is about as tall as in 1.x. The soft keep-out strip along the column's pin face is
 6.48 um wide (4.32 um in 1.x), because the first global routes overflowed
 there. Halos stay 1.08 um, and the gap between the row and the column stays
 blocked.

@@ -164,3 +164,38 @@ diagonal path one stage deeper (its write, write address and issue blocks
 one cycle later, the result held one more cycle) must fail with 17 cycles
 at every pivot and with no wrong ``V(i, i)``. The routed netlist must fail
 against a diagonal path of 15 cycles at every pivot.
+
+Compact derivative
+------------------
+
+The table below was written by ``make compact-stage-slack`` on the routed
+layout of release 3.0 (run 015: LANES = 1, its ``6_final.odb`` with the SS
+SPEF of its views). It rests on the macros' typical timing view, as above,
+so the figures are estimates.
+
+=====  =========  ========  ================================================  =================================================
+stage  endpoints  slack ps  worst path start                                  worst path end
+=====  =========  ========  ================================================  =================================================
+0      10         471.4     ``u_factor.u_cholesky.update_q``                  ``u_factor.u_cholesky.rd_en[0]``
+1      11         497.6     ``u_factor.u_cholesky.state_q[0]``                ``u_cov_store.rd_macro_q[1]``
+2      28         489.1     ``u_cov_store.rd_macro_q[3]``                     ``u_cov_store.u_ram_1.u_macro/raddr_in[5]``
+3      64         553.3     ``u_cov_store.rd_macro_out_q[1]``                 ``u_cov_store.rd_word_q[19]``
+4      15         488.7     ``u_cov_store.rd_word_q[43]``                     ``u_factor.u_cholesky.diag_s4_d[0]``
+5      33         522.5     ``u_factor.u_cholesky.diag_s4_d[2]``              ``u_factor.u_rsqrt.diag_s5_m[14]``
+6      49         540.9     ``u_factor.u_rsqrt.diag_s5_m[10]``                ``u_factor.u_rsqrt.diag_s6_y0[4]``
+7      95         475.4     ``u_factor.u_rsqrt.diag_s6_y0[7]``                ``u_factor.u_rsqrt.diag_s7_square_low[21]``
+8      64         480.1     ``u_factor.u_rsqrt.diag_s7_square_high[0]``       ``u_factor.u_rsqrt.diag_s8_t1[13]``
+9      79         469.9     ``u_factor.u_rsqrt.diag_s8_m[1]``                 ``u_factor.u_rsqrt.diag_s9_product_low[20]``
+10     50         476.5     ``u_factor.u_rsqrt.diag_s9_product_high[1]``      ``u_factor.u_rsqrt.diag_s10_t3[15]``
+11     65         469.2     ``u_factor.u_rsqrt.diag_s10_t3[10]``              ``u_factor.u_rsqrt.diag_s11_product_high[16]``
+12     34         478.1     ``u_factor.u_rsqrt.diag_s11_product_high[0]``     ``u_factor.u_rsqrt.diag_s12_y1[12]``
+13     49         472.7     ``u_factor.u_rsqrt.diag_s12_y1[8]``               ``u_factor.u_cholesky.diag_s13_product_high[20]``
+14     26         470.5     ``u_factor.u_cholesky.diag_s13_product_high[0]``  ``u_factor.u_cholesky.diag_s14_round[29]``
+15     76         464.1     ``u_factor.u_lane_1.sum_im_q[5]``                 ``u_factor.u_cholesky.wr_data[55]``
+=====  =========  ========  ================================================  =================================================
+
+The worst slacks lie between 464.1 ps (stage 15) and 553.3 ps (stage 3), a
+spread of 89.2 ps, so the check passes with less room than on 1.1's layout.
+The derivative keeps the stage budget of 550 ps. ``make compact-latency-sim``
+gives the same latencies as the table above, in the RTL, the derivative's
+routed netlist and four states, with 16 cycles at all 80 pivots.

@@ -47,6 +47,13 @@ run     commit      LANES   stage       WNS ps    TNS ps    hold ps   overflow  
 014     a84cbf7     1       bench       n/a       n/a       n/a       n/a       n/a    corrected counters run: 6 periods pass
 014     a84cbf7     1       sign-off    +7.9      0         +7.3      n/a       0      SIGNOFF PASS, 2.1, clean checkout
 014     a9bc0ea     1       release     +7.9      0         +7.3      n/a       0      SIGNOFF PASS, release 2.1
+015     none        1       global rt   -12.7     -80.6     +8.5      34 edges  n/a    75,141 placed, compact trial 1
+015     none        1       global rt   -0.7      -1.3      +13.6     72 edges  n/a    75,158 placed, trial 2
+015     none        1       global rt   -25.9     n/a       n/a       79 edges  n/a    trial 3a
+015     none        1       global rt   +0.2      0         +13.9     30 edges  n/a    75,702 placed, trial 3b
+015     none        1       global rt   -2.1      -3.7      +15.0     24 edges  n/a    75,341 placed, trial 5
+015     453ee75     1       route       +20.2     0         +14.9     24 edges  0      76,055 placed, compact layout
+015     8bff6b4     1       sign-off    +29.0     0         +14.0     n/a       0      SIGNOFF FAIL on record alone (no row yet)
 ======  ==========  ======  ==========  ========  ========  ========  ========  =====  =========================
 
 Records: ``001-lanes.rst`` (choice of LANES), ``002-first-layout.rst``
@@ -74,4 +81,7 @@ checkout, its whole sign-off and the open items of the locked bench),
 the grade's period, and three CI rehearsals), ``014-fast-bench-release.rst``
 (release 2.1: the grade's bench corrected on the register bridge's capture
 edge, its runs at six periods and planted faults, and the whole sign-off of
-2.0's layout from a clean checkout).
+2.0's layout from a clean checkout), ``015-compact-derivative.rst`` (release
+3.0: the trial global routes on the fixed outline, the layout and its
+sign-off; the trial rows are the flow's timing at global route with
+estimated wires, and their hold is at FF on the same wires).
