@@ -172,7 +172,7 @@ signoff: metal-final metal-views $(HANDOFF_STAMPED)
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	$(MAKE) --no-print-directory compact-signoff || failed="$$failed compact-signoff"; \
-	for check in compact-classes congestion-map-bad; do \
+	for check in compact-classes compact-outline-bad congestion-map-bad; do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL:$$failed"; exit 1; fi; \

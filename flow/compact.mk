@@ -81,3 +81,19 @@ compact-classes:
 	$(call COMPACT_CLASS_RUN,$(COMPACT_RESULTS)/6_final.odb,spef,$(COMPACT_VIEWS)/silkworm_ice_ss.spef,routed layout of the compact derivative,routed)
 	cat $(addprefix $(COMPACT_CLASSES)/,release_1.2.txt placed.txt routed.txt) > $(COMPACT_CLASSES)/classes.txt
 	@echo "classes: report in $(COMPACT_CLASSES)/classes.txt"
+
+# The derivative's floorplan and cell-shares checks must fail on 1.0's layout, which misses its outline target
+COMPACT_OUTLINE_BAD := $(COMPACT_BUILD)/outline_bad
+.PHONY: compact-outline-bad
+compact-outline-bad:
+	@test -f $(RESULTS)/2_floorplan.def -a -f $(RESULTS)/6_final.def || (echo "outline-bad: FAIL: no layout of 1.0 in $(RESULTS)"; false)
+	mkdir -p $(COMPACT_OUTLINE_BAD)
+	! CHECK_STAGE=floorplan CHECK_DEF=$(RESULTS)/2_floorplan.def CHECK_COUNTS=$(SYNTH_DIR)/counts.txt CHECK_LEFS="$(FLOW_LEFS)" \
+	  CHECK_CONFIG="flow/config.mk flow/compact/config.mk" CHECK_POWER=flow/compact/power.tcl \
+	  $(VIEW_RUN) scripts/check_floorplan.tcl > $(COMPACT_OUTLINE_BAD)/floorplan.log 2>&1
+	grep '^FAIL synthesized cells .* fill 5[0-9.]*% of the core' $(COMPACT_OUTLINE_BAD)/floorplan.log
+	test $$(grep -c '^FAIL' $(COMPACT_OUTLINE_BAD)/floorplan.log) -eq 1
+	! python3 scripts/cell_shares.py $(RESULTS)/6_final.def --lef $(FLOW_LEFS) --outline-log $(FLOW_LOGS)/2_1_floorplan.log \
+	  --utilization 61.9 > $(COMPACT_OUTLINE_BAD)/cell_shares.log 2>&1
+	grep 'floorplan utilization 5[0-9.]*% is not within 0.5 points of 61.9%' $(COMPACT_OUTLINE_BAD)/cell_shares.log
+	@echo "outline-bad: 1.0's layout missed the derivative's outline target in both checks, as it must"
