@@ -119,8 +119,25 @@ Sign-off
 
 The first whole run (working folder, ``signoff run -j 8``, 58 minutes)
 passed every check but ``record``, which failed because
-``runs/signoff.csv`` had no row for the level yet. The clean rebuild of
-``make signoff SIGNOFF_FLAGS=--record`` writes that row.
+``runs/signoff.csv`` had no row for the level yet.
+
+A clean clone of commit 8bff6b4 with an empty build folder and an empty
+``HOME`` then ran ``make signoff SIGNOFF_FLAGS=--record PICTURE_RUN=015`` in
+130 minutes, with eight sign-off jobs (``runs/015/signoff-summary.txt``).
+Both digest checks of the 1.2 chain and 1.2's hand-off check passed. The fast
+grade's whole run gave SIGNOFF PASS (30 passed), and its final DEF,
+database, netlist, SPEF and SDC have run 014's digests; its GDS differs only
+in the dates of its BGNLIB and BGNSTR records, which a one-off script, not
+kept, zeroed before comparing. The derivative's whole run gave SIGNOFF PASS
+(30 passed; antenna, levels, faults and record not applicable) and wrote its
+18 figures into ``runs/signoff.csv``, equal to the working folder's run. Its
+final DEF, database, netlist, SPEF and SDC have the same digests as the
+working folder's layout, and its stamped views equal those committed in
+``handoff/compact/`` (``runs/015/digests.txt``). Every own check passed, as
+did ``make compact-classes`` and ``make congestion-map-bad``.
+``make compact-outline-bad``, added after commit 8bff6b4, was run in the
+working folder only: 1.0's layout failed both of the derivative's outline
+checks at 53.99%, as it must.
 
 Figures of the derivative's sign-off, with release 1.2's (runs 009 and 010):
 

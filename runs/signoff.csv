@@ -17,6 +17,24 @@ silkworm_ice,setup_slack_ns,0.025403
 silkworm_ice,synth_cells,65173
 silkworm_ice,timed_endpoints,57004
 silkworm_ice,wire_length_um,464432
+silkworm_ice_compact,bench_cov_cycles_per_symbol,9248
+silkworm_ice_compact,bench_cov_lanes,1
+silkworm_ice_compact,bench_srs_stall_cycles,0
+silkworm_ice_compact,bench_whiten_cycles_per_vector,68
+silkworm_ice_compact,cell_area_um2,11501.8
+silkworm_ice_compact,core_area_um2,23542.1
+silkworm_ice_compact,cov_lane_cycles_per_symbol,9248
+silkworm_ice_compact,die_area_um2,24906.3
+silkworm_ice_compact,excepted_endpoints,296
+silkworm_ice_compact,exceptions,10
+silkworm_ice_compact,hold_slack_ns,0.013964
+silkworm_ice_compact,max_delays_ns,1.01725
+silkworm_ice_compact,period_ns,1.01725
+silkworm_ice_compact,power_mw,50.9681
+silkworm_ice_compact,setup_slack_ns,0.029033
+silkworm_ice_compact,synth_cells,65707
+silkworm_ice_compact,timed_endpoints,57004
+silkworm_ice_compact,wire_length_um,442540
 silkworm_ice_eco,bench_cov_cycles_per_symbol,9248
 silkworm_ice_eco,bench_cov_lanes,1
 silkworm_ice_eco,bench_srs_stall_cycles,0
