@@ -195,6 +195,19 @@ The pictures are ``runs/015/silkworm_ice_floorplan.png`` (placement by unit),
 ``runs/015/silkworm_ice_congestion.png`` (the first global route's 24 edges
 over capacity, on the routed placement).
 
+Release run
+-----------
+
+``signoff run -j 14 signoff/silkworm_ice_compact.toml --release`` ran on the
+clean rebuild's build at commit 9d9b7ea, which adds documents, run records,
+the derivative's rows of ``runs/signoff.csv`` and ``make compact-outline-bad``
+to 8bff6b4. It gave SIGNOFF PASS: 31 passed, record 20 of 20, antenna,
+levels and faults not applicable (``runs/015/release-summary.txt``). A first
+start at commit 8bff6b4, by mistake, was stopped within seconds. Release 3.0
+is commit 9d9b7ea.
+
+CI was not rehearsed for this release (finding H2 stays open).
+
 Own checks
 ----------
 

@@ -55,6 +55,7 @@ run     commit      LANES   stage       WNS ps    TNS ps    hold ps   overflow  
 015     453ee75     1       route       +20.2     0         +14.9     24 edges  0      76,055 placed, compact layout
 015     8bff6b4     1       sign-off    +29.0     0         +14.0     n/a       0      SIGNOFF FAIL on record alone (no row yet)
 015     8bff6b4     1       sign-off    +29.0     0         +14.0     n/a       0      SIGNOFF PASS, 3.0, clean checkout
+015     9d9b7ea     1       release     +29.0     0         +14.0     n/a       0      SIGNOFF PASS, release 3.0
 ======  ==========  ======  ==========  ========  ========  ========  ========  =====  =========================
 
 Records: ``001-lanes.rst`` (choice of LANES), ``002-first-layout.rst``
