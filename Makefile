@@ -11,6 +11,8 @@ include flow/metal.mk
 include flow/fast.mk
 include flow/fast_bench.mk
 include flow/compact.mk
+include flow/low_power_source.mk
+include flow/low_power.mk
 include tools/checks.mk
 include tools/equiv.mk
 include flow/own.mk

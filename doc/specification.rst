@@ -1050,3 +1050,123 @@ area, as 1.x does. ``make compact-synth`` to ``make compact-final`` build the
 layout in ``build/compact``, ``make compact-views`` writes its views, and
 ``make compact-handoff-views`` stamps them into ``handoff/compact``. No input
 of another level changes.
+
+Low-power revision
+------------------
+
+Release 4.0 is a revision of the compact derivative that draws less power on
+the same workload, for a baseband top whose four instances must fit a tighter
+power budget. It is the function of 1.2 at 983.04 MHz in 3.0's outline, with
+3.0's pin shapes and order, so that its abstract is 3.0's and it drops into
+the same slot. Every macro clock pin and the register banks that load rarely
+get clock gates. ``ID`` reads 0x1CE0_0102, and every cycle figure is 1.2's:
+68 cycles per whitened vector, no SRS stall, 9,248 lane-cycles per symbol,
+and latencies of 120, 9,924 and 16 cycles. The revision is signed off with
+``signoff/silkworm_ice_low_power.toml`` (level ``silkworm_ice_low_power``)
+against the derivative's limits and one more goal, power on the workload at
+most 33.0 mW.
+
+Power of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The figures below are those of run 015, the derivative's sign-off, from its
+per-instance power on the bench's workload (122,820 cycles at 1017.25 ps).
+``make power-units`` gives them from a sign-off run's folder. Cells without a
+unit in their name (combinational cells, mostly) take the unit of most of
+their neighbours, as in the placement picture, so the split of the
+combinational column between units is approximate. The macro column holds
+the macros' Liberty power; the specification's full-rate figures (2.0 mW a
+``fakeram_256x128`` and 1.0 mW a ``fakeregfile_128x64``, 9.0 mW in all), which
+sign-off adds to every instance, come on top.
+
+=========================  =======  =======  ==========  =============  =======
+unit (mW)                  macro    clock    sequential  combinational  total
+=========================  =======  =======  ==========  =============  =======
+SRS receiver               --       --       0.403       0.146          0.549
+sequence generator         --       --       0.126       0.071          0.197
+despreader                 --       --       2.485       1.159          3.644
+residual store             8.321    --       0.864       0.004          9.189
+covariance engine          --       --       0.623       0.306          0.929
+covariance store           16.288   --       0.423       0.350          17.060
+factor engine, whitener    --       --       2.164       1.442          3.606
+estimate receiver          --       --       0.664       0.008          0.672
+output                     --       --       1.326       0.007          1.334
+control and registers      --       --       0.489       0.003          0.492
+clock tree and gates       --       4.243    --          --             4.243
+spares and other           --       --       0.045       0.008          0.053
+full-rate macro figures    9.000    --       --          --             9.000
+all                        33.609   4.243    9.611       3.505          50.968
+=========================  =======  =======  ==========  =============  =======
+
+The macros take two thirds. Their Liberty charges internal energy on every
+edge of each clock pin whether the macro is enabled or not: 2.645 mW a clock
+pin at 983.04 MHz, 2.645 mW for each residual macro (``clk``) and 5.293 mW
+for each register file (``rclk`` and ``wclk``), 23.8 mW on the nine pins.
+Their leakage is 0.129 mW a macro. The full-rate figures cannot be moved by
+any change of the block.
+
+Workload duty
+~~~~~~~~~~~~~
+
+``make low-power-duty`` runs the workload on 1.2's RTL with a monitor bound
+into the design, which counts the cycles in which each macro has an access and
+in which each register bank loads. The window is 122,740 cycles, from the
+first cycle after the core reset to the end of the run.
+
+==================================  ==========  ========
+macro clock pin                     accesses    duty
+==================================  ==========  ========
+residual macro 0, 1, 2 ``clk``      544 each    0.44%
+register file 0 ``rclk``            23,578      19.21%
+register file 1 ``rclk``            24,010      19.56%
+register file 2 ``rclk``            23,556      19.19%
+register file 0 ``wclk``            14,092      11.48%
+register file 1 ``wclk``            14,112      11.50%
+register file 2 ``wclk``            13,908      11.33%
+==================================  ==========  ========
+
+The residual macros are written once per group and read once per vector. A
+register file is read or written in about a fifth of the cycles, during the
+covariance passes, the factorizations and the whitening.
+
+The register banks below are clocked in every cycle (or, in the despreader,
+whenever its gate is open, 85.1% of the cycles) and draw about 1.1 uW a flop.
+Banks already behind the gates of the lanes, the sequence generator or the
+factor engine draw about 0.2 uW a flop and are not listed.
+
+=======================================  =====  ===========  ==========  ==========
+bank                                     flops  power (mW)   load duty   gate
+=======================================  =====  ===========  ==========  ==========
+despreader accumulators, per port pair   1,088  1.20         5.32% each  8
+output FIFO entries                      1,088  1.225        0.10% each  16
+residual write buffer (store)            384    0.417        0.22%       1
+despreader residual word                 384    0.360        1.77%       1
+residual read registers                  384    0.420        0.22% each  3
+estimate FIFO entries                    256    0.288        0.41% each  4
+estimate channel stages                  192    0.219        1.64% each  3
+despreader sums and bases                252    0.28         42.55%      1
+despreader products                      224    0.25         42.55%      1
+covariance store read words              128    0.168        28.98% each 2
+covariance store write data              128    0.179        17.16% each 2
+factor engine write data                 128    0.155        2.09% each  2
+despreader group sums                    136    0.15         1.77%       1
+SRS input and beat registers             128    0.233        85.10%      none
+=======================================  =====  ===========  ==========  ==========
+
+The despreader's 1,700 flops were measured as one group of 1.873 mW, so its
+rows share that figure by flop count. The SRS input registers load with
+nearly every beat and are left as they are.
+
+Estimate of the revision
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+With each macro clock pin gated by its access, the macros' Liberty power
+falls from 24.61 to about 3.27 mW, and with the full-rate figures from 33.61
+to about 12.27 mW. The banks above lose their clock in all but their load
+cycles, which saves about 4.9 mW of register power, and the leaf buffers of
+the tree behind their gates stop too, which was estimated at about 1.4 mW
+from the tree's 0.31 uW a sink. The 54 gates cost about 0.1 mW. The estimate
+of the revision is therefore about 24 mW on the workload (macros 12.3,
+registers 4.8, clock tree 2.9, combinational 3.5), against the goal of at most
+33.0 mW. It is an estimate, from run 015's per-instance power and the measured
+duty, until the revision's own sign-off measures it.

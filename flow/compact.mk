@@ -40,7 +40,7 @@ COMPACT_OWN := $(COMPACT_FLOW) FINAL=$(COMPACT_RESULTS) FINAL_VIEWS=$(COMPACT_VI
   CELL_SHARES_UTILIZATION=61.9
 
 COMPACT_CHECKS := clock-report scan-sim xcheck cell-shares stage-slack latency-sim register-fanout views-check worst-paths \
-  integration-clock integration pictures congestion-map handoff-views handoff-check barred-cells
+  integration-clock integration pictures congestion-map handoff-views handoff-check barred-cells power-units
 .PHONY: $(addprefix compact-,$(COMPACT_CHECKS)) compact-function compact-whole compact-signoff
 $(addprefix compact-,$(COMPACT_CHECKS)): fast-source
 	@echo "$@: make $(@:compact-%=%) on the compact derivative"

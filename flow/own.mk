@@ -112,3 +112,23 @@ barred-cells-bad:
 	! $(call BARRED_CELLS,$(ORFS_WORK)/results/asap7/silkworm_ice/metal/6_final.v) > $(OWN_BUILD)/barred_cells_bad.log
 	grep 'HB1xp67\|FAIL' $(OWN_BUILD)/barred_cells_bad.log
 	@echo "barred-cells-bad: release 1.2's xp cells were found, as they must"
+
+# Power on the workload by unit and kind, from a sign-off run's per-instance power
+POWER_UNITS_RUN ?= $(SIGNOFF_BUILD)/$(SIGNOFF_NAME)
+POWER_UNITS_BUILD = $(OWN_BUILD)/power_units
+POWER_UNITS = $(PYTHON_EXE) scripts/power_units.py --def $(FINAL)/6_final.def --lef $(FLOW_LEFS) --signoff $(1) \
+  --title 'power by unit of $(SIGNOFF_NAME), run $(PICTURE_RUN)' --output $(2) > $(2:.txt=.log) 2>&1; \
+  status=$$?; cat $(2:.txt=.log); exit $$status
+.PHONY: power-units power-units-bad
+power-units:
+	mkdir -p $(POWER_UNITS_BUILD)
+	@$(call POWER_UNITS,$(POWER_UNITS_RUN),$(POWER_UNITS_BUILD)/power_units.txt)
+
+# A run whose instance list lost its last thousand rows must fail the sums
+power-units-bad:
+	mkdir -p $(POWER_UNITS_BUILD)/short/power
+	cp $(POWER_UNITS_RUN)/report.json $(POWER_UNITS_BUILD)/short/
+	head -n -1000 $(POWER_UNITS_RUN)/power/instances.tsv > $(POWER_UNITS_BUILD)/short/power/instances.tsv
+	! ($(call POWER_UNITS,$(POWER_UNITS_BUILD)/short,$(POWER_UNITS_BUILD)/short.txt))
+	grep -q 'FAIL: .* sums to' $(POWER_UNITS_BUILD)/short.log
+	@echo "power-units-bad: the shortened instance list failed, as it must"

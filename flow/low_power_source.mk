@@ -1,0 +1,181 @@
+# Low-power revision (release 4.0): sources of its own
+
+include tools/low_power_sim.mk
+
+LOW_POWER_BUILD ?= build/low_power
+LOW_POWER_SOURCE := $(LOW_POWER_BUILD)/source
+LOW_POWER_PATCH := eco/low_power.patch
+
+# 1.2's sources are the inputs of its copy: the RTL, bench, model and macro models, and both patches
+LOW_POWER_BASE := $(ECO_PATCH) $(METAL_PATCH) $(shell find rtl tb model models -type f 2>/dev/null | sort)
+
+.PHONY: low-power-source low-power-duty low-power-duty-bad low-power-duty-revision low-power-bench \
+  low-power-unit-gates low-power-unit-gates-open low-power-unit-gates-drop
+
+low-power-source: $(LOW_POWER_SOURCE)/design.json
+
+# Copy 1.2's sources, apply the revision, and list the files that it adds after the clock gate
+$(LOW_POWER_SOURCE)/design.json: $(call by_content,low_power_source,$(LOW_POWER_PATCH) $(LOW_POWER_BASE)) \
+  | $(METAL_SOURCE)/design.json
+	rm -rf $(LOW_POWER_SOURCE)
+	mkdir -p $(LOW_POWER_BUILD)
+	cp -a $(METAL_SOURCE) $(LOW_POWER_SOURCE)
+	test -z "$$(grep '^+++ ' $(LOW_POWER_PATCH) | grep -v '^+++ b/rtl/')" \
+	  || (echo "low-power-source: FAIL: $(LOW_POWER_PATCH) must change rtl/ alone"; false)
+	patch -p1 -s -d $(LOW_POWER_SOURCE) < $(LOW_POWER_PATCH)
+	python3 -c 'import json, os, sys; path = sys.argv[1]; design = json.load(open(path)); \
+	  files = design["files"]; root = os.path.dirname(path); \
+	  added = sorted("rtl/" + f for f in os.listdir(root + "/rtl") if "rtl/" + f not in files); \
+	  at = files.index("rtl/ice_clock_gate.sv") + 1; design["files"] = files[:at] + added + files[at:]; \
+	  json.dump(design, open(path, "w"), indent=1); print("low-power-source: added", " ".join(added) or "no file")' $@
+	touch $@
+	@echo "low-power-source: $(LOW_POWER_SOURCE) holds release 4.0's sources"
+
+# Sources of the simulations below. The kit models one flavor of its cells, the RVT one, so the strong
+# gate's LVT name is given to a copy of its RVT model; every flavor of a cell has the same function.
+LOW_POWER_KIT := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+LOW_POWER_CELLS := $(LOW_POWER_BUILD)/cells/asap7sc7p5t_SEQ_LVT_TT_220101.v
+LOW_POWER_BENCH := $(METAL_SOURCE)/model/ice_model.sv $(METAL_SOURCE)/tb/ice_tb_pkg.sv $(FAST_TB)
+LOW_POWER_MODELS := $(wildcard models/*.sv)
+low_power_rtl = $$(python3 -c 'import json, sys; print(" ".join(sys.argv[2] + "/" + f for f in json.load(open(sys.argv[1]))["files"]))' \
+  $(1)/design.json $(1))
+
+$(LOW_POWER_CELLS): $(LOW_POWER_KIT)
+	mkdir -p $(@D)
+	( echo '`timescale 1ns/10ps'; echo '`celldefine'; \
+	  sed -n '/^module ICGx8DC_ASAP7_75t_R /,/^endmodule/p' $< | sed 's/_ASAP7_75t_R /_ASAP7_75t_L /'; \
+	  echo '`endcelldefine' ) > $@
+	grep -q '^module ICGx8DC_ASAP7_75t_L ' $@
+
+# Duty of each macro clock pin and candidate bank on the workload, 1.2's and the revision's
+LOW_POWER_DUTY := $(LOW_POWER_BUILD)/duty
+DUTY_FILES := tests/duty_monitor.sv tests/duty_bind.sv
+DUTY_ARGS := +test=workload +period_ns=1.01725
+DUTY_CHECK = grep -q '^BENCH PASS' $(1) && ! grep -q '^BENCH FAIL' $(1) && grep -q '^duty: PASS' $(1) \
+  && ! grep -q '^duty: FAIL' $(1)
+
+# Build the bench with the monitor: $(call duty_build,folder,sources folder,defines)
+duty_build = $(call low_power_build,silkworm_ice_tb,$(1),$(3) $(call low_power_rtl,$(2)) $(LOW_POWER_MODELS) \
+  $(LOW_POWER_KIT) $(LOW_POWER_CELLS) $(LOW_POWER_BENCH) $(DUTY_FILES))
+
+# Run it and judge the run: $(call duty_run,folder,plusargs,name)
+duty_run = echo "duty: running $(2) on $(1)"; \
+  $(call low_power_run,silkworm_ice_tb,$(1),$(2) +duty_report=$(LOW_POWER_DUTY)/$(3).txt,$(LOW_POWER_DUTY)/$(3).log); \
+  grep '^duty: \|^BENCH' $(LOW_POWER_DUTY)/$(3).log
+
+low-power-duty: $(FAST_TB) $(METAL_SOURCE)/design.json $(LOW_POWER_CELLS)
+	mkdir -p $(LOW_POWER_DUTY)
+	rm -f $(LOW_POWER_DUTY)/duty.txt
+	@echo "duty: building 1.2's RTL with the monitor into $(LOW_POWER_DUTY)/base"
+	@$(call duty_build,$(LOW_POWER_DUTY)/base,$(METAL_SOURCE),)
+	@$(call duty_run,$(LOW_POWER_DUTY)/base,$(DUTY_ARGS),duty)
+	@$(call DUTY_CHECK,$(LOW_POWER_DUTY)/duty.log) \
+	  || { echo "low-power-duty: FAIL: see $(LOW_POWER_DUTY)/duty.log"; rm -f $(LOW_POWER_DUTY)/duty.txt; false; }
+	@echo "low-power-duty: PASS, table in $(LOW_POWER_DUTY)/duty.txt"
+
+# A run of no test sends nothing, and must fail both on the bench's verdict and on its empty counts
+low-power-duty-bad: low-power-duty
+	@$(call duty_run,$(LOW_POWER_DUTY)/base,+test=none +period_ns=1.01725,bad); true
+	! ($(call DUTY_CHECK,$(LOW_POWER_DUTY)/bad.log))
+	grep -q '^BENCH FAIL' $(LOW_POWER_DUTY)/bad.log
+	grep -q '^duty: FAIL: no load or no clock pulse in u_res_store.u_ram_0 clk' $(LOW_POWER_DUTY)/bad.log
+	@echo "low-power-duty-bad: the run without traffic failed, as it must"
+
+# The revision must load every bank in the same cycles as 1.2, and clock each gated pin and bank
+# exactly in the cycles that it loads; only the SRS input registers stay ungated
+DUTY_COMPARE = awk 'function key() { k = $$1; for (i = 2; i <= NF - 6; i++) k = k " " $$i; return k } \
+  FNR == 1 { window[FILENAME] = $$2; next } FNR == 2 { next } \
+  FNR == NR { base[key()] = $$(NF - 3); next } \
+  { name = key(); rows++; \
+    if (base[name] != $$(NF - 3)) { print "duty: FAIL: " name " loads " $$(NF - 3) " times, 1.2 " base[name]; bad++ } \
+    if (name !~ /^u_srs_rx/ && $$(NF - 1) != $$(NF - 3)) { print "duty: FAIL: " name " is clocked " $$(NF - 1) " times for " $$(NF - 3) " loads"; bad++ } } \
+  END { if (window[ARGV[1]] != window[ARGV[2]]) { print "duty: FAIL: windows of " window[ARGV[1]] " and " window[ARGV[2]] " cycles"; bad++ } \
+    if (rows < 25) { print "duty: FAIL: only " rows " rows"; bad++ } exit bad > 0 }' $(1) $(2)
+
+low-power-duty-revision: $(LOW_POWER_SOURCE)/design.json $(FAST_TB) $(LOW_POWER_CELLS)
+	@test -f $(LOW_POWER_DUTY)/duty.txt || { echo "low-power-duty-revision: FAIL: run make low-power-duty first"; false; }
+	rm -f $(LOW_POWER_DUTY)/duty_revision.txt
+	@echo "duty: building the revision's RTL with the monitor into $(LOW_POWER_DUTY)/revision"
+	@$(call duty_build,$(LOW_POWER_DUTY)/revision,$(LOW_POWER_SOURCE),+define+LOW_POWER)
+	@$(call duty_run,$(LOW_POWER_DUTY)/revision,$(DUTY_ARGS),duty_revision)
+	@$(call DUTY_CHECK,$(LOW_POWER_DUTY)/duty_revision.log) \
+	  || { echo "low-power-duty-revision: FAIL: see $(LOW_POWER_DUTY)/duty_revision.log"; false; }
+	@$(call DUTY_COMPARE,$(LOW_POWER_DUTY)/duty.txt,$(LOW_POWER_DUTY)/duty_revision.txt)
+	@echo "low-power-duty-revision: PASS, every load as in 1.2 and every gate open exactly in its loads"
+
+# The locked top-level bench on the revision's RTL: every run of its list at 1.2's period
+LOW_POWER_BENCH_RUNS := $(LOW_POWER_BUILD)/bench
+LOW_POWER_TESTS := $(shell python3 -c 'import json, sys; print(" ".join(a.replace(" ", ",") for a in json.load(open(sys.argv[1]))["bench"]["plusargs"]))' \
+  $(METAL_DESIGN))
+LOW_POWER_PERIOD_NS := 1.01725
+LOW_POWER_JOBS ?= 4
+
+low-power-bench: $(LOW_POWER_SOURCE)/design.json $(FAST_TB) $(LOW_POWER_CELLS)
+	rm -rf $(LOW_POWER_BENCH_RUNS)
+	mkdir -p $(LOW_POWER_BENCH_RUNS)
+	@echo "low-power-bench: building the bench on the revision's RTL into $(LOW_POWER_BENCH_RUNS)/sim"
+	@$(call low_power_build,silkworm_ice_tb,$(LOW_POWER_BENCH_RUNS)/sim,$(call low_power_rtl,$(LOW_POWER_SOURCE)) \
+	  $(LOW_POWER_MODELS) $(LOW_POWER_KIT) $(LOW_POWER_CELLS) $(LOW_POWER_BENCH))
+	@echo "low-power-bench: running $(words $(LOW_POWER_TESTS)) tests at $(LOW_POWER_PERIOD_NS) ns, $(LOW_POWER_JOBS) at a time"
+	@echo $(LOW_POWER_TESTS) | tr ' ' '\n' | xargs -P $(LOW_POWER_JOBS) -I {} sh -c \
+	  'args=$$(echo {} | tr , " "); name=$$(echo {} | tr -c "a-z0-9\n" _); \
+	  $(call low_power_run,silkworm_ice_tb,$(LOW_POWER_BENCH_RUNS)/sim,$$args +period_ns=$(LOW_POWER_PERIOD_NS),$(LOW_POWER_BENCH_RUNS)/$$name.log); \
+	  echo "low-power-bench: $$args: $$(grep -m 1 -o "^BENCH [A-Z]*" $(LOW_POWER_BENCH_RUNS)/$$name.log || echo no verdict)"'
+	@failed=""; for test in $(LOW_POWER_TESTS); do \
+	  log=$(LOW_POWER_BENCH_RUNS)/$$(echo $$test | tr -c "a-z0-9\n" _).log; \
+	  grep -q '^BENCH PASS' $$log && ! grep -q '^BENCH FAIL' $$log && ! grep -q MISMATCH $$log || failed="$$failed $$test"; \
+	done; \
+	grep -h '^FIGURE' $(LOW_POWER_BENCH_RUNS)/_test_workload.log | sed 's/^/low-power-bench: workload /'; \
+	if [ -n "$$failed" ]; then echo "low-power-bench: FAIL:$$failed"; exit 1; fi
+	@echo "low-power-bench: PASS, every test on the revision's RTL"
+
+# Unit bench of the macro wrappers: each macro clock pin pulses in exactly the cycles with an access
+LOW_POWER_UNITS := $(LOW_POWER_BUILD)/units
+GATES_RTL = $(addprefix $(LOW_POWER_SOURCE)/rtl/,ice_clock_gate.sv ice_macro_clock_gate.sv)
+GATES_WRAPPERS = $(addprefix $(LOW_POWER_SOURCE)/rtl/,ice_res_ram.sv ice_cov_ram.sv)
+GATES_SOURCES = $(LOW_POWER_MODELS) $(LOW_POWER_KIT) $(LOW_POWER_CELLS) $(GATES_RTL)
+GATES_PINS := u_res.u_macro.clk u_cov.u_macro.rclk u_cov.u_macro.wclk
+
+# Planted faults of the wrappers' copies: every macro gate held open, and every one opened a cycle late
+GATES_OPEN := s/\.enable    (\(ce\|rd_en\|wr_en\) || !rst_n)/.enable    (1'b1)/
+GATES_LATE_RES := s/^  logic         data_clk;$$/  logic         data_clk;\n  logic         late_ce;\n  always_ff @(posedge clk) late_ce <= ce;/; \
+  s/\.enable    (ce || !rst_n)/.enable    (late_ce || !rst_n)/
+GATES_LATE_COV := s/^  logic write_clk;$$/  logic write_clk;\n  logic read_late;\n  logic write_late;\n  always_ff @(posedge clk) read_late <= rd_en;\n  always_ff @(posedge clk) write_late <= wr_en;/; \
+  s/\.enable    (rd_en || !rst_n)/.enable    (read_late || !rst_n)/; s/\.enable    (wr_en || !rst_n)/.enable    (write_late || !rst_n)/
+
+# Build and run the bench on wrappers: $(call gates_run,name,wrappers)
+gates_run = $(call low_power_build,macro_gates_tb,$(LOW_POWER_UNITS)/$(1),$(GATES_SOURCES) $(2) tests/macro_gates_tb.sv); \
+  $(call low_power_run,macro_gates_tb,$(LOW_POWER_UNITS)/$(1),+seed=1,$(LOW_POWER_UNITS)/$(1).log); \
+  grep '^macro gates: \|^BENCH' $(LOW_POWER_UNITS)/$(1).log
+
+# A faulted copy must give BENCH FAIL with every pin wrong in some cycle: $(call gates_fault,name)
+gates_fault = grep -q '^BENCH FAIL' $(LOW_POWER_UNITS)/$(1).log && ! grep -q '^BENCH PASS' $(LOW_POWER_UNITS)/$(1).log \
+  && for pin in $(GATES_PINS); do grep -q "^macro gates: $$pin: .*, [1-9][0-9]* wrong cycles" $(LOW_POWER_UNITS)/$(1).log \
+    || { echo "$(1): FAIL: $$pin was not caught"; exit 1; }; done
+
+low-power-unit-gates: $(LOW_POWER_SOURCE)/design.json $(LOW_POWER_CELLS)
+	mkdir -p $(LOW_POWER_UNITS)
+	@echo "unit-gates: the macro wrappers of the revision"
+	@$(call gates_run,gates,$(GATES_WRAPPERS))
+	@grep -q '^BENCH PASS' $(LOW_POWER_UNITS)/gates.log && ! grep -q '^BENCH FAIL' $(LOW_POWER_UNITS)/gates.log
+	@echo "low-power-unit-gates: PASS"
+
+low-power-unit-gates-open: $(LOW_POWER_SOURCE)/design.json $(LOW_POWER_CELLS)
+	mkdir -p $(LOW_POWER_UNITS)/open_rtl
+	for file in $(GATES_WRAPPERS); do sed -e "$(GATES_OPEN)" $$file > $(LOW_POWER_UNITS)/open_rtl/$$(basename $$file); \
+	  ! cmp -s $$file $(LOW_POWER_UNITS)/open_rtl/$$(basename $$file) || { echo "unit-gates-open: FAIL: $$file unchanged"; exit 1; }; done
+	@echo "unit-gates: the wrappers with every macro gate held open"
+	@$(call gates_run,open,$(addprefix $(LOW_POWER_UNITS)/open_rtl/,ice_res_ram.sv ice_cov_ram.sv)); true
+	@$(call gates_fault,open)
+	@echo "low-power-unit-gates-open: the gates held open gave BENCH FAIL on every pin, as they must"
+
+low-power-unit-gates-drop: $(LOW_POWER_SOURCE)/design.json $(LOW_POWER_CELLS)
+	mkdir -p $(LOW_POWER_UNITS)/late_rtl
+	sed -e '$(GATES_LATE_RES)' $(LOW_POWER_SOURCE)/rtl/ice_res_ram.sv > $(LOW_POWER_UNITS)/late_rtl/ice_res_ram.sv
+	sed -e '$(GATES_LATE_COV)' $(LOW_POWER_SOURCE)/rtl/ice_cov_ram.sv > $(LOW_POWER_UNITS)/late_rtl/ice_cov_ram.sv
+	test $$(grep -c '_late\|late_ce' $(LOW_POWER_UNITS)/late_rtl/ice_res_ram.sv) -ge 3
+	test $$(grep -c '_late' $(LOW_POWER_UNITS)/late_rtl/ice_cov_ram.sv) -ge 6
+	@echo "unit-gates: the wrappers with every macro gate opened one cycle late"
+	@$(call gates_run,late,$(addprefix $(LOW_POWER_UNITS)/late_rtl/,ice_res_ram.sv ice_cov_ram.sv)); true
+	@$(call gates_fault,late)
+	@echo "low-power-unit-gates-drop: the gates one cycle late gave BENCH FAIL on every pin, as they must"
