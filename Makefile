@@ -120,20 +120,23 @@ early: place
 	@echo "early: constraints and taps of $(PLACED_DEF), into $(SIGNOFF_BUILD)/early"
 	$(SIGNOFF_EARLY)
 
-# Checks of every landing, on release 1.2's sources, which the fast grade and the compact derivative lay out
+# Checks of every landing, on the low-power revision's sources and on release 1.2's, which the fast grade
+# and the compact derivative lay out
 # Every step runs even after a failure, so that one run reports them all. The steps on the
 # placed design are not tried when placement has failed. The steps run one at a time; the bench with
 # its coverage and mutants, which takes most of the time, gets every core of the machine
 # (CI_FUNCTION_THREADS), since its runs repeat at any thread count. The layout steps keep the pinned count.
-CI_STEPS := fast-function metal-unit-benches metal-xcheck fast-place fast-flow-check flow-check-bad \
-  fast-early fast-equivalence compact-place compact-flow-check compact-early compact-equivalence
-CI_PLACED_STEPS := fast-flow-check fast-early fast-equivalence compact-flow-check compact-early compact-equivalence
-CI_FUNCTION := fast-function
+CI_STEPS := low-power-function metal-unit-benches low-power-unit-gates metal-xcheck fast-place fast-flow-check \
+  flow-check-bad fast-early fast-equivalence compact-place compact-flow-check compact-early compact-equivalence \
+  low-power-place low-power-flow-check low-power-early low-power-equivalence
+CI_PLACED_STEPS := fast-flow-check fast-early fast-equivalence compact-flow-check compact-early compact-equivalence \
+  low-power-flow-check low-power-early low-power-equivalence
+CI_FUNCTION := low-power-function
 CI_FUNCTION_THREADS ?= $(shell nproc)
 ci:
 	@failed=""; begin=$$(date +%s); \
 	for step in $(CI_STEPS); do \
-	  place=$${step%%-*}-place; \
+	  case $$step in low-power-*) place=low-power-place;; *) place=$${step%%-*}-place;; esac; \
 	  case " $$failed : $(CI_PLACED_STEPS) " in \
 	    *" $$place "*:*" $$step "*) echo "ci: $$step not run, since $$place failed"; failed="$$failed $$step"; continue;; \
 	  esac; \
@@ -162,9 +165,9 @@ tools-check:
 	if [ -n "$$missing" ]; then echo "tools-check: FAIL:$$missing"; exit 1; fi; \
 	echo "tools-check: PASS"
 
-# Release 3.0: rebuild the chain of releases 1.0 to 1.2 with both digest checks and 1.2's hand-off
-# views, then the layouts of the fast grade and the compact derivative, each with its whole sign-off
-# run and its own checks
+# Release 4.0: rebuild the chain of releases 1.0 to 1.2 with both digest checks and 1.2's hand-off
+# views, then the layouts of the fast grade, the compact derivative and the low-power revision, each
+# with its whole sign-off run and its own checks
 signoff: metal-final metal-views $(HANDOFF_STAMPED)
 	@failed=""; \
 	$(MAKE) --no-print-directory handoff-check || failed="$$failed handoff-check-1.2"; \
@@ -177,8 +180,14 @@ signoff: metal-final metal-views $(HANDOFF_STAMPED)
 	for check in compact-classes compact-outline-bad congestion-map-bad; do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
+	$(MAKE) --no-print-directory low-power-signoff || failed="$$failed low-power-signoff"; \
+	for check in low-power-classes low-power-engine low-power-clock-gates-bad low-power-duty low-power-duty-bad \
+	  low-power-duty-revision low-power-unit-gates low-power-unit-gates-open low-power-unit-gates-drop; do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL:$$failed"; exit 1; fi; \
-	echo "signoff: releases 1.0 to 1.2 rebuilt and the own checks of the fast grade and the compact derivative passed;" \
+	echo "signoff: releases 1.0 to 1.2 rebuilt and the own checks of the fast grade, the compact derivative and the" \
+	  "low-power revision passed;" \
 	  "the sign-off verdicts are the last lines of their runs"
 
 # One whole sign-off run, of the configuration given
