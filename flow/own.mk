@@ -100,8 +100,10 @@ clock-report-bad: | $(RESULTS)/4_cts.odb
 	@echo "clock-report-bad: the report failed on both bad inputs, as it must"
 
 # Barred cells in the final netlist, beside those that a script places on purpose (specification, Cells by repair step)
+# A level whose RTL instantiates other clock gates names them in BARRED_GATES.
+BARRED_GATES ?= ICGx1_*
 BARRED_CELLS = python3 scripts/barred_cells.py $(1) --barred $(foreach pattern,$(FLOW_DONT_USE) DHL* DLL*,'$(pattern)') \
-  --placed 'SDFHx[123]_*=scan flops of the scan swap and spare flops' 'ICGx1_*=clock gates of the RTL'
+  --placed 'SDFHx[123]_*=scan flops of the scan swap and spare flops' $(foreach gate,$(BARRED_GATES),'$(gate)=clock gates of the RTL')
 .PHONY: barred-cells barred-cells-bad
 barred-cells:
 	@$(call BARRED_CELLS,$(FINAL)/6_final.v)
