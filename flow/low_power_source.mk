@@ -10,7 +10,8 @@ LOW_POWER_PATCH := eco/low_power.patch
 LOW_POWER_BASE := $(ECO_PATCH) $(METAL_PATCH) $(shell find rtl tb model models -type f 2>/dev/null | sort)
 
 .PHONY: low-power-source low-power-duty low-power-duty-bad low-power-duty-revision low-power-bench \
-  low-power-unit-gates low-power-unit-gates-open low-power-unit-gates-drop
+  low-power-unit-gates low-power-unit-gates-open low-power-unit-gates-drop low-power-unit-gates-reset \
+  low-power-duty-reset-bad
 
 low-power-source: $(LOW_POWER_SOURCE)/design.json
 
@@ -100,8 +101,32 @@ low-power-duty-revision: $(LOW_POWER_SOURCE)/design.json $(FAST_TB) $(LOW_POWER_
 	@$(call duty_run,$(LOW_POWER_DUTY)/revision,$(DUTY_ARGS),duty_revision)
 	@$(call DUTY_CHECK,$(LOW_POWER_DUTY)/duty_revision.log) \
 	  || { echo "low-power-duty-revision: FAIL: see $(LOW_POWER_DUTY)/duty_revision.log"; false; }
+	@grep -q '^duty: reset: [1-9][0-9]* cycles of the core reset, 54 gates checked open in each' \
+	  $(LOW_POWER_DUTY)/duty_revision.log || { echo "low-power-duty-revision: FAIL: the gates were not checked in reset"; false; }
 	@$(call DUTY_COMPARE,$(LOW_POWER_DUTY)/duty.txt,$(LOW_POWER_DUTY)/duty_revision.txt)
-	@echo "low-power-duty-revision: PASS, every load as in 1.2 and every gate open exactly in its loads"
+	@echo "low-power-duty-revision: PASS, every load as in 1.2, every gate open exactly in its loads and in every" \
+	  "cycle of the core reset"
+
+# Close the despreader's pair gates in reset, as one of the sign-off run's mutants does. The change is made
+# in the generate loop, so it closes all eight pair gates and not the third alone, and each must be named.
+DUTY_RESET_SOURCE := $(LOW_POWER_DUTY)/reset_bad_source
+DUTY_RESET_BAD := s/\.enable    ((sum_valid \&\& sum_pair == 3'(p)) || !rst_n)/.enable    (sum_valid \&\& sum_pair == 3'(p))/
+
+low-power-duty-reset-bad: $(LOW_POWER_SOURCE)/design.json $(FAST_TB) $(LOW_POWER_CELLS)
+	rm -rf $(DUTY_RESET_SOURCE) $(LOW_POWER_DUTY)/reset_bad.txt
+	mkdir -p $(LOW_POWER_DUTY)
+	cp -a $(LOW_POWER_SOURCE) $(DUTY_RESET_SOURCE)
+	sed -e "$(DUTY_RESET_BAD)" $(LOW_POWER_SOURCE)/rtl/ice_despread.sv > $(DUTY_RESET_SOURCE)/rtl/ice_despread.sv
+	test "$$(diff $(LOW_POWER_SOURCE)/rtl/ice_despread.sv $(DUTY_RESET_SOURCE)/rtl/ice_despread.sv | grep -c '^[<>]')" = 2 \
+	  || { echo "low-power-duty-reset-bad: FAIL: the pair gate's enable was not changed on exactly one line"; false; }
+	@echo "duty: building the revision's RTL with the pair gates closed in reset into $(LOW_POWER_DUTY)/reset_bad"
+	@$(call duty_build,$(LOW_POWER_DUTY)/reset_bad,$(DUTY_RESET_SOURCE),+define+LOW_POWER)
+	@$(call duty_run,$(LOW_POWER_DUTY)/reset_bad,$(DUTY_ARGS),reset_bad); true
+	! ($(call DUTY_CHECK,$(LOW_POWER_DUTY)/reset_bad.log))
+	grep -q '^duty: FAIL: u_despread.g_pair\[2\].u_clock_gate closed in reset' $(LOW_POWER_DUTY)/reset_bad.log
+	test $$(grep -c '^duty: FAIL: ' $(LOW_POWER_DUTY)/reset_bad.log) = 8
+	test $$(grep -c '^duty: FAIL: u_despread.g_pair\[[0-7]\].u_clock_gate closed in reset' $(LOW_POWER_DUTY)/reset_bad.log) = 8
+	@echo "low-power-duty-reset-bad: the pair gates closed in reset failed the monitor, as they must"
 
 # The locked top-level bench on the revision's RTL: every run of its list at 1.2's period
 LOW_POWER_BENCH_RUNS := $(LOW_POWER_BUILD)/bench
@@ -179,3 +204,24 @@ low-power-unit-gates-drop: $(LOW_POWER_SOURCE)/design.json $(LOW_POWER_CELLS)
 	@$(call gates_run,late,$(addprefix $(LOW_POWER_UNITS)/late_rtl/,ice_res_ram.sv ice_cov_ram.sv)); true
 	@$(call gates_fault,late)
 	@echo "low-power-unit-gates-drop: the gates one cycle late gave BENCH FAIL on every pin, as they must"
+
+# Close the register file's write gate in reset, as one of the sign-off run's mutants does. Only wclk
+# may then be wrong, and in every cycle of reset.
+GATES_RESET := s/\.enable    (wr_en || !rst_n)/.enable    (wr_en)/
+
+low-power-unit-gates-reset: $(LOW_POWER_SOURCE)/design.json $(LOW_POWER_CELLS)
+	mkdir -p $(LOW_POWER_UNITS)/reset_rtl
+	sed -e '$(GATES_RESET)' $(LOW_POWER_SOURCE)/rtl/ice_cov_ram.sv > $(LOW_POWER_UNITS)/reset_rtl/ice_cov_ram.sv
+	test "$$(diff $(LOW_POWER_SOURCE)/rtl/ice_cov_ram.sv $(LOW_POWER_UNITS)/reset_rtl/ice_cov_ram.sv | grep -c '^[<>]')" = 2 \
+	  || { echo "unit-gates-reset: FAIL: the write gate's enable was not changed on exactly one line"; exit 1; }
+	@echo "unit-gates: the wrappers with the register file's write gate closed in reset"
+	@$(call gates_run,reset,$(LOW_POWER_SOURCE)/rtl/ice_res_ram.sv $(LOW_POWER_UNITS)/reset_rtl/ice_cov_ram.sv); true
+	@grep -q '^BENCH FAIL' $(LOW_POWER_UNITS)/reset.log && ! grep -q '^BENCH PASS' $(LOW_POWER_UNITS)/reset.log \
+	  || { echo "unit-gates-reset: FAIL: the bench passed"; exit 1; }
+	@grep -q '^macro gates: u_cov.u_macro.wclk: .*, \([1-9][0-9]*\) of \1 reset cycles wrong$$' $(LOW_POWER_UNITS)/reset.log \
+	  || { echo "unit-gates-reset: FAIL: wclk was not wrong in every reset cycle"; exit 1; }
+	@for pin in u_res.u_macro.clk u_cov.u_macro.rclk; do \
+	  grep -q "^macro gates: $$pin: .*, 0 wrong cycles" $(LOW_POWER_UNITS)/reset.log \
+	    || { echo "unit-gates-reset: FAIL: $$pin is wrong too, so the copy changed more than the write gate"; exit 1; }; \
+	done
+	@echo "low-power-unit-gates-reset: the write gate closed in reset gave BENCH FAIL on wclk in every reset cycle, as it must"

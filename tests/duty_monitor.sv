@@ -83,6 +83,23 @@ module ice_duty_monitor (
                            64, 64, 64};
   int row_units [ROWS] = '{1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 8, 1, 1, 16, 1, 3, 4, 3, 2, 2, 2, 1, 1};
 
+  // Name the revision's gate of each row, by unit. The existing despreader gate and the SRS input
+  // registers have none.
+  string row_gate [ROWS] = '{
+    "u_res_store.u_ram_0.u_clock_gate", "u_res_store.u_ram_1.u_clock_gate", "u_res_store.u_ram_2.u_clock_gate",
+    "u_cov_store.u_ram_0.u_read_gate", "u_cov_store.u_ram_1.u_read_gate", "u_cov_store.u_ram_2.u_read_gate",
+    "u_cov_store.u_ram_0.u_write_gate", "u_cov_store.u_ram_1.u_write_gate", "u_cov_store.u_ram_2.u_write_gate",
+    "",
+    "u_despread.u_product_gate", "u_despread.u_sum_gate",
+    "u_despread.g_pair[%0d].u_clock_gate", "u_despread.u_final_gate",
+    "u_despread.u_word_gate", "u_wht_tx.g_entry[%0d].u_clock_gate", "u_res_store.u_write_gate",
+    "u_res_store.u_ram_%0d.u_data_gate", "u_est_rx.g_entry[%0d].u_clock_gate",
+    "u_est_rx.g_stage[%0d].u_clock_gate", "u_cov_store.g_write[%0d].u_clock_gate",
+    "u_cov_store.g_word[%0d].u_clock_gate", "u_factor.u_cholesky.g_write[%0d].u_clock_gate", "",
+    ""
+  };
+  localparam int GATES = 54;
+
   logic [UNITS-1:0] load;
   logic [UNITS-1:0] unit_clk;
   logic [7:0]       pair_load;
@@ -119,19 +136,29 @@ module ice_duty_monitor (
   longint  loads [UNITS];
   longint  pulses [UNITS];
 
+  // Count the cycles of the core reset and each unit's clock pulses in them, taken as the window is
+  logic    in_reset = 1'b0;
+  longint  reset_cycles = 0;
+  longint  reset_pulses [UNITS];
+
   initial begin
     for (int u = 0; u < UNITS; u++) begin
       loads[u] = 0;
       pulses[u] = 0;
+      reset_pulses[u] = 0;
     end
   end
 
   always @(negedge clk) begin
     in_window <= rst_n === 1'b1;
+    in_reset <= rst_n === 1'b0;
   end
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
+    if (in_reset) begin
+      reset_cycles <= reset_cycles + 1;
+    end
     if (in_window) begin
       if (first_cycle < 0) begin
         first_cycle <= cycle;
@@ -152,6 +179,9 @@ module ice_duty_monitor (
     always @(posedge unit_clk[u]) begin
       if (in_window) begin
         pulses[u] <= pulses[u] + 1;
+      end
+      if (in_reset) begin
+        reset_pulses[u] <= reset_pulses[u] + 1;
       end
     end
   end
@@ -180,6 +210,8 @@ module ice_duty_monitor (
     string failures [$];
     int file;
     int first = 0;
+    int gates;
+    string gate;
     bit empty;
     void'($value$plusargs("duty_report=%s", report_file));
     lines.push_back($sformatf("window: %0d cycles of clk, from cycle %0d (first cycle after the core reset) to cycle %0d (end of the run)",
@@ -193,6 +225,30 @@ module ice_duty_monitor (
     end
     if (first != UNITS) failures.push_back($sformatf("the rows take %0d units of %0d", first, UNITS));
     if (window == 0) failures.push_back("the window is empty");
+
+`ifdef LOW_POWER
+    // Check that every gate of the revision is open in every cycle of the core reset
+    first = 0;
+    gates = 0;
+    for (int r = 0; r < ROWS; r++) begin
+      for (int u = first; u < first + row_units[r] && row_gate[r] != ""; u++) begin
+        gate = row_units[r] > 1 ? $sformatf(row_gate[r], u - first) : row_gate[r];
+        gates++;
+        if (reset_pulses[u] < reset_cycles) begin
+          failures.push_back($sformatf("%s closed in reset, %0d clock pulses in %0d reset cycles", gate,
+                                       reset_pulses[u], reset_cycles));
+        end
+        else if (reset_pulses[u] > reset_cycles) begin
+          failures.push_back($sformatf("%s gave %0d clock pulses in %0d reset cycles", gate, reset_pulses[u],
+                                       reset_cycles));
+        end
+      end
+      first += row_units[r];
+    end
+    if (gates != GATES) failures.push_back($sformatf("%0d gates checked in reset, of %0d", gates, GATES));
+    if (reset_cycles == 0) failures.push_back("no cycle of the core reset was counted");
+    $display("duty: reset: %0d cycles of the core reset, %0d gates checked open in each", reset_cycles, gates);
+`endif
     file = $fopen(report_file, "w");
     if (file == 0) failures.push_back($sformatf("cannot write %s", report_file));
     foreach (lines[i]) begin

@@ -67,6 +67,8 @@ module macro_gates_tb;
 
   int errors = 0;
   int pin_errors [PINS] = '{0, 0, 0};
+  int reset_errors [PINS] = '{0, 0, 0};
+  int reset_cycles = 0;
   int data_errors = 0;
   int cycles = 0;
   int accesses [PINS] = '{0, 0, 0};
@@ -121,6 +123,7 @@ module macro_gates_tb;
     @(posedge clk);
     #0.25;
     cycles++;
+    reset_cycles += int'(!rst_n);
     accesses[0] += int'(access_ce);
     accesses[1] += int'(read);
     accesses[2] += int'(write);
@@ -129,6 +132,7 @@ module macro_gates_tb;
     for (int p = 0; p < PINS; p++) begin
       if (pulses[p] - pulses_before[p] != int'(expected[p])) begin
         pin_errors[p]++;
+        reset_errors[p] += int'(!rst_n);
         fail($sformatf("%s pulsed %0d times, expected %0d (access %0b, rst_n %0b, test_en %0b)", pin_name[p],
                        pulses[p] - pulses_before[p], expected[p], p == 0 ? access_ce : p == 1 ? read : write, rst_n,
                        test_en));
@@ -195,6 +199,7 @@ module macro_gates_tb;
 
   initial begin
     int seed = 1;
+    int start_errors;
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
     for (int w = 0; w < 256; w++) res_known[w] = 1'b0;
@@ -219,8 +224,10 @@ module macro_gates_tb;
     phase("after scan mode", 500, 20);
 
     // Reset in mid-traffic, then an access in the first cycle after it
+    start_errors = errors;
     rst_n = 1'b0;
     for (int i = 0; i < 5; i++) step(0, 0, 0, 0);
+    $display("macro gates: reset in mid-traffic: 5 cycles, %0d mismatches", errors - start_errors);
     rst_n = 1'b1;
     step(1, 0, 1, 1);
     phase("after reset", 2000, 10);
@@ -229,8 +236,8 @@ module macro_gates_tb;
     phase("idle", 1000, 0);
 
     for (int p = 0; p < PINS; p++) begin
-      $display("macro gates: %s: %0d accesses, %0d pulses, %0d wrong cycles", pin_name[p], accesses[p], pulses[p],
-               pin_errors[p]);
+      $display("macro gates: %s: %0d accesses, %0d pulses, %0d wrong cycles, %0d of %0d reset cycles wrong",
+               pin_name[p], accesses[p], pulses[p], pin_errors[p], reset_errors[p], reset_cycles);
     end
     $display("macro gates: %0d cycles, %0d data checks, %0d data mismatches", cycles, data_checks, data_errors);
     if (data_checks < 1000) fail($sformatf("only %0d data checks", data_checks));
