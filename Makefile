@@ -122,24 +122,21 @@ early: place
 
 # Checks of every landing, on the low-power revision's sources and on release 1.2's, which the fast grade
 # and the compact derivative lay out
-# Every step runs even after a failure, so that one run reports them all. The steps on the
-# placed design are not tried when placement has failed. The steps run one at a time; the bench with
-# its coverage and mutants, which takes most of the time, gets every core of the machine
-# (CI_FUNCTION_THREADS), since its runs repeat at any thread count. The layout steps keep the pinned count.
-CI_STEPS := low-power-function metal-unit-benches low-power-unit-gates metal-xcheck fast-place fast-flow-check \
-  flow-check-bad fast-early fast-equivalence compact-place compact-flow-check compact-early compact-equivalence \
-  low-power-place low-power-flow-check low-power-early low-power-equivalence
-CI_PLACED_STEPS := fast-flow-check fast-early fast-equivalence compact-flow-check compact-early compact-equivalence \
-  low-power-flow-check low-power-early low-power-equivalence
+# The steps on the sources run one at a time, the bench with its coverage and mutants, which takes most
+# of the time, on every core of the machine (CI_FUNCTION_THREADS), since its runs repeat at any thread
+# count. The three levels' layout steps then run side by side, one lane a level with a pinned share of the
+# cores each; a lane's steps on the placed design are not tried when its placement has failed. Every step
+# runs even after a failure, so that one run reports them all.
+CI_SOURCE_STEPS := low-power-function metal-unit-benches low-power-unit-gates metal-xcheck flow-check-bad
+CI_LANES := fast compact low-power
+CI_LANE_STEPS := place flow-check early equivalence
 CI_FUNCTION := low-power-function
 CI_FUNCTION_THREADS ?= $(shell nproc)
+CI_LANE_THREADS ?= 5
+CI_LOGS := build/ci
 ci:
-	@failed=""; begin=$$(date +%s); \
-	for step in $(CI_STEPS); do \
-	  case $$step in low-power-*) place=low-power-place;; *) place=$${step%%-*}-place;; esac; \
-	  case " $$failed : $(CI_PLACED_STEPS) " in \
-	    *" $$place "*:*" $$step "*) echo "ci: $$step not run, since $$place failed"; failed="$$failed $$step"; continue;; \
-	  esac; \
+	@failed=""; begin=$$(date +%s); rm -rf $(CI_LOGS); mkdir -p $(CI_LOGS); \
+	for step in $(CI_SOURCE_STEPS); do \
 	  threads=; [ $$step = $(CI_FUNCTION) ] && threads="TOOL_THREADS=$(CI_FUNCTION_THREADS)"; \
 	  echo "ci: $$step started at $$(date +%T)$${threads:+ with $$threads}"; start=$$(date +%s); \
 	  if $(MAKE) --no-print-directory $$step $$threads; then \
@@ -148,8 +145,24 @@ ci:
 	    echo "ci: $$step FAILED after $$(( $$(date +%s) - start )) s"; failed="$$failed $$step"; \
 	  fi; \
 	done; \
+	echo "ci: the layout lanes $(CI_LANES) started at $$(date +%T), TOOL_THREADS=$(CI_LANE_THREADS) each"; \
+	for lane in $(CI_LANES); do \
+	  ( for step in $(CI_LANE_STEPS); do \
+	      if grep -q "^$$lane-place$$" $(CI_LOGS)/$$lane.failed 2>/dev/null; then \
+	        echo "ci: $$lane-$$step not run, since $$lane-place failed"; echo $$lane-$$step >> $(CI_LOGS)/$$lane.failed; continue; \
+	      fi; \
+	      start=$$(date +%s); \
+	      if $(MAKE) --no-print-directory $$lane-$$step TOOL_THREADS=$(CI_LANE_THREADS) > $(CI_LOGS)/$$lane-$$step.log 2>&1; then \
+	        echo "ci: $$lane-$$step passed in $$(( $$(date +%s) - start )) s"; \
+	      else \
+	        tail -20 $(CI_LOGS)/$$lane-$$step.log; echo "ci: $$lane-$$step FAILED after $$(( $$(date +%s) - start )) s"; \
+	        echo $$lane-$$step >> $(CI_LOGS)/$$lane.failed; \
+	      fi; \
+	    done ) & \
+	done; wait; \
+	failed="$$failed $$(cat $(CI_LOGS)/*.failed 2>/dev/null | tr '\n' ' ')"; failed=$$(echo $$failed); \
 	echo "ci: $$(( $$(date +%s) - begin )) s in all"; \
-	if [ -n "$$failed" ]; then echo "ci: FAIL:$$failed"; exit 1; fi; \
+	if [ -n "$$failed" ]; then echo "ci: FAIL: $$failed"; exit 1; fi; \
 	echo "ci: PASS"
 
 tools-check:
@@ -182,7 +195,8 @@ signoff: metal-final metal-views $(HANDOFF_STAMPED)
 	done; \
 	$(MAKE) --no-print-directory low-power-signoff || failed="$$failed low-power-signoff"; \
 	for check in low-power-classes low-power-engine low-power-clock-gates-bad low-power-duty low-power-duty-bad \
-	  low-power-duty-revision low-power-unit-gates low-power-unit-gates-open low-power-unit-gates-drop; do \
+	  low-power-duty-revision low-power-duty-reset-bad low-power-unit-gates low-power-unit-gates-open \
+	  low-power-unit-gates-drop low-power-unit-gates-reset; do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL:$$failed"; exit 1; fi; \
