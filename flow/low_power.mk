@@ -41,7 +41,8 @@ LOW_POWER_OWN = $(LOW_POWER_FLOW) FINAL=$(LOW_POWER_RESULTS) FINAL_VIEWS=$(LOW_P
   INTEGRATION_BUILD=$(LOW_POWER_BUILD)/integration HANDOFF_SOURCE=$(LOW_POWER_VIEWS) HANDOFF_BUILD=$(LOW_POWER_BUILD)/handoff \
   HANDOFF_DIR=handoff/low_power HANDOFF_RELEASE=4.0 SIGNOFF_CONFIG=$(LOW_POWER_CONFIG) SIGNOFF_NAME=$(LOW_POWER_SIGNOFF_NAME) \
   INTEGRATION_DIE='$(COMPACT_TOP_DIE)' INTEGRATION_PLACES='$(COMPACT_TOP_PLACES)' \
-  INTEGRATION_PICTURE=doc/integration_top_low_power.png INTEGRATION_TABLES=doc/generated/integration_top_low_power.rst \
+  INTEGRATION_PICTURE=$(LOW_POWER_BUILD)/integration_top.png \
+  INTEGRATION_TABLES=$(LOW_POWER_BUILD)/integration_top.rst \
   CELL_SHARES_UTILIZATION=59.4 BARRED_GATES='ICGx1_* ICGx8DC_*'
 
 LOW_POWER_CHECKS := clock-report scan-sim xcheck cell-shares stage-slack latency-sim register-fanout views-check worst-paths \
