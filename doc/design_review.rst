@@ -635,3 +635,112 @@ Runs are the records in ``runs/``.
      - The derivative's grid script sets the M9 straps' offset from the
        column, so a VDD strap runs over its middle wherever the bands put it.
      - sign-off IR check of run 015
+
+Review of release 3.0
+---------------------
+
+Release 3.0 was read again from its placement picture, worst paths, classes
+and run record (run 015); no flow was run for this reading. It gave N1 and N2,
+which the low-power revision takes up.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 30 21
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - N1
+     - The covariance engine (6.7% of the cells) was placed in three
+       clusters: in the lane channel, below the first residual macro at the
+       west, and beside the column's south end. The western cluster writes
+       the column from about 100 um away, and its wires cross the corridor
+       that overflowed.
+     - medium
+     - The low-power revision keeps the engine's cells between the residual
+       row and the column, and reports the engine's wire length beside
+       3.0's.
+     - the revision's placement picture and the engine's wire length
+       (Low-power revision in the specification)
+   * - N2
+     - CI was not rehearsed after the derivative's four steps were added
+       (its early check alone took 284 s), so CI's time is unknown and above
+       the 1,486 s of run 013 (H2).
+     - low
+     - A rehearsal with the revision's steps is recorded with release 4.0.
+     - the CI rehearsal recorded with release 4.0
+
+Review of the low-power revision
+--------------------------------
+
+The plan of release 4.0 was reviewed in one reading of the plan, the released
+RTL and clock scripts of 3.0, run 015, the macros' and the kit's Liberty, and
+the sign-off command's documentation, hunting faults in normal operation, at
+resets and mode changes, and against the budgets. It gave P1 to P5, and the
+plan, the revision's RTL patch and its layout scripts carry the fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 30 21
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - The plan put the existing wrapper's ``ICGx1`` between each macro's
+       clock buffer and its clock pin. Into the pin's 25 fF it takes about
+       186 ps and gives about 370 ps of slew at SS (228 ps at TT), over the
+       macros' 0.227 ns input slew and the clock-pin slew bar. Fed where
+       3.0's buffer is fed, the pins arrive about 155 ps later at SS (415 to
+       440 ps, over the 350 ps insertion limit) and about 64 ps later at FF,
+       which turns the macro hold class from +21.8 ps to about -40 ps.
+       Gates are barred from repair, so no repair mends it. A register
+       file's ``rclk`` and ``wclk`` also share one buffer, not one each.
+     - serious
+     - The macro wrappers instantiate a strong gate (``ICGx8DC``) through a
+       wrapper of their own, in the place of the macro's buffer and fed one
+       level higher. Slew at every macro clock pin at TT and SS, arrival,
+       hold at the macro inputs at FF, insertion and skew are read at the
+       clock tree stage.
+     - the clock-gate report at the clock tree stage; sign-off's slew,
+       slack and clock checks; the insertion and skew report
+   * - P2
+     - The nine strong gates add about 7 um2, about the whole margin of
+       3.0's placeable density (0.719 against 0.72). Only the gated banks'
+       dropped enable muxes give area back.
+     - medium
+     - Both changes go into one netlist, and the density is read before
+       placement. Above 0.72 the floorplan is judged again with a trial
+       global route; the limit is not raised.
+     - the revision's floorplan check, in CI and in ``make signoff``
+   * - P3
+     - CI runs one bench, coverage and mutant step on 1.2's sources. A
+       revision with its own RTL needs that step on its own sources and its
+       own placement, flow, early and equivalence steps, which takes CI from
+       about 2,000 to about 3,000 s.
+     - medium
+     - CI's bench step runs on the revision's sources in place of 1.2's,
+       whose inputs the digest checks hold byte-identical, and the revision
+       adds its own layout steps. One CI rehearsal is recorded (H2).
+     - the CI rehearsal's time; the time of ``make signoff``
+   * - P4
+     - The plan listed the mutants that hold a gate open as survivors. The
+       sign-off mutant analysis replaces a mutant that no output can see by
+       a proof, so such a row would match nothing.
+     - low
+     - No such row. The wrapper unit bench and the per-macro power cover the
+       gating.
+     - the wrapper unit bench; sign-off's per-instance power
+   * - P5
+     - The plan's estimate used a loose duty. The workload of about 128,000
+       cycles gives the residual macros about 544 accesses and each
+       register-file clock pin at most about 17% of the cycles, so the
+       saving is about 21 mW, to about 30 mW.
+     - low
+     - The bar is 33.0 mW, with the estimate stated as one until the duty of
+       each clock pin is measured.
+     - sign-off's power goal; the measured duty in the specification

@@ -567,3 +567,57 @@ functional constraints) with these views into ``build/compact/flow/views``.
 
 The derivative carries a spare array of the fast grade's mix, with more nand
 and inverter spares near the register bridge and the register file.
+
+Low-power revision 4.0
+----------------------
+
+Release 4.0 is the compact derivative with gated macro clocks and gated
+register banks, for a top whose four instances must draw less power. It has
+the function of 1.2 at 983.04 MHz, its ``ID`` reads 0x1CE0_0102, and its
+abstract is 3.0's: the outline, every pin shape and every supply pin are the
+same, and its LEF differs from ``handoff/compact/silkworm_ice.lef`` only in
+its first line. Sign-off's frozen check holds its ports, pins and outline to
+3.0's routed layout. It drops into 3.0's slot, and the trial top of four
+instances (``make low-power-integration``) is the same as 3.0's, channels,
+origins and picture alike. The macro name is still ``silkworm_ice``, so load
+the views of one release only.
+
+The supply current is the workload's power at the sign-off's typical
+corner (0.7 V), which is the same on VDD and VSS:
+
+=========================  ======================  ======================
+figure                     one instance            four instances
+=========================  ======================  ======================
+power on the workload      23.11 mW (3.0: 50.97)   92.4 mW (3.0: 203.9)
+current per rail           33.0 mA (3.0: 72.8)     132.0 mA (3.0: 291.3)
+=========================  ======================  ======================
+
+These differ from 3.0 as well:
+
+=====================  ================================  ================================
+item                   3.0                               4.0
+=====================  ================================  ================================
+insertion delay, SS    256.8 to 309.4 ps                 280.1 to 318.9 ps
+insertion delay, FF    156.1 to 188.0 ps                 172.5 to 194.6 ps
+minimum period, SS     997.09 ps                         1013.60 ps
+minimum period, FF     573.04 ps                         576.70 ps
+IR drop at the pins    1.11% on VDD, 1.10% on VSS        0.57% on VDD, 0.48% on VSS
+=====================  ================================  ================================
+
+The 4.0 figures come from run 016 and rest on the macros' Liberty power and
+typical-only timing view, so they are estimates. The block's drop is well
+inside its 1.5% share, so your grid may drop 2.43% on VDD and 2.52% on VSS
+(3% less the block's figure), or keep to 1.5% to leave the block its full
+share. The
+timing models of 4.0 are written under the constraints of 1.x and their arcs
+differ from those of 3.0: the minimum period at SS lies 3.65 ps under the
+period, against 20.16 ps in 3.0, so time the top against the views of 4.0.
+The clock gates inside the block need nothing from the top: they are open in
+scan mode (``scan_mode`` = 1) and while ``rst_n`` is asserted.
+
+The views of 4.0 are committed in ``handoff/low_power/``, with the same four
+files as ``handoff/`` (*Hand-off views*), and the revision's sign-off compares
+each of them with the view that it rebuilds. ``make low-power-views`` writes
+the build products (GDS, routed netlist, SPEF at both corners and the
+functional constraints) with these views into ``build/low_power/flow/views``.
+The revision carries a spare array of the fast grade's mix, 680 cells.

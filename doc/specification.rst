@@ -8,7 +8,8 @@ hard macro clocked at 983.04 MHz (8 x 122.88 Msps, period 1017.25 ps), with
 three ``fakeram_256x128`` and three ``fakeregfile_128x64`` macros. A 64T64R
 radio unit's baseband ASIC carries four instances, one per carrier.
 Release 2.0 is a speed grade of the same function at 1105.92 MHz (Speed
-grade).
+grade), release 3.0 a compact derivative in a smaller outline (Compact
+derivative), and release 4.0 its low-power revision (Low-power revision).
 
 The ports, the stream framing, the register map and the register handshake are
 given in the interface document (*Silkworm-ICE interface*). The division into
@@ -405,6 +406,10 @@ release  change
          the function and ``ID`` are unchanged
 3.0      the function of 1.2 in a new layout at 983.04 MHz in an outline of
          186.732 x 133.380 um, 12.5% smaller than 1.x (compact derivative)
+4.0      the function of 1.2 with every macro clock pin and 45 register banks
+         clock-gated, in a new layout with 3.0's outline and abstract; the
+         function, ``ID`` and every cycle figure are unchanged (low-power
+         revision)
 =======  ====================================================================
 
 In 1.0 only the core reset cleared the event counters. A host that monitors
@@ -1134,24 +1139,24 @@ whenever its gate is open, 85.1% of the cycles) and draw about 1.1 uW a flop.
 Banks already behind the gates of the lanes, the sequence generator or the
 factor engine draw about 0.2 uW a flop and are not listed.
 
-=======================================  =====  ===========  ==========  ==========
-bank                                     flops  power (mW)   load duty   gate
-=======================================  =====  ===========  ==========  ==========
-despreader accumulators, per port pair   1,088  1.20         5.32% each  8
-output FIFO entries                      1,088  1.225        0.10% each  16
-residual write buffer (store)            384    0.417        0.22%       1
-despreader residual word                 384    0.360        1.77%       1
-residual read registers                  384    0.420        0.22% each  3
-estimate FIFO entries                    256    0.288        0.41% each  4
-estimate channel stages                  192    0.219        1.64% each  3
-despreader sums and bases                252    0.28         42.55%      1
-despreader products                      224    0.25         42.55%      1
-covariance store read words              128    0.168        28.98% each 2
-covariance store write data              128    0.179        17.16% each 2
-factor engine write data                 128    0.155        2.09% each  2
-despreader group sums                    136    0.15         1.77%       1
-SRS input and beat registers             128    0.233        85.10%      none
-=======================================  =====  ===========  ==========  ==========
+=======================================  =====  ===========  ============  ====
+bank                                     flops  power (mW)   load duty     gate
+=======================================  =====  ===========  ============  ====
+despreader accumulators, per port pair   1,088  1.20         5.32% each    8
+output FIFO entries                      1,088  1.225        0.10% each    16
+residual write buffer (store)            384    0.417        0.22%         1
+despreader residual word                 384    0.360        1.77%         1
+residual read registers                  384    0.420        0.22% each    3
+estimate FIFO entries                    256    0.288        0.41% each    4
+estimate channel stages                  192    0.219        1.64% each    3
+despreader sums and bases                252    0.28         42.55%        1
+despreader products                      224    0.25         42.55%        1
+covariance store read words              128    0.168        28.98% each   2
+covariance store write data              128    0.179        17.16% each   2
+factor engine write data                 128    0.155        2.09% each    2
+despreader group sums                    136    0.15         1.77%         1
+SRS input and beat registers             128    0.233        85.10%        none
+=======================================  =====  ===========  ============  ====
 
 The despreader's 1,700 flops were measured as one group of 1.873 mW, so its
 rows share that figure by flop count. The SRS input registers load with
@@ -1170,3 +1175,76 @@ of the revision is therefore about 24 mW on the workload (macros 12.3,
 registers 4.8, clock tree 2.9, combinational 3.5), against the goal of at most
 33.0 mW. It is an estimate, from run 015's per-instance power and the measured
 duty, until the revision's own sign-off measures it.
+
+Clock gates of the revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The revision's RTL is 1.2's with the patch ``eco/low_power.patch``, which
+``make low-power-source`` applies to a copy of 1.2's sources. It adds two
+kinds of gate, both with the test enable from ``scan_mode`` and both held
+open while the core reset is asserted, as the existing gates are.
+
+Each macro clock pin gets a strong gate (``ICGx8DC``, LVT) through the wrapper
+``ice_macro_clock_gate``, inside the macro's wrapper. A residual macro's
+``clk`` opens with its chip enable, and a register file's ``rclk`` and
+``wclk`` with its read and write enables, separately. The macros' own enables
+stay connected. The gate that the other banks use (``ICGx1``) would take
+about 186 ps into a clock pin's 25 fF and give about 370 ps of slew at SS,
+which the macros' input slew and the clock-pin slew bar do not allow
+(*Design review*, P1).
+
+Each bank of the table above gets an ``ice_clock_gate`` of its own, opened by
+its load condition, 45 gates for 4,829 flops: one for each port pair's
+accumulators, each entry of the output FIFO and of the estimate FIFO, each
+stage of the estimate channel, each residual read register and each channel
+of the store's write data and read words and of the factor engine's write
+data, and one each for the despreader's products, sums, group sums and
+residual word and for the residual write buffer. The estimate channel's
+stages and the write data of both stores loaded in every cycle in 1.2. They
+now load only with a valid beat or a write, and no reader takes them between
+loads. No pipeline stage, retiming or cycle changes. The SRS input and beat
+registers load with nearly every beat and stay as they are.
+
+A gate that never closes is invisible at the ports. The sign-off mutant
+analysis replaces such a mutant by a proof, and a unit bench of the two macro
+wrappers (``make low-power-unit-gates``) checks that each macro clock pin
+pulses in exactly the cycles with an access, and in every cycle in scan mode
+and in reset. It fails on a gate held open and on one opened a cycle late
+(``make low-power-unit-gates-open``, ``-drop``). ``make low-power-duty-revision``
+runs the workload on the revision and shows every bank loading in the same
+cycles as in 1.2, and every gate open in exactly its load cycles.
+
+Layout of the revision
+~~~~~~~~~~~~~~~~~~~~~~
+
+The revision starts from 3.0's floorplan, grid and settings
+(``flow/low_power/config.mk`` reads 3.0's and then its own), and every pin
+takes its shape from 3.0's committed abstract, so its LEF differs from 3.0's
+only in the first line. Sign-off's frozen check holds its ports, pins and
+outline to 3.0's routed layout.
+
+The gated banks drop the enable muxes of their flops, so the revision's
+netlist is 6.6% smaller than 1.2's (8,915.4 against 9,549.8 um2). Its
+placeable density after 15% growth is 0.676 against the limit of 0.72, read
+before placement (*Design review*, P2). In 3.0's fixed outline the netlist
+fills 59.35% of the core at the floorplan, which is the revision's own
+outline target (59.4%) for the floorplan and cell-shares checks, since its
+outline is 3.0's and cannot change.
+
+The covariance engine's nets weigh twice as much as others in placement, so
+that the engine places as one cluster between the first residual macro and
+the column (*Design review*, N1). Its cells are found by query: those named
+in the engine and the unnamed cells whose loads are all engine cells. A fence
+would hold it closer but took the region's area from every other cell.
+
+The nine macro gates are kept off the clock tree while it is built. Each
+macro's gates are then placed where 3.0's macro buffer stood and driven by a
+copy of a tree buffer above the macro's nearest leaf, fed from that buffer's
+input, so that they load none of the tree's nets. The buffer is the one, up
+to four levels above the leaf, whose arrival at SS with the gate's delay
+(about 44 ps) brings the macro's pins closest to 20 ps ahead of the
+registers' mean. The plan fed the gates one level above 3.0's buffer, but the
+strong gate is about as fast as that buffer, and the pins then came 46 to
+88 ps ahead of the mean, with 95 ps of skew (run 016). The bank gates stay on
+the tree, which is built below each of them. No repair resizes or clones a
+gate.

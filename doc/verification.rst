@@ -327,6 +327,44 @@ read (``make congestion-map-bad``). ``make compact-classes`` reports the
 worst setup slack by class for 1.2's routed layout and the derivative's
 placement and routed layout.
 
+Low-power revision
+------------------
+
+The low-power revision is 1.2's RTL with its own patch, run with the same
+bench at 1017.25 ps through ``design_low_power.json``. Its sign-off run
+repeats the bench, coverage, mutants and gate simulation on the revision's
+sources and netlists, and CI's bench, coverage and mutant step runs on these
+sources in place of 1.2's, whose inputs the digest checks hold as released.
+A gate that never closes, or that closes only where nothing reads, is
+invisible at the ports, so the gating has checks of its own:
+
+==================================  ==================================================
+run                                 covers
+==================================  ==================================================
+``make low-power-duty``             the workload's duty of each macro clock pin and
+                                    register bank on 1.2's RTL, by a monitor bound into
+                                    the design; fails on a run without traffic
+                                    (``-bad``)
+``make low-power-duty-revision``    the same workload on the revision: every bank loads
+                                    in the same cycles as in 1.2, and every gate is open
+                                    in exactly its load cycles and in every cycle of the
+                                    core reset; fails on pair gates closed in reset
+                                    (``make low-power-duty-reset-bad``)
+``make low-power-unit-gates``       each macro clock pin pulses in exactly the cycles
+                                    with an access, and in every cycle in scan mode and
+                                    in reset, with the read data checked; fails on a
+                                    gate held open (``-open``), a gate opened a cycle
+                                    late (``-drop``) and a write gate closed in reset
+                                    (``-reset``)
+``make low-power-bench``            every run of the bench's list on the revision's RTL
+                                    with the project's own simulator build
+``make low-power-clock-gates``      slew, arrival and hold at the macro clock pins, and
+                                    insertion and skew, at the clock tree
+==================================  ==================================================
+
+The power goal itself, with the sign-off's per-instance power split by unit
+(``make low-power-power-units``), shows each macro's saving.
+
 Known weaknesses
 ----------------
 
@@ -388,3 +426,16 @@ Known weaknesses
 - The RTL's own assertions are disabled until the synchronized reset is
   known and high; from a random two-state start they can still fire in the
   first three cycles, before the reset reaches them.
+- Sign-off's mutant draw on the low-power revision leaves two survivors
+  (run 016), 28 of 30 caught and 20 of 20 control mutants: the despreader's accumulator gate of port
+  pair 2 and the write gate of register file 1, each closed in reset. Neither
+  can be seen at the ports: the accumulators are datapath registers that every
+  group writes before it reads them, and a register file is never written in
+  reset. The duty monitor and the wrapper unit bench fail on each of them,
+  but sign-off's mutant count takes only the top-level bench. The inverted
+  write clock of 1.x's draw is not drawn on the revision, whose macro clocks
+  come from the gates.
+- The duty monitor's flop counts per bank are typed in, not read from the
+  design, and its failing case without traffic trips the bench's verdict and
+  the empty counts at once.
+
