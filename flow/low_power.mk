@@ -22,7 +22,7 @@ LOW_POWER_FLOW := DESIGN_SOURCE=$(LOW_POWER_DESIGN) FLOW_BUILD=$(LOW_POWER_BUILD
 # The flow's steps on the revision, as low-power-synth, low-power-place and so on
 LOW_POWER_STEPS := synth floorplan place cts grt route final views flow-check early equivalence
 .PHONY: $(addprefix low-power-,$(LOW_POWER_STEPS))
-$(addprefix low-power-,$(LOW_POWER_STEPS)): low-power-source
+$(addprefix low-power-,$(LOW_POWER_STEPS)): low-power-source fast-source
 	@echo "$@: make $(@:low-power-%=%) on the low-power revision, FLOW_BUILD=$(LOW_POWER_BUILD)/flow"
 	@$(MAKE) --no-print-directory $(@:low-power-%=%) $(LOW_POWER_FLOW)
 
@@ -48,23 +48,23 @@ LOW_POWER_OWN = $(LOW_POWER_FLOW) FINAL=$(LOW_POWER_RESULTS) FINAL_VIEWS=$(LOW_P
 LOW_POWER_CHECKS := clock-report scan-sim xcheck cell-shares stage-slack latency-sim register-fanout views-check worst-paths \
   integration-clock integration pictures congestion-map handoff-views handoff-check barred-cells power-units
 .PHONY: $(addprefix low-power-,$(LOW_POWER_CHECKS)) low-power-function low-power-whole low-power-signoff
-$(addprefix low-power-,$(LOW_POWER_CHECKS)): low-power-source $(LOW_POWER_CELLS)
+$(addprefix low-power-,$(LOW_POWER_CHECKS)): low-power-source fast-source $(LOW_POWER_CELLS)
 	@echo "$@: make $(@:low-power-%=%) on the low-power revision"
 	@$(MAKE) --no-print-directory $(@:low-power-%=%) $(LOW_POWER_OWN)
 
 # The bench on the revision's sources, with coverage and mutants
-low-power-function: low-power-source
+low-power-function: low-power-source fast-source
 	@$(MAKE) --no-print-directory function $(LOW_POWER_OWN)
 
 # The whole sign-off run on the revision
-low-power-whole: low-power-source
+low-power-whole: low-power-source fast-source
 	@$(MAKE) --no-print-directory low-power-final low-power-views
 	@$(MAKE) --no-print-directory $(addprefix $(LOW_POWER_BUILD)/handoff/,$(HANDOFF_FILES)) $(LOW_POWER_OWN)
 	@echo "low-power-whole: the whole sign-off run, into $(LOW_POWER_BUILD)/signoff/$(LOW_POWER_SIGNOFF_NAME)"
 	$(MAKE) --no-print-directory signoff-whole $(LOW_POWER_OWN)
 
 # The revision's layout, its whole sign-off run and every own check, each run even after a failure
-low-power-signoff: low-power-source
+low-power-signoff: low-power-source fast-source
 	@failed=""; \
 	$(MAKE) --no-print-directory low-power-whole || failed="$$failed sign-off"; \
 	for check in $(filter-out handoff-views,$(LOW_POWER_CHECKS)) clock-gates flow-check; do \
