@@ -419,7 +419,12 @@ and is listed again. Runs are the records in ``runs/``.
        quiet machine, each passing: every step on 8 threads 1,559 s, the
        bench beside the other steps 1,729 s (taken back), and the bench on
        every core 1,486 s, of which the bench, coverage and mutants took
-       946 s. The sign-off command's simulator builds bound it.
+       946 s. The sign-off command's simulator builds bound it. Closed in
+       run 016: with the layout steps of the three levels side by side
+       after the steps on the sources, a rehearsal of commit 7e11ac0 in a
+       fresh clone with an empty ``HOME`` and no other run passed in
+       1,110 s, of which the bench, coverage and mutants on the revision's
+       sources took 737 s.
 
 Review of the speed grade
 -------------------------
@@ -662,15 +667,16 @@ which the low-power revision takes up.
      - The low-power revision keeps the engine's cells between the residual
        row and the column, and reports the engine's wire length beside
        3.0's.
-     - the revision's placement picture and the engine's wire length
-       (Low-power revision in the specification)
+     - run 016: the placement picture and ``make low-power-engine`` (one
+       cluster, no cell west of the row, half-perimeter 27,064 um against
+       41,424 um)
    * - N2
      - CI was not rehearsed after the derivative's four steps were added
        (its early check alone took 284 s), so CI's time is unknown and above
        the 1,486 s of run 013 (H2).
      - low
      - A rehearsal with the revision's steps is recorded with release 4.0.
-     - the CI rehearsal recorded with release 4.0
+     - run 016: the CI rehearsal, 1,110 s
 
 Review of the low-power revision
 --------------------------------
@@ -702,12 +708,16 @@ plan, the revision's RTL patch and its layout scripts carry the fixes.
        file's ``rclk`` and ``wclk`` also share one buffer, not one each.
      - serious
      - The macro wrappers instantiate a strong gate (``ICGx8DC``) through a
-       wrapper of their own, in the place of the macro's buffer and fed one
-       level higher. Slew at every macro clock pin at TT and SS, arrival,
-       hold at the macro inputs at FF, insertion and skew are read at the
-       clock tree stage.
-     - the clock-gate report at the clock tree stage; sign-off's slew,
-       slack and clock checks; the insertion and skew report
+       wrapper of their own, in the place of the macro's buffer. Fed one level
+       higher, as planned, the pins came 46 to 88 ps early with 95 ps of
+       skew, since the strong gate is about as fast as that buffer, so each
+       macro's gates hang on a copy of the tree buffer whose arrival puts the
+       pins about 20 ps ahead of the mean. Slew at every macro clock pin at
+       TT and SS, arrival, hold at the macro inputs at FF, insertion and skew
+       are read at the clock tree stage.
+     - run 016: ``make low-power-clock-gates`` at the tree (slew at most
+       37.0 ps at SS, skew 31.7 ps, macro hold +18.9 ps at FF); sign-off's
+       slew, slack and clock checks; the insertion and skew report
    * - P2
      - The nine strong gates add about 7 um2, about the whole margin of
        3.0's placeable density (0.719 against 0.72). Only the gated banks'
@@ -716,7 +726,8 @@ plan, the revision's RTL patch and its layout scripts carry the fixes.
      - Both changes go into one netlist, and the density is read before
        placement. Above 0.72 the floorplan is judged again with a trial
        global route; the limit is not raised.
-     - the revision's floorplan check, in CI and in ``make signoff``
+     - run 016: density 0.676 after growth, read before placement by the
+       revision's floorplan check, which CI runs
    * - P3
      - CI runs one bench, coverage and mutant step on 1.2's sources. A
        revision with its own RTL needs that step on its own sources and its
@@ -726,7 +737,8 @@ plan, the revision's RTL patch and its layout scripts carry the fixes.
      - CI's bench step runs on the revision's sources in place of 1.2's,
        whose inputs the digest checks hold byte-identical, and the revision
        adds its own layout steps. One CI rehearsal is recorded (H2).
-     - the CI rehearsal's time; the time of ``make signoff``
+     - run 016: the CI rehearsal, 1,110 s with the revision's steps; the
+       time of ``make signoff`` is still to be measured at the release
    * - P4
      - The plan listed the mutants that hold a gate open as survivors. The
        sign-off mutant analysis replaces a mutant that no output can see by
@@ -734,7 +746,8 @@ plan, the revision's RTL patch and its layout scripts carry the fixes.
      - low
      - No such row. The wrapper unit bench and the per-macro power cover the
        gating.
-     - the wrapper unit bench; sign-off's per-instance power
+     - run 016: ``make low-power-unit-gates`` and its failing cases; the
+       per-macro power of ``make low-power-power-units``
    * - P5
      - The plan's estimate used a loose duty. The workload of about 128,000
        cycles gives the residual macros about 544 accesses and each
@@ -743,4 +756,5 @@ plan, the revision's RTL patch and its layout scripts carry the fixes.
      - low
      - The bar is 33.0 mW, with the estimate stated as one until the duty of
        each clock pin is measured.
-     - sign-off's power goal; the measured duty in the specification
+     - run 016: the measured duty (``make low-power-duty``) and sign-off's
+       power goal, 23.11 mW against the estimate of about 24 mW

@@ -56,6 +56,17 @@ Shared modules: ``ice_sync`` (two-flop synchronizer, registers ``stage1_q`` and
 ``enable``, ``test_en`` and ``gated_clk``), ``ice_res_ram`` and ``ice_cov_ram``
 (macro wrappers).
 
+In the low-power revision (release 4.0) the macro wrappers also take
+``rst_n`` and ``test_en``, and clock their macro through
+``ice_macro_clock_gate`` (the kit's ``ICGx8DC``, with the ports of
+``ice_clock_gate``): ``u_clock_gate`` in ``ice_res_ram``, opened by ``ce``, and
+``u_read_gate`` and ``u_write_gate`` in ``ice_cov_ram``, opened by ``rd_en``
+and ``wr_en``. The residual and covariance stores, ``ice_cholesky``, the
+estimate receiver and the output FIFO gain a ``test_en`` input for the gates
+of their register banks, and the despreader uses the one it has
+(specification, Clock gates of the revision). No other interface between
+units changes.
+
 Settings
 --------
 

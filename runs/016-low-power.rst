@@ -254,6 +254,34 @@ counted as picked by a tool), the clock-gate report and the floorplan check.
 The wrapper unit bench passes and fails on a gate held open, a gate opened a
 cycle late and a gate closed in reset, as it must.
 
+CI rehearsal
+------------
+
+CI now runs the bench, coverage and mutants on the revision's sources in
+place of 1.2's, adds the wrapper unit bench, and runs the three levels'
+layout steps (placement, floorplan check, early check, equivalence) in three
+lanes side by side at five threads each. A first rehearsal from a clean
+clone failed the bench step at once, because the revision's steps did not
+make the fast grade's copy of the bench that its design file names; commit
+7e11ac0 fixed that. The second rehearsal, of commit 7e11ac0 in a fresh clone
+with an empty build folder and an empty ``HOME`` and no other run on the
+machine, passed in 1,110 s (``runs/016/ci.txt``):
+
+=====================================  ======
+step                                   time s
+=====================================  ======
+bench, coverage, mutants (15 threads)  737
+unit benches, wrapper bench, four-     32
+state check, floorplan failing case
+fast grade lane                        341
+compact derivative lane                329
+low-power revision lane                321
+all                                    1,110
+=====================================  ======
+
+Each lane's early check took 168 to 183 s of it. CI is within its 20-minute
+aim for the first time since release 1.1 (finding H2).
+
 Not run in this run: ``make signoff`` from a clean checkout, the release run,
 and the other levels' sign-off, which this session did not repeat (their
 inputs did not change).

@@ -56,6 +56,11 @@ run     commit      LANES   stage       WNS ps    TNS ps    hold ps   overflow  
 015     8bff6b4     1       sign-off    +29.0     0         +14.0     n/a       0      SIGNOFF FAIL on record alone (no row yet)
 015     8bff6b4     1       sign-off    +29.0     0         +14.0     n/a       0      SIGNOFF PASS, 3.0, clean checkout
 015     9d9b7ea     1       release     +29.0     0         +14.0     n/a       0      SIGNOFF PASS, release 3.0
+016     7f9f2fe     1       placement   +13.4     0         n/a       n/a       n/a    63,170 placed, low-power revision
+016     7f9f2fe     1       global rt   -19.0     -129.8    +11.1     56 edges  n/a    70,664 placed
+016     7f9f2fe     1       route       +3.7      0         +14.4     56 edges  0      71,907 placed
+016     7f9f2fe     1       sign-off    +9.5      0         +12.8     n/a       0      SIGNOFF FAIL on record alone (no row yet)
+016     de20896     1       sign-off    +9.5      0         +12.8     n/a       0      SIGNOFF PASS, 4.0, working folder, 23.11 mW
 ======  ==========  ======  ==========  ========  ========  ========  ========  =====  =========================
 
 Records: ``001-lanes.rst`` (choice of LANES), ``002-first-layout.rst``
@@ -86,4 +91,9 @@ edge, its runs at six periods and planted faults, and the whole sign-off of
 2.0's layout from a clean checkout), ``015-compact-derivative.rst`` (release
 3.0: the trial global routes on the fixed outline, the layout and its
 sign-off; the trial rows are the flow's timing at global route with
-estimated wires, and their hold is at FF on the same wires).
+estimated wires, and their hold is at FF on the same wires). ``016-low-power.rst`` (release 4.0, the low-power revision: the duty
+measured before the RTL change, the clock-gate trials, the layout in the
+working folder with its sign-off runs, and the CI rehearsal; its layout rows
+are of the build made at commit 7f9f2fe, and the sign-off rows ran on the
+same layout from the checkout of commit de20896; commit 12a9e61 holds the
+records).
