@@ -737,8 +737,8 @@ plan, the revision's RTL patch and its layout scripts carry the fixes.
      - CI's bench step runs on the revision's sources in place of 1.2's,
        whose inputs the digest checks hold byte-identical, and the revision
        adds its own layout steps. One CI rehearsal is recorded (H2).
-     - run 016: the CI rehearsal, 1,110 s with the revision's steps; the
-       time of ``make signoff`` is still to be measured at the release
+     - run 016: the CI rehearsal, 1,110 s with the revision's steps; run
+       017: ``make signoff`` with four levels, 109 minutes at 14 jobs
    * - P4
      - The plan listed the mutants that hold a gate open as survivors. The
        sign-off mutant analysis replaces a mutant that no output can see by

@@ -61,6 +61,7 @@ run     commit      LANES   stage       WNS ps    TNS ps    hold ps   overflow  
 016     7f9f2fe     1       route       +3.7      0         +14.4     56 edges  0      71,907 placed
 016     7f9f2fe     1       sign-off    +9.5      0         +12.8     n/a       0      SIGNOFF FAIL on record alone (no row yet)
 016     de20896     1       sign-off    +9.5      0         +12.8     n/a       0      SIGNOFF PASS, 4.0, working folder, 23.11 mW
+017     b0e221c     1       sign-off    +9.5      0         +12.8     n/a       0      SIGNOFF PASS, 4.0, clean checkout, 4 levels
 ======  ==========  ======  ==========  ========  ========  ========  ========  =====  =========================
 
 Records: ``001-lanes.rst`` (choice of LANES), ``002-first-layout.rst``
@@ -96,4 +97,5 @@ measured before the RTL change, the clock-gate trials, the layout in the
 working folder with its sign-off runs, and the CI rehearsal; its layout rows
 are of the build made at commit 7f9f2fe, and the sign-off rows ran on the
 same layout from the checkout of commit de20896; commit 12a9e61 holds the
-records).
+records). ``017-low-power-release.rst`` (every level rebuilt from a clean checkout at
+release 4.0, and the release run).
