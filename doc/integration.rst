@@ -24,7 +24,9 @@ power and IR figures are estimates. Release 2.1 is a faster grade of 1.2 for
 the same slot, at 1105.92 MHz, and *Speed grade 2.1* below gives what changes
 for you. Release 3.0 is a compact derivative of 1.2 at 983.04 MHz in a
 smaller outline, and *Compact derivative 3.0* gives its footprint and what
-differs.
+differs. Release 4.0 is its low-power revision for the same slot, at less
+than half the power, and *Low-power revision 4.0* gives its power, supply
+current and what differs from 3.0.
 
 Outline and obstructions
 ------------------------

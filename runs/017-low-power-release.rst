@@ -32,3 +32,16 @@ The revision's figures are those of run 016: 23.11 mW on the workload,
 setup +9.5 ps at SS, hold +12.8 ps at FF and +35.7 ps at SS, IR drop 0.57%
 on VDD and 0.48% on VSS, 28 of 30 and 20 of 20 mutants with the same two
 survivors.
+
+Release run
+-----------
+
+Commit f93dad1 added this record and nothing else to b0e221c. The clone was
+brought to it, and on the same build ran::
+
+    signoff run -j 14 signoff/silkworm_ice_low_power.toml --release
+
+from 07:13 to 07:46 UTC. It gave SIGNOFF PASS (31 passed, record 20 of 20;
+antenna, levels and faults not applicable), with the figures of the whole
+runs (``runs/017/release-summary.txt``). Release 4.0 is commit f93dad1.
+

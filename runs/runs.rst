@@ -62,6 +62,7 @@ run     commit      LANES   stage       WNS ps    TNS ps    hold ps   overflow  
 016     7f9f2fe     1       sign-off    +9.5      0         +12.8     n/a       0      SIGNOFF FAIL on record alone (no row yet)
 016     de20896     1       sign-off    +9.5      0         +12.8     n/a       0      SIGNOFF PASS, 4.0, working folder, 23.11 mW
 017     b0e221c     1       sign-off    +9.5      0         +12.8     n/a       0      SIGNOFF PASS, 4.0, clean checkout, 4 levels
+017     f93dad1     1       release     +9.5      0         +12.8     n/a       0      SIGNOFF PASS, release 4.0
 ======  ==========  ======  ==========  ========  ========  ========  ========  =====  =========================
 
 Records: ``001-lanes.rst`` (choice of LANES), ``002-first-layout.rst``
