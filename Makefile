@@ -79,10 +79,11 @@ help:
 	@echo "  compact-function, compact-flow-check, compact-early, compact-equivalence, compact-signoff, compact-integration"
 	@echo "                 the checks of the compact derivative; compact-<check> runs an own check on its final layout"
 	@echo "  low-power-synth, low-power-place, low-power-cts, low-power-grt, low-power-route, low-power-final, low-power-views"
-	@echo "                 the flow's steps on the low-power revision (4.0), in build/low_power"
+	@echo "                 the flow's steps on the low-power revision (4.1), in build/low_power"
 	@echo "  low-power-function, low-power-flow-check, low-power-early, low-power-equivalence, low-power-signoff"
 	@echo "                 the checks of the low-power revision; low-power-<check> runs an own check on its final layout"
-	@echo "  low-power-source  the revision's sources: 1.2's with eco/low_power.patch"
+	@echo "  low-power-source  the revision's sources: 1.2's with eco/low_power.patch and eco/covariance_exponent.patch"
+	@echo "  low-power-interference  the bench's interference runs on release 4.1 (-bad: release 4.0 must fail)"
 	@echo "  low-power-duty, low-power-duty-revision  the workload's duty of each macro clock pin and register bank"
 	@echo "  low-power-unit-gates  the macro wrappers' unit bench (-open, -drop, -reset: planted faults that must fail)"
 	@echo "  low-power-clock-gates  slew, arrival and hold at the macro clock pins at the clock tree"
@@ -187,7 +188,7 @@ tools-check:
 	if [ -n "$$missing" ]; then echo "tools-check: FAIL:$$missing"; exit 1; fi; \
 	echo "tools-check: PASS"
 
-# Release 4.0: rebuild the chain of releases 1.0 to 1.2 with both digest checks and 1.2's hand-off
+# Release 4.1: rebuild the chain of releases 1.0 to 1.2 with both digest checks and 1.2's hand-off
 # views, then the layouts of the fast grade, the compact derivative and the low-power revision, each
 # with its whole sign-off run and its own checks
 signoff: metal-final metal-views $(HANDOFF_STAMPED)
@@ -205,7 +206,7 @@ signoff: metal-final metal-views $(HANDOFF_STAMPED)
 	$(MAKE) --no-print-directory low-power-signoff || failed="$$failed low-power-signoff"; \
 	for check in low-power-classes low-power-engine low-power-clock-gates-bad low-power-duty low-power-duty-bad \
 	  low-power-duty-revision low-power-duty-reset-bad low-power-unit-gates low-power-unit-gates-open \
-	  low-power-unit-gates-drop low-power-unit-gates-reset; do \
+	  low-power-unit-gates-drop low-power-unit-gates-reset low-power-interference low-power-interference-bad; do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL:$$failed"; exit 1; fi; \

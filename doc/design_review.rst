@@ -758,3 +758,40 @@ plan, the revision's RTL patch and its layout scripts carry the fixes.
        each clock pin is measured.
      - run 016: the measured duty (``make low-power-duty``) and sign-off's
        power goal, 23.11 mW against the estimate of about 24 mW
+
+Covariance exponent of release 4.1
+----------------------------------
+
+A case worked through the reference model after release 4.0 showed that
+strong interference over white noise, whose covariance is positive definite,
+clamped pivots. The specification, the reference model, the RTL and the
+bench now carry the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 30 21
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - Q1
+     - Two interferers 20 dB above white noise on 16 ports, four symbols,
+       B = 17. The exponent ``max(0, 2 L - 7)`` bounds 68 products at the
+       residual peak, and noise-like residuals peak at about three times
+       their rms, so the largest diagonal entry filled a twentieth to an
+       eightieth of the store's range. The noise floor, the covariance's
+       smallest eigenvalues, came to about 8 LSB, below the rounding of the
+       products. Every subband clamped a pivot, and the whitened ports
+       correlated at 0.99 to 1.00, as the estimates themselves do.
+     - serious
+     - The exponent is sized from the occasion's sum of each symbol's
+       largest port energy (specification, Covariance and exponent), 3 to 6
+       bits lower in such cases, and the store still cannot saturate. The
+       bench's leak scene divides its weak port by 64 instead of 22, so
+       that the saturation run still reaches factor saturation at the finer
+       exponent.
+     - run 018: the bench's ``test=interference`` at 20 and 12 dB on
+       release 4.1 and its failing case on release 4.0 (``make
+       low-power-interference``, ``-bad``); every other bench run

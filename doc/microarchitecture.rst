@@ -36,7 +36,7 @@ instance               module              owns
 ``u_srs_rx``           ice_srs_rx          SRS input registers, framing, occasion state,
                                            occasion settings copy
 ``u_zc_gen``           ice_zc_gen          sequence generator with its sine table
-``u_despread``         ice_despread        despreader, residual rounding, peaks
+``u_despread``         ice_despread        despreader, residual rounding, port energies
 ``u_res_store``        ice_res_store       residual macros (``u_ram_0..2``, ice_res_ram),
                                            write buffer, vector prefetch
 ``u_cov_engine``       ice_cov_engine      pass sequencing, lanes
@@ -65,7 +65,8 @@ and ``wr_en``. The residual and covariance stores, ``ice_cholesky``, the
 estimate receiver and the output FIFO gain a ``test_en`` input for the gates
 of their register banks, and the despreader uses the one it has
 (specification, Clock gates of the revision). No other interface between
-units changes.
+units changes. From release 4.1 ``ice_ctrl`` also takes ``test_en``, for the
+gate of its energy sums.
 
 Settings
 --------
@@ -97,7 +98,8 @@ signal               width  meaning
 ``beat_first``       1      first beat of the symbol (k = 0, pair 0)
 ``beat_last``        1      last beat of a good symbol (k = 3263, pair 7)
 ``sym_abort``        1      pulse: the symbol in progress is dropped; partial
-                            sums and peaks are discarded, no ``sym_done`` follows
+                            sums and energies are discarded, no ``sym_done``
+                            follows
 ``sym_bank``         1      bank of the symbol, valid from ``beat_first``
 ``sym_first``        1      first symbol of its occasion, valid from ``beat_first``
 ``sym_final``        1      last symbol of its occasion, valid from ``beat_first``
@@ -123,7 +125,11 @@ bits). The store always accepts it.
 
 ``ice_despread`` to ``ice_ctrl``, after the last residual write of a good
 symbol: ``sym_done`` (pulse), ``sym_done_bank``, ``sym_done_first``,
-``sym_done_final``, ``sym_done_bits[3:0][3:0]`` (bit lengths ``L(b)``).
+``sym_done_final``, ``sym_done_energy[3:0][27:0]`` (``Q(b)``, valid from the
+cycle after ``sym_done``, since the last subband's sum leaves the despreader
+one cycle after the pulse). ``ice_ctrl`` adds it into the occasion's sum in
+that cycle and derives ``E(b)`` and ``d(b)`` from the sum when it loads the
+pass, at least a cycle later.
 To ``ice_regs``: ``ev_sat_res`` (pulse).
 
 Covariance pass
@@ -199,7 +205,7 @@ drives ``ev_est_drop``.
 Sequencer
 ---------
 
-``ice_ctrl`` keeps the occasion's exponents, runs one pass at a time, and
+``ice_ctrl`` keeps the occasion's energy sums, runs one pass at a time, and
 starts the factor after the pass of an occasion's last symbol. On
 ``sym_done`` of a first symbol it drops ``whiten_enable``, waits for
 ``whiten_idle`` and ``!factor_busy``, then starts the pass with

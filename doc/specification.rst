@@ -10,6 +10,8 @@ radio unit's baseband ASIC carries four instances, one per carrier.
 Release 2.0 is a speed grade of the same function at 1105.92 MHz (Speed
 grade), release 3.0 a compact derivative in a smaller outline (Compact
 derivative), and release 4.0 its low-power revision (Low-power revision).
+Release 4.1 is that revision with the covariance exponent of this document
+(Revisions).
 
 The ports, the stream framing, the register map and the register handshake are
 given in the interface document (*Silkworm-ICE interface*). The division into
@@ -121,11 +123,10 @@ REs of the group that are on the comb (24 of them for K = 2, 12 for K = 4)::
 bits suffice). The residual is ``r(p, g) = sat(rne(acc, B), 12)`` for each
 part, where ``B`` is the residual shift setting (0 to 31).
 
-Vector ``g`` of a symbol belongs to subband ``b = g div 17``. The despreader
-keeps, for each subband, the peak ``M(b)``: the largest ``|r.re|`` or
-``|r.im|`` over every port of every vector of the subband in the symbol
-(``|-2048| = 2048``). Its bit length ``L(b)`` is the number of bits of
-``M(b)`` as an unsigned number (0 for 0, 12 for 2048).
+Vector ``g`` of a symbol belongs to subband ``b = g div 17``. For each subband
+the despreader sums the energy of each port over the subband's 17 vectors,
+``S(p, b) = sum_g (r(p, g).re^2 + r(p, g).im^2)`` (at most 142,606,336, 28
+bits), and keeps the largest, ``Q(b) = max_p S(p, b)``.
 
 Covariance and exponent
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -135,13 +136,29 @@ The store holds, per subband, the 136 entries ``A(i, j)`` with
 row: ``(0,0), (0,1) .. (0,15), (1,1) .. (15,15)``, so row ``i`` starts at
 ``e = 16i - i(i-1)/2``.
 
-Each subband has a 5-bit exponent ``E(b)`` for the occasion. For a symbol with
-bit lengths ``L(b)``, the symbol's own exponent is
-``F(b) = max(0, 2 L(b) - 7)``. The first symbol of an occasion sets
-``E(b) = F(b)``. Each later symbol sets ``E'(b) = max(E(b), F(b))`` and a
-rescale ``d(b) = E'(b) - E(b)``; the exponent never falls within an occasion.
-This bound keeps every product below ``2^8`` after the shift, so 68 vectors
-(four symbols) sum to less than ``2^15``.
+Each subband has a 5-bit exponent ``E(b)`` for the occasion, sized from the
+energy sum ``D(b)``. The first symbol of an occasion sets ``D(b) = Q(b)`` and
+each later symbol ``D'(b) = min(D(b) + Q(b), 2^30 - 1)``. With ``n`` the bit
+length of ``D(b)`` (the number of bits of its unsigned value, 0 for 0), the
+exponent is ``E(b) = max(0, n - 14)``, so it lies between 0 and 16. The first
+symbol's rescale is ``d(b) = 0``, and each later symbol's is
+``d(b) = E'(b) - E(b)``, since the sum and the exponent never fall within an
+occasion.
+
+Every part of a product is at most ``(|r(i)|^2 + |r(j)|^2) / 2``, so the 68
+vectors of an occasion add at most ``D(b)`` to an entry, which is below
+``2^(E(b) + 14)``. Each rounding adds at most half an LSB (34 for the
+products and 2 for the rescales), so every entry and every term stays below
+``2^14 + 36`` and the store does not saturate. Only a chain of occasions whose
+first symbols are dropped as overruns (Covariance pass) adds more symbols into
+one sum. The sum then holds at ``2^30 - 1``, which eight full-scale symbols
+reach, and the store can saturate.
+
+With ``E(b)`` above zero, the largest diagonal entry of an occasion of ``k``
+symbols lies between ``2^13 / k`` and ``2^14``, whatever the level of the
+residuals. The store therefore keeps the smallest eigenvalues of the
+covariance, and with them the noise floor under strong interference, so the
+factor stays positive definite and the whitener removes the interference.
 
 For each vector of subband ``b`` and each entry ``(i, j)``::
 
@@ -410,7 +427,12 @@ release  change
          clock-gated, in a new layout with 3.0's outline and abstract; the
          function, ``ID`` and every cycle figure are unchanged (low-power
          revision)
+4.1      the low-power revision with the covariance exponent sized from the
+         occasion's energy sum in place of the residual peak, and ``ID``
+         reads 0x1CE0_0103, in a new layout with 3.0's outline and abstract;
+         every cycle figure is unchanged
 =======  ====================================================================
+
 
 In 1.0 only the core reset cleared the event counters. A host that monitors
 drops per interval therefore had to interrupt the service to start a new
@@ -1064,7 +1086,9 @@ the same workload, for a baseband top whose four instances must fit a tighter
 power budget. It is the function of 1.2 at 983.04 MHz in 3.0's outline, with
 3.0's pin shapes and order, so that its abstract is 3.0's and it drops into
 the same slot. Every macro clock pin and the register banks that load rarely
-get clock gates. ``ID`` reads 0x1CE0_0102, and every cycle figure is 1.2's:
+get clock gates. ``ID`` reads 0x1CE0_0102 (0x1CE0_0103 from release 4.1,
+whose covariance exponent is that of Covariance and exponent), and every
+cycle figure is 1.2's:
 68 cycles per whitened vector, no SRS stall, 9,248 lane-cycles per symbol,
 and latencies of 120, 9,924 and 16 cycles. The revision is signed off with
 ``signoff/silkworm_ice_low_power.toml`` (level ``silkworm_ice_low_power``)

@@ -12,7 +12,7 @@ Reference model
 ``model/ice_model.sv`` is a SystemVerilog package that follows the
 specification's Numerics section step by step: the sequence generator with a
 quarter-wave table computed from the formula, the despreader and residual
-rounding, peaks and exponents, the covariance with its rescale, the
+rounding, port energies and exponents, the covariance with its rescale, the
 factorization with table seed and Newton step, and the forward substitution.
 It also applies the receiver's framing table, so that it knows which symbols
 count. Every narrowing in it calls one rounding and one saturation function.
@@ -64,6 +64,11 @@ run                            covers
                                in mid-count, a clear swept across an event beat, four
                                counters driven past bit 14 to their stop, read back at
                                each step, cleared at the stop and cleared by a core reset
+``test=interference``,         release 4.1 only: two interferers over white noise 20 or
+``+noise_db=20`` and ``12``    12 dB below them in a four-symbol occasion (B = 17), then
+                               300 estimates of one subband; no pivot may clamp, and the
+                               whitened ports may correlate at most 0.15 more than those
+                               of a floating-point whitener of the model's residuals (Q1)
 =============================  ===========================================================
 
 The handover and counters runs together start an occasion at every distance
@@ -373,10 +378,13 @@ Known weaknesses
   check is seen to fail by itself only against the tightened limit.
 - The sequence generator's planted fault (a modulo add off by one) showed only
   in the K = 2 symbols.
-- The covariance saturation flag cannot be set by any input: the
-  specification's exponent bounds every product to 256 and 68 of them to
-  17,408. The logic is kept because the specification asks for the flag, and
-  coverage and mutants in it are expected to survive.
+- The covariance saturation flag can be set only when a chain of occasions
+  whose first symbols are dropped as overruns adds eight or more full-scale
+  symbols into one energy sum. Within an occasion the exponent bounds every
+  entry below 16,420 (specification, Covariance and exponent). No bench run
+  makes that chain, so coverage and mutants in the flag's logic and in the
+  sum's limit are expected to survive. Releases up to 4.0 bound every
+  product to 256 and 68 of them to 17,408 instead.
 - Mutants: a first draw at commit a0a5446 (two lanes) left two survivors, the occasion
   admission condition in the SRS receiver and bit 14 of a 16-bit counter's
   increment, which no run of that length reached. The settings run now
@@ -435,6 +443,21 @@ Known weaknesses
   but sign-off's mutant count takes only the top-level bench. The inverted
   write clock of 1.x's draw is not drawn on the revision, whose macro clocks
   come from the gates.
+- The interference run checks the correlation in one subband, the one that
+  its seed picks, and the pivots in all four. Release 4.0 fails it at 20 dB
+  on every seed tried (1 to 5) but at 12 dB only on seeds 2 to 4, where a
+  subband's exponent is 15, so the 20 dB run is the one that shows the fault.
+  Release 4.1 keeps its correlation within 0.085 of the floating-point
+  whitener on seeds 1 to 5 at both levels, so the 0.15 margin would also pass
+  a partial fix that leaves no pivot clamped. The floating-point figures come
+  out at 0.27 to 0.36, below the 0.33 to 0.54 that a first estimate of the
+  case gave, because the bench takes the largest of 120 port pairs over 300
+  samples without removing the mean.
+- The energy banks of release 4.1 (the despreader's port sums, subband peak
+  and outputs, and the sequencer's sums) are not in the duty monitor, so no
+  own check shows their gates open in reset. A mutant that closes one in
+  reset cannot be seen at the ports either, since those banks are datapath
+  registers that are written before they are read.
 - The duty monitor's flop counts per bank are typed in, not read from the
   design, and its failing case without traffic trips the bench's verdict and
   the empty counts at once.

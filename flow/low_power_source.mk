@@ -1,42 +1,61 @@
-# Low-power revision (release 4.0): sources of its own
+# Low-power revision (releases 4.0 and 4.1): sources of its own
 
 include tools/low_power_sim.mk
 
 LOW_POWER_BUILD ?= build/low_power
 LOW_POWER_SOURCE := $(LOW_POWER_BUILD)/source
 LOW_POWER_PATCH := eco/low_power.patch
+EXPONENT_PATCH := eco/covariance_exponent.patch
+INTERFERENCE_PATCH := eco/interference_test.patch
+
+# Release 4.0's sources with the corrected bench and its interference test, the test's failing case
+LOW_POWER_RELEASE := $(LOW_POWER_BUILD)/source_4.0
 
 # 1.2's sources are the inputs of its copy: the RTL, bench, model and macro models, and both patches
-LOW_POWER_BASE := $(ECO_PATCH) $(METAL_PATCH) $(shell find rtl tb model models -type f 2>/dev/null | sort)
+LOW_POWER_BASE := $(ECO_PATCH) $(METAL_PATCH) $(FAST_BENCH_PATCH) $(shell find rtl tb model models tests -type f 2>/dev/null | sort)
 
 .PHONY: low-power-source low-power-duty low-power-duty-bad low-power-duty-revision low-power-bench \
   low-power-unit-gates low-power-unit-gates-open low-power-unit-gates-drop low-power-unit-gates-reset \
-  low-power-duty-reset-bad
+  low-power-duty-reset-bad low-power-interference low-power-interference-bad
 
 low-power-source: $(LOW_POWER_SOURCE)/design.json
 
-# Copy 1.2's sources, apply the revision, and list the files that it adds after the clock gate
-$(LOW_POWER_SOURCE)/design.json: $(call by_content,low_power_source,$(LOW_POWER_PATCH) $(LOW_POWER_BASE)) \
-  | $(METAL_SOURCE)/design.json
-	rm -rf $(LOW_POWER_SOURCE)
+# Copy 1.2's sources, apply release 4.0, list the files that it adds after the clock gate, and put in the
+# corrected bench with the interference test. Release 4.1's sources are that copy with the exponent patch.
+$(LOW_POWER_SOURCE)/design.json: $(call by_content,low_power_source,$(LOW_POWER_PATCH) $(EXPONENT_PATCH) \
+  $(INTERFERENCE_PATCH) $(LOW_POWER_BASE)) | $(METAL_SOURCE)/design.json $(FAST_TB)
+	rm -rf $(LOW_POWER_SOURCE) $(LOW_POWER_RELEASE)
 	mkdir -p $(LOW_POWER_BUILD)
-	cp -a $(METAL_SOURCE) $(LOW_POWER_SOURCE)
+	cp -a $(METAL_SOURCE) $(LOW_POWER_RELEASE)
 	test -z "$$(grep '^+++ ' $(LOW_POWER_PATCH) | grep -v '^+++ b/rtl/')" \
 	  || (echo "low-power-source: FAIL: $(LOW_POWER_PATCH) must change rtl/ alone"; false)
-	patch -p1 -s -d $(LOW_POWER_SOURCE) < $(LOW_POWER_PATCH)
+	patch -p1 -s -d $(LOW_POWER_RELEASE) < $(LOW_POWER_PATCH)
 	python3 -c 'import json, os, sys; path = sys.argv[1]; design = json.load(open(path)); \
 	  files = design["files"]; root = os.path.dirname(path); \
 	  added = sorted("rtl/" + f for f in os.listdir(root + "/rtl") if "rtl/" + f not in files); \
 	  at = files.index("rtl/ice_clock_gate.sv") + 1; design["files"] = files[:at] + added + files[at:]; \
-	  json.dump(design, open(path, "w"), indent=1); print("low-power-source: added", " ".join(added) or "no file")' $@
+	  json.dump(design, open(path, "w"), indent=1); print("low-power-source: added", " ".join(added) or "no file")' \
+	  $(LOW_POWER_RELEASE)/design.json
+	cp $(FAST_TB) $(LOW_POWER_RELEASE)/tb/silkworm_ice_tb.sv
+	test -z "$$(grep '^+++ ' $(INTERFERENCE_PATCH) | grep -v '^+++ b/tb/silkworm_ice_tb.sv')" \
+	  || (echo "low-power-source: FAIL: $(INTERFERENCE_PATCH) must change tb/silkworm_ice_tb.sv alone"; false)
+	patch -p1 -s -d $(LOW_POWER_RELEASE) < $(INTERFERENCE_PATCH)
+	@echo "low-power-source: $(LOW_POWER_RELEASE) holds release 4.0's sources with the corrected bench"
+	cp -a $(LOW_POWER_RELEASE) $(LOW_POWER_SOURCE)
+	test -z "$$(grep '^+++ ' $(EXPONENT_PATCH) | grep -v '^+++ b/\(rtl\|model\|tests\)/\|^+++ b/tb/ice_tb_pkg.sv')" \
+	  || (echo "low-power-source: FAIL: $(EXPONENT_PATCH) must change rtl/, model/, tests/ and tb/ice_tb_pkg.sv alone"; false)
+	patch -p1 -s -d $(LOW_POWER_SOURCE) < $(EXPONENT_PATCH)
 	touch $@
-	@echo "low-power-source: $(LOW_POWER_SOURCE) holds release 4.0's sources"
+	@echo "low-power-source: $(LOW_POWER_SOURCE) holds release 4.1's sources"
 
 # Sources of the simulations below. The kit models one flavor of its cells, the RVT one, so the strong
 # gate's LVT name is given to a copy of its RVT model; every flavor of a cell has the same function.
 LOW_POWER_KIT := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 LOW_POWER_CELLS := $(LOW_POWER_BUILD)/cells/asap7sc7p5t_SEQ_LVT_TT_220101.v
-LOW_POWER_BENCH := $(METAL_SOURCE)/model/ice_model.sv $(METAL_SOURCE)/tb/ice_tb_pkg.sv $(FAST_TB)
+LOW_POWER_BENCH_BASE := $(METAL_SOURCE)/model/ice_model.sv $(METAL_SOURCE)/tb/ice_tb_pkg.sv $(FAST_TB)
+low_power_bench = $(if $(filter $(METAL_SOURCE),$(1)),$(LOW_POWER_BENCH_BASE),$(addprefix $(1)/,model/ice_model.sv \
+  tb/ice_tb_pkg.sv tb/silkworm_ice_tb.sv))
+LOW_POWER_BENCH := $(call low_power_bench,$(LOW_POWER_SOURCE))
 LOW_POWER_MODELS := $(wildcard models/*.sv)
 low_power_rtl = $$(python3 -c 'import json, sys; print(" ".join(sys.argv[2] + "/" + f for f in json.load(open(sys.argv[1]))["files"]))' \
   $(1)/design.json $(1))
@@ -57,7 +76,7 @@ DUTY_CHECK = grep -q '^BENCH PASS' $(1) && ! grep -q '^BENCH FAIL' $(1) && grep 
 
 # Build the bench with the monitor: $(call duty_build,folder,sources folder,defines)
 duty_build = $(call low_power_build,silkworm_ice_tb,$(1),$(3) $(call low_power_rtl,$(2)) $(LOW_POWER_MODELS) \
-  $(LOW_POWER_KIT) $(LOW_POWER_CELLS) $(LOW_POWER_BENCH) $(DUTY_FILES))
+  $(LOW_POWER_KIT) $(LOW_POWER_CELLS) $(call low_power_bench,$(2)) $(DUTY_FILES))
 
 # Run it and judge the run: $(call duty_run,folder,plusargs,name)
 duty_run = echo "duty: running $(2) on $(1)"; \
@@ -128,10 +147,10 @@ low-power-duty-reset-bad: $(LOW_POWER_SOURCE)/design.json $(FAST_TB) $(LOW_POWER
 	test $$(grep -c '^duty: FAIL: u_despread.g_pair\[[0-7]\].u_clock_gate closed in reset' $(LOW_POWER_DUTY)/reset_bad.log) = 8
 	@echo "low-power-duty-reset-bad: the pair gates closed in reset failed the monitor, as they must"
 
-# The locked top-level bench on the revision's RTL: every run of its list at 1.2's period
+# The revision's top-level bench on its RTL: every run of its list at 1.2's period
 LOW_POWER_BENCH_RUNS := $(LOW_POWER_BUILD)/bench
 LOW_POWER_TESTS := $(shell python3 -c 'import json, sys; print(" ".join(a.replace(" ", ",") for a in json.load(open(sys.argv[1]))["bench"]["plusargs"]))' \
-  $(METAL_DESIGN))
+  design_low_power.json)
 LOW_POWER_PERIOD_NS := 1.01725
 LOW_POWER_JOBS ?= 4
 
@@ -153,6 +172,42 @@ low-power-bench: $(LOW_POWER_SOURCE)/design.json $(FAST_TB) $(LOW_POWER_CELLS)
 	grep -h '^FIGURE' $(LOW_POWER_BENCH_RUNS)/_test_workload.log | sed 's/^/low-power-bench: workload /'; \
 	if [ -n "$$failed" ]; then echo "low-power-bench: FAIL:$$failed"; exit 1; fi
 	@echo "low-power-bench: PASS, every test on the revision's RTL"
+
+# Interference whitening: the case of strong interference over noise 20 and 12 dB below it, on release
+# 4.1's sources, and on release 4.0's, whose covariance exponent clamps every pivot at 20 dB
+INTERFERENCE_RUNS := $(LOW_POWER_BUILD)/interference
+INTERFERENCE_TESTS := +test=interference,+noise_db=20 +test=interference,+noise_db=12
+INTERFERENCE_BAD := +test=interference,+noise_db=20
+
+# Build the bench on the sources in $(2) into $(1), and run each test of $(3)
+interference_run = echo "interference: building the bench on $(2) into $(1)"; \
+  $(call low_power_build,silkworm_ice_tb,$(1),$(call low_power_rtl,$(2)) $(LOW_POWER_MODELS) $(LOW_POWER_KIT) \
+    $(LOW_POWER_CELLS) $(call low_power_bench,$(2))); \
+  for test in $(3); do \
+    args=$$(echo $$test | tr , ' '); log=$(1)$$(echo $$test | tr -c 'a-z0-9\n' _).log; \
+    $(call low_power_run,silkworm_ice_tb,$(1),$$args +period_ns=$(LOW_POWER_PERIOD_NS),$$log); \
+    echo "interference: $$args: $$(grep -m 1 -o '^BENCH [A-Z]*' $$log || echo no verdict)"; \
+  done
+
+low-power-interference: $(LOW_POWER_SOURCE)/design.json $(LOW_POWER_CELLS)
+	rm -rf $(INTERFERENCE_RUNS)/mended*
+	mkdir -p $(INTERFERENCE_RUNS)
+	@$(call interference_run,$(INTERFERENCE_RUNS)/mended,$(LOW_POWER_SOURCE),$(INTERFERENCE_TESTS))
+	@for log in $(INTERFERENCE_RUNS)/mended_*.log; do \
+	  grep -q '^BENCH PASS' $$log && ! grep -q '^BENCH FAIL' $$log && ! grep -q MISMATCH $$log \
+	    || { echo "low-power-interference: FAIL: see $$log"; exit 1; }; \
+	done
+	@echo "low-power-interference: PASS on release 4.1's sources"
+
+low-power-interference-bad: $(LOW_POWER_SOURCE)/design.json $(LOW_POWER_CELLS)
+	rm -rf $(INTERFERENCE_RUNS)/release_4.0*
+	mkdir -p $(INTERFERENCE_RUNS)
+	@$(call interference_run,$(INTERFERENCE_RUNS)/release_4.0,$(LOW_POWER_RELEASE),$(INTERFERENCE_BAD))
+	@log=$(INTERFERENCE_RUNS)/release_4.0_test_interference__noise_db_20.log; \
+	grep -q '^BENCH FAIL' $$log && ! grep -q '^BENCH PASS' $$log \
+	  && grep -q 'interference: MISMATCH STATUS shows non-positive pivots 1111 ' $$log \
+	  || { echo "low-power-interference-bad: FAIL: release 4.0 did not clamp every subband at 20 dB, see $$log"; exit 1; }
+	@echo "low-power-interference-bad: release 4.0 failed the test at 20 dB, as it must"
 
 # Unit bench of the macro wrappers: each macro clock pin pulses in exactly the cycles with an access
 LOW_POWER_UNITS := $(LOW_POWER_BUILD)/units

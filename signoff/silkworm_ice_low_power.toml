@@ -11,7 +11,7 @@ gds = "build/low_power/flow/orfs/results/asap7/silkworm_ice/base/6_final.gds"
 [frozen]
 start = "build/compact/flow/orfs/results/asap7/silkworm_ice/base/6_final.def"
 keep = ["ports", "pins", "outline"]
-reason = "the low-power revision is a new layout of 1.2's function with gated macro clocks, which keeps 3.0's abstract: its ports, pin shapes and outline"
+reason = "the low-power revision is a new layout with gated macro clocks and, from release 4.1, its own covariance exponent, which keeps 3.0's abstract: its ports, pin shapes and outline"
 
 # Committed hand-off views of the revision, against the copies stamped from the views of this build
 [[rebuilt]]

@@ -4,10 +4,10 @@
 include $(SILKWORM_ROOT)/flow/compact/config.mk
 
 # Outline
-# 3.0's die, whose abstract the revision keeps. The gated banks drop their enable muxes, so the revision's
-# netlist fills 59.4% of the core, its own outline target, against 3.0's 61.9%.
-export SILKWORM_UTILIZATION = 59.4
-export SILKWORM_OUTLINE_TARGET = 59.4
+# 3.0's die, whose abstract the revision keeps. Its netlist fills 61.3% of the core, its own outline
+# target, against 3.0's 61.9%: the gated banks drop their enable muxes, and the port energy sums add cells.
+export SILKWORM_UTILIZATION = 61.3
+export SILKWORM_OUTLINE_TARGET = 61.3
 
 # Pins
 # The revision drops into 3.0's slot, so every pin takes its shape from 3.0's committed abstract.
