@@ -222,8 +222,9 @@ SRS port transfer to ``beat_*``                   2 (port register, framing stag
                                                   ``occ_wht_shift`` change 16 cycles later,
                                                   so that the previous occasion's last
                                                   ``sym_done`` still sees its own values
-``beat_last`` to ``sym_done``                     8, or 2 after the last residual write if
-                                                  that is later
+``beat_last`` to ``sym_done``                     2, or 2 after the last residual write if
+                                                  that is later (8 when RE 3,263 is on the
+                                                  comb)
 group's last on-comb beat to ``res_wr_valid``     6
 ``sym_done`` to ``pass_start``                    4 (plus the whitener drain for a first
                                                   symbol)

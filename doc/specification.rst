@@ -1066,7 +1066,9 @@ power budget. It is the function of 1.2 at 983.04 MHz in 3.0's outline, with
 the same slot. Every macro clock pin and the register banks that load rarely
 get clock gates. ``ID`` reads 0x1CE0_0102, and every cycle figure is 1.2's:
 68 cycles per whitened vector, no SRS stall, 9,248 lane-cycles per symbol,
-and latencies of 120, 9,924 and 16 cycles. The revision is signed off with
+and latencies of 120 cycles for whitening, 16 for the diagonal path and
+9,924 for the factorization at one lane when the symbol's last RE is off the
+comb (9,930 when it is on the comb). The revision is signed off with
 ``signoff/silkworm_ice_low_power.toml`` (level ``silkworm_ice_low_power``)
 against the derivative's limits and one more goal, power on the workload at
 most 33.0 mW.

@@ -110,11 +110,12 @@ subband and the enable, one SRS symbol forms the occasion, and two isolated
 estimate vectors are whitened. A second occasion then sets all four
 subbands active and sends one symbol of pseudo-random data, so that the
 covariance has full rank and no pivot is clamped, and waits until the four
-subbands are factored. The netlist runs once from random register
-values and once in four states from X. The testbench fails when a latency
-differs from the figure below, and the target fails when the RTL, the
-netlist and the four-state run print different figures. It takes about half
-a minute.
+subbands are factored. Both occasions keep the comb settings at their reset
+values (K = 2, c = 0), so the symbol's last RE (3,263) is off the comb. The
+netlist runs once from random register values and once in four states from
+X. The testbench fails when a latency differs from the figure below, and the
+target fails when the RTL, the netlist and the four-state run print different
+figures. It takes about half a minute.
 
 The diagonal path is measured at the pins of the three covariance macros
 (``u_cov_store.u_ram_0..2.u_macro``), whose instance names the netlist
@@ -134,17 +135,23 @@ the read pins to the write pins takes the 16 cycles of the specification,
 counting both ends, as it does from request to request.
 
 The figures below were printed by ``make latency-sim`` on the routed netlist
-of run 005.
+of run 005. A latency is the number of ``clk`` cycles from the cycle in which
+the first event's beat transfers to the first cycle in which the second event
+is seen at the ports.
 
-==============================================================  =======  ============================
-latency                                                         cycles   RTL, netlist, four states
-==============================================================  =======  ============================
-``est_tlast`` transfer to the first ``wht_tvalid`` beat         120      120, 120, 120
-last SRS beat to ``est_tready`` rising (one active subband)     9,924    9,924, 9,924, 9,924
-factor engine busy (RTL only)                                   647      647
-diagonal path, macro read pins to write pins, every pivot       16       16, 16, 16
-last SRS beat to ``est_tready`` rising (four active subbands)   not set  11,416, 11,416, 11,416
-==============================================================  =======  ============================
+==============================================================  ====================================  ============================
+latency                                                         cycles                                RTL, netlist, four states
+==============================================================  ====================================  ============================
+``est_tlast`` transfer to the first ``wht_tvalid`` beat         120                                   120, 120, 120
+last SRS beat to ``est_tready`` rising (one active subband)     676 + 9,248 / LANES when the          9,924, 9,924, 9,924
+                                                                symbol's last RE is off the comb, 6
+                                                                more when it is on it (9,924 and
+                                                                9,930 at one lane, 2,988 and 2,994
+                                                                at four)
+factor engine busy (RTL only)                                   647                                   647
+diagonal path, macro read pins to write pins, every pivot       16                                    16, 16, 16
+last SRS beat to ``est_tready`` rising (four active subbands)   not set                               11,416, 11,416, 11,416
+==============================================================  ====================================  ============================
 
 The diagonal figure covers 80 pivots: the 16 rows of subband 0 in the first
 occasion and the 16 rows of each of the four subbands in the second, where
@@ -152,10 +159,15 @@ the first pivot reads of the four subbands fall in four consecutive cycles.
 The four-subband factorization has no architected figure and is only
 compared between the views.
 
+The last RE is on the comb for K = 2 with c = 1 and for K = 4 with c = 3.
 The factorization figure is the sum of the unit latencies that the RTL shows
-from the last SRS beat: 2 cycles to ``beat_last``, 2 to ``sym_done``, 4 to
-``pass_start``, 9,259 for the pass at one lane, 3 to ``factor_start``, 648 to
-``factor_done`` and 6 to ``est_tready``.
+from the last SRS beat (*Silkworm-ICE microarchitecture*, Timing of the
+units): 2 cycles to ``beat_last``, 2 to ``sym_done`` (8 when the last RE is
+on the comb, because ``sym_done`` then follows the last group's residual
+write by 2), 4 to ``pass_start``, 9,248 / LANES + 11 for the pass, 3 to
+``factor_start``, 648 to ``factor_done`` and 6 to ``est_tready``. The
+simulation runs only the case off the comb at one lane, so 9,930 and the
+figures at four lanes are not measured.
 
 ``make latency-sim-bad`` sees the testbench fail on a wrong whitening
 latency, on a wrong factorization time and, through
