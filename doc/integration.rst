@@ -100,7 +100,9 @@ early and late arrivals: 287.7 ps at SS, 216.1 ps at TT and 176.8 ps at FF
 and clocks only the config side of the register bridge. It is asynchronous to
 ``clk``, so your ``cfg_clk`` tree need not be balanced against ``clk``. Its
 mean arrival inside the block is 46.6 ps at SS and 25.5 ps at FF (sign-off of
-run 009).
+run 009). You can stop ``cfg_clk`` while no register access is under way
+(``reg_req`` and ``reg_ack`` low). The core runs on, and the register port
+works again when the clock returns.
 
 Port budgets
 ~~~~~~~~~~~~

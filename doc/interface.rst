@@ -72,9 +72,27 @@ Estimate stream
 ~~~~~~~~~~~~~~~
 
 A vector is eight beats, the last with ``est_tlast``, and ``est_tuser`` gives
-its subband on the first beat. ``est_tready`` is low while no factor is valid
-and while the input buffer is full. A group of beats ending in ``est_tlast``
-that is not exactly eight beats long is discarded and counted.
+its subband on the first beat. A group of beats ending in ``est_tlast`` that
+is not exactly eight beats long is discarded and counted.
+
+In each cycle ``est_tready`` is set by whether a factor was valid (``STATUS``
+bit 0) 5 cycles earlier and by the number of beats in the input buffer, which
+holds four:
+
+====================================  ==========================================
+factor 5 cycles earlier, buffer       ``est_tready``
+====================================  ==========================================
+no factor valid                       low
+factor valid, 0 to 2 beats            high
+factor valid, 3 beats                 high in every other cycle, because a beat
+                                      may still be on its way to the buffer
+factor valid, 4 beats (full)          low
+====================================  ==========================================
+
+``est_tready`` is therefore high at most 5 cycles after a factor is valid and
+the buffer has room. A full buffer means that the whitener is busy with
+earlier vectors, at one per 68 cycles, or that the whitened stream holds it
+back.
 
 Whitened stream
 ~~~~~~~~~~~~~~~
@@ -100,8 +118,14 @@ The register port is a four-phase request and acknowledge handshake on
 4. The block drops ``reg_ack``. The host raises ``reg_req`` again only after
    it has seen ``reg_ack`` low.
 
-A register access takes about ten ``cfg_clk`` cycles from ``reg_req`` rising
-to ``reg_ack`` falling.
+When no reset meets the access, the block raises ``reg_ack`` at the third
+``cfg_clk`` rising edge after the one at which it first samples ``reg_req``
+high, and drops it at the fifth edge after the one at which it first samples
+``reg_req`` low, at both core clock rates. An access therefore takes 11
+``cfg_clk`` cycles, from the edge at which you raise ``reg_req`` to the one at
+which ``reg_ack`` falls, when you drop ``reg_req`` at the first edge at which
+you see ``reg_ack`` high. Every further cycle that you keep ``reg_req`` high
+adds one.
 ``reg_ack`` is a flip-flop output and is low while the config domain is in
 reset.
 
@@ -149,7 +173,9 @@ Register map
 ------------
 
 Addresses are word indices on ``reg_addr``. Reads of unlisted addresses return
-0 and writes to them are ignored. Writes to read-only registers are ignored.
+0 and writes to them are ignored. Bits outside a register's fields read 0, and
+the values written to them are ignored. Writes to read-only registers are
+ignored.
 Setting registers can be written at any time and take effect at the next
 occasion (specification, Operation). Counters are 16 bits and stop at 65,535.
 A write of any value to a counter clears it to 0. A write to ``CTRL`` with bit 1
@@ -178,7 +204,10 @@ addr     name              access  reset        fields
                                                 whitening shift Y
 0x0F     ``HWCFG``         RO      LANES        [2:0] number of covariance lanes
 0x10     ``STATUS``        RO      0            [0] factor valid, [1] factor parity,
-                                                [2] occasion in progress,
+                                                [2] occasion in progress, from the
+                                                occasion's first beat to the last
+                                                beat of its last symbol, or until
+                                                the occasion is abandoned,
                                                 [7:4] non-positive pivot per subband
                                                 (of the most recent factor)
 0x11     ``FLAGS``         W1C     0            sticky saturation flags: [0] residual,
@@ -204,7 +233,11 @@ Access WC marks a counter: a read returns the count, and a write clears it.
 
 The saturation flags are set by: residual, any ``r``; covariance, any ``t`` or
 ``A``; factor, any ``V``, ``y1`` or updated ``A``; whitened output, any ``v``
-or ``w`` (specification, Numerics).
+or ``w`` (specification, Numerics). The residual flag is set when a symbol of
+an occasion completes in its bank with a saturated ``r``, and never by a
+symbol that the receiver drops or one that breaks framing. The whitened-output
+flag is set as the vector is computed, so it can be set before that vector
+leaves on the whitened stream.
 
 Where requests meet
 -------------------

@@ -211,7 +211,9 @@ factor with a gain of ``2^Y``. Against the true covariance
 
 An estimate for a subband that is not active in the factor's occasion is not
 whitened. It yields a vector of zeros, in order with the other outputs, and is
-counted.
+counted. The zero vector takes the same output slot, rate and latency as a
+whitened vector, so vectors leave 68 cycles apart, and with the whitener idle
+its first beat follows ``est_tlast`` by 120 cycles.
 
 Operation
 ---------
@@ -255,6 +257,11 @@ reset or a framing error
                                                         progress is abandoned
 ``srs_tuser[0]`` alone, inside an occasion              starts the occasion's next symbol
 ``srs_tuser[0]`` alone, outside an occasion             the symbol is dropped
+``srs_tuser[0]`` and ``srs_tlast``                      starts a symbol (and an occasion, if the
+                                                        beat is an enabled marker) that is at once
+                                                        a framing error: one dropped symbol, one
+                                                        framing error, and the occasion that the
+                                                        beat opened or joined is abandoned
 ``srs_tuser[0]`` before the previous symbol's           framing error for the previous symbol;
 26,112th beat                                           the new beat is judged as above
 a beat without ``srs_tuser[0]`` after a symbol's last   framing error and one dropped symbol;
@@ -328,9 +335,13 @@ Errors and status
 Framing errors, dropped symbols, abandoned occasions, overruns, discarded
 estimate groups and estimates on inactive subbands are counted in 16-bit
 counters that stop at 65,535. A register write clears a counter, and an event
-in the cycle of the clear counts in the new interval. Saturation at each
-narrowing stage (residual, covariance, factor, whitened output) sets a sticky
-flag. Non-positive pivots set a flag per subband for the current factor.
+in the cycle of the clear counts in the new interval. A dropped symbol counts
+at the beat that decides the drop. That is its first beat when it is dropped
+outside an occasion or while disabled, and otherwise the beat that shows its
+framing error. The interface's rule for a clear at the ports (interface, Where
+requests meet) refers to that beat. Saturation at each narrowing stage
+(residual, covariance, factor, whitened output) sets a sticky flag.
+Non-positive pivots set a flag per subband for the current factor.
 
 Resets
 ------
