@@ -228,7 +228,9 @@ factor with a gain of ``2^Y``. Against the true covariance
 
 An estimate for a subband that is not active in the factor's occasion is not
 whitened. It yields a vector of zeros, in order with the other outputs, and is
-counted.
+counted. The zero vector takes the same output slot, rate and latency as a
+whitened vector, so vectors leave 68 cycles apart, and with the whitener idle
+its first beat follows ``est_tlast`` by 120 cycles.
 
 Operation
 ---------
@@ -272,6 +274,11 @@ reset or a framing error
                                                         progress is abandoned
 ``srs_tuser[0]`` alone, inside an occasion              starts the occasion's next symbol
 ``srs_tuser[0]`` alone, outside an occasion             the symbol is dropped
+``srs_tuser[0]`` and ``srs_tlast``                      starts a symbol (and an occasion, if the
+                                                        beat is an enabled marker) that is at once
+                                                        a framing error: one dropped symbol, one
+                                                        framing error, and the occasion that the
+                                                        beat opened or joined is abandoned
 ``srs_tuser[0]`` before the previous symbol's           framing error for the previous symbol;
 26,112th beat                                           the new beat is judged as above
 a beat without ``srs_tuser[0]`` after a symbol's last   framing error and one dropped symbol;
@@ -345,9 +352,13 @@ Errors and status
 Framing errors, dropped symbols, abandoned occasions, overruns, discarded
 estimate groups and estimates on inactive subbands are counted in 16-bit
 counters that stop at 65,535. A register write clears a counter, and an event
-in the cycle of the clear counts in the new interval. Saturation at each
-narrowing stage (residual, covariance, factor, whitened output) sets a sticky
-flag. Non-positive pivots set a flag per subband for the current factor.
+in the cycle of the clear counts in the new interval. A dropped symbol counts
+at the beat that decides the drop. That is its first beat when it is dropped
+outside an occasion or while disabled, and otherwise the beat that shows its
+framing error. The interface's rule for a clear at the ports (interface, Where
+requests meet) refers to that beat. Saturation at each narrowing stage
+(residual, covariance, factor, whitened output) sets a sticky flag.
+Non-positive pivots set a flag per subband for the current factor.
 
 Resets
 ------
@@ -1090,7 +1101,9 @@ get clock gates. ``ID`` reads 0x1CE0_0102 (0x1CE0_0103 from release 4.1,
 whose covariance exponent is that of Covariance and exponent), and every
 cycle figure is 1.2's:
 68 cycles per whitened vector, no SRS stall, 9,248 lane-cycles per symbol,
-and latencies of 120, 9,924 and 16 cycles. The revision is signed off with
+and latencies of 120 cycles for whitening, 16 for the diagonal path and
+9,924 for the factorization at one lane when the symbol's last RE is off the
+comb (9,930 when it is on the comb). The revision is signed off with
 ``signoff/silkworm_ice_low_power.toml`` (level ``silkworm_ice_low_power``)
 against the derivative's limits and one more goal, power on the workload at
 most 33.0 mW.
