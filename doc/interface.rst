@@ -118,14 +118,10 @@ The register port is a four-phase request and acknowledge handshake on
 4. The block drops ``reg_ack``. The host raises ``reg_req`` again only after
    it has seen ``reg_ack`` low.
 
-When no reset meets the access, the block raises ``reg_ack`` at the third
-``cfg_clk`` rising edge after the one at which it first samples ``reg_req``
-high, and drops it at the fifth edge after the one at which it first samples
-``reg_req`` low, at both core clock rates. An access therefore takes 11
-``cfg_clk`` cycles, from the edge at which you raise ``reg_req`` to the one at
-which ``reg_ack`` falls, when you drop ``reg_req`` at the first edge at which
-you see ``reg_ack`` high. Every further cycle that you keep ``reg_req`` high
-adds one.
+An access takes 11 or 12 ``cfg_clk`` cycles from ``reg_req`` rising to
+``reg_ack`` falling, at both core clock rates, when no reset meets it and you
+drop ``reg_req`` at the first ``cfg_clk`` edge at which you see ``reg_ack``
+high. Every further cycle that you keep ``reg_req`` high adds one.
 ``reg_ack`` is a flip-flop output and is low while the config domain is in
 reset.
 
