@@ -792,6 +792,7 @@ bench now carry the fix.
        bench's leak scene divides its weak port by 64 instead of 22, so
        that the saturation run still reaches factor saturation at the finer
        exponent.
-     - run 018: the bench's ``test=interference`` at 20 and 12 dB on
-       release 4.1 and its failing case on release 4.0 (``make
-       low-power-interference``, ``-bad``); every other bench run
+     - run 018: the bench's ``test=exponent``, which ends with the case at
+       20 and 12 dB, on release 4.1, and the case on release 4.0, which must
+       fail (``make low-power-interference``, ``-bad``); every other bench
+       run

@@ -38,7 +38,13 @@ run                            covers
                                sizes, settings written during an occasion
 ``test=exponent``              back-to-back symbols with a residual write meeting a
                                vector read (R1); a weak first symbol and a full-scale
-                               second one (R3)
+                               second one (R3); in release 4.1's bench, then two
+                               interferers over white noise 20 and then 12 dB below
+                               them in a four-symbol occasion (B = 17), each followed by
+                               300 estimates of one subband: no pivot may clamp, and
+                               the whitened ports may correlate at most 0.15 more than
+                               those of a floating-point whitener of the model's
+                               residuals (Q1)
 ``test=framing``               a core reset and every row of the framing table
                                mid-occasion, then a clean occasion (R2)
 ``test=resets``                each reset alone and both together in mid-traffic at their
@@ -64,11 +70,10 @@ run                            covers
                                in mid-count, a clear swept across an event beat, four
                                counters driven past bit 14 to their stop, read back at
                                each step, cleared at the stop and cleared by a core reset
-``test=interference``,         release 4.1 only: two interferers over white noise 20 or
-``+noise_db=20`` and ``12``    12 dB below them in a four-symbol occasion (B = 17), then
-                               300 estimates of one subband; no pivot may clamp, and the
-                               whitened ports may correlate at most 0.15 more than those
-                               of a floating-point whitener of the model's residuals (Q1)
+``test=interference``          release 4.1's bench only, outside sign-off's list: the
+                               case that ``test=exponent`` ends with, at ``+noise_db``,
+                               or at 20 and 12 dB without it (``make
+                               low-power-interference`` and ``-bad``)
 =============================  ===========================================================
 
 The handover and counters runs together start an occasion at every distance
@@ -443,10 +448,12 @@ Known weaknesses
   but sign-off's mutant count takes only the top-level bench. The inverted
   write clock of 1.x's draw is not drawn on the revision, whose macro clocks
   come from the gates.
-- The interference run checks the correlation in one subband, the one that
-  its seed picks, and the pivots in all four. Release 4.0 fails it at 20 dB
-  on every seed tried (1 to 5) but at 12 dB only on seeds 2 to 4, where a
-  subband's exponent is 15, so the 20 dB run is the one that shows the fault.
+- The interference case checks the correlation in one subband, the one that
+  the bench's random draw picks, and the pivots in all four. Release 4.0
+  fails it at 20 dB on every seed tried (1 to 5) but at 12 dB only on seeds
+  2 to 4, where a subband's exponent is 15, so the 20 dB case is the one that
+  shows the fault. It runs inside ``test=exponent`` because sign-off takes
+  at most twelve bench runs.
   Release 4.1 keeps its correlation within 0.085 of the floating-point
   whitener on seeds 1 to 5 at both levels, so the 0.15 margin would also pass
   a partial fix that leaves no pivot clamped. The floating-point figures come

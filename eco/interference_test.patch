@@ -1,20 +1,26 @@
-Top-level bench: test=interference, two interferers with white noise below them, which the
+Top-level bench: the interference case, two interferers with white noise below them, which the
 covariance exponent must keep (specification, Covariance and exponent). Apply it with patch -p1
 to a folder that holds the fast grade's copy of the bench (make fast-source) at
 tb/silkworm_ice_tb.sv.
 
 Two sources of amplitude 3000, each with a fixed gain per port and its own random phase on every
-RE, and complex white Gaussian noise +noise_db below them (20 dB by default, a standard deviation
-of 3000 * 10^(-noise_db/20) per part) fill a four-symbol occasion with K = 2, B = 17 and Y = 0,
-sent back to back. Then 300 estimates of one subband, the same gains times fresh Gaussian
-amplitudes with noise at the same ratio and a peak of 12,000, are whitened at full rate. Every
-whitened vector is still compared with the model. The run fails when STATUS or the model shows a
-non-positive pivot, or when the largest normalized correlation between two whitened ports exceeds
-that of a floating-point Cholesky whitener of the model's residuals by more than 0.15.
+RE, and complex white Gaussian noise a set number of dB below them (a standard deviation of
+3000 * 10^(-dB/20) per part) fill a four-symbol occasion with K = 2, B = 17 and Y = 0, sent back
+to back. Then 300 estimates of one subband, the same gains times fresh Gaussian amplitudes with
+noise at the same ratio and a peak of 12,000, are whitened at full rate. Every whitened vector is
+still compared with the model. The case fails when STATUS or the model shows a non-positive pivot,
+or when the largest normalized correlation between two whitened ports exceeds that of a
+floating-point Cholesky whitener of the model's residuals by more than 0.15.
 
+test=exponent runs the case at 20 and then 12 dB after its own occasion, since the bench may
+have no more than twelve runs. test=interference runs it at +noise_db, or at 20 and 12 dB
+without it.
+
+diff --git a/tb/silkworm_ice_tb.sv b/tb/silkworm_ice_tb.sv
+index 5363ac0..295b68d 100644
 --- a/tb/silkworm_ice_tb.sv
 +++ b/tb/silkworm_ice_tb.sv
-@@ -423,6 +423,10 @@
+@@ -423,6 +423,10 @@ module silkworm_ice_tb;
    int parity_counts[2];
    real vector_out_ns = -1.0;
  
@@ -25,7 +31,7 @@ that of a floating-point Cholesky whitener of the model's residuals by more than
    function automatic ice_factor factor_for_parity(bit parity);
      for (int k = factor_cursor; k < factor_list.size(); k++) begin
        if (factor_list[k].parity == int'(parity) && factor_symbols[k].done
-@@ -510,7 +514,10 @@
+@@ -510,7 +514,10 @@ module silkworm_ice_tb;
      wht_last_data = wht_tdata;
      wht_last_last = wht_tlast;
      wht_last_user = wht_tuser;
@@ -37,7 +43,18 @@ that of a floating-point Cholesky whitener of the model's residuals by more than
    end
  
    // Register handshake checker, run by the host before it drives
-@@ -2681,6 +2688,382 @@
+@@ -1213,6 +1220,10 @@ module silkworm_ice_tb;
+     finish_checks();
+     if (receiver.covariance_saturated)
+       mismatch("the model saturated the covariance although the exponent rises (specification, Covariance and exponent)");
++
++    // Then strong interference, whose noise floor the exponent must keep (Q1)
++    interference_case(20.0);
++    interference_case(12.0);
+   endtask
+ 
+   // Every kind of malformed symbol, abandoned occasions and a core reset
+@@ -2681,6 +2692,391 @@ module silkworm_ice_tb;
      check_counters();
    endtask
  
@@ -284,11 +301,10 @@ that of a floating-point Cholesky whitener of the model's residuals by more than
 +  // Two sources with white noise a set number of dB below them in a four-symbol occasion, then 300
 +  // estimates of one subband. No pivot may clamp, and the whitened ports must come out about as
 +  // uncorrelated as a floating-point whitener of the same residuals leaves them.
-+  task automatic test_interference();
++  task automatic interference_case(real noise_db);
 +    settings_t s;
 +    srs_symbol symbols[4];
 +    ice_factor made;
-+    real noise_db = 20.0;
 +    real sigma;
 +    int subband;
 +    int lowest_peak = 4096;
@@ -301,8 +317,7 @@ that of a floating-point Cholesky whitener of the model's residuals by more than
 +    real float_largest;
 +    real block_largest;
 +    int at_limit = 0;
-+    watchdog_cycles = 170000;
-+    void'($value$plusargs("noise_db=%f", noise_db));
++    watchdog_cycles = cycle + 170000;
 +    sigma = SOURCE_AMPLITUDE * $pow(10.0, -noise_db / 20.0);
 +    s = reset_settings();
 +    s.ctrl = 1;
@@ -417,10 +432,21 @@ that of a floating-point Cholesky whitener of the model's residuals by more than
 +                         CORRELATION_MARGIN));
 +  endtask
 +
++  // The case at the level of +noise_db, or at 20 and then 12 dB
++  task automatic test_interference();
++    real noise_db;
++    if ($value$plusargs("noise_db=%f", noise_db)) begin
++      interference_case(noise_db);
++    end else begin
++      interference_case(20.0);
++      interference_case(12.0);
++    end
++  endtask
++
    task automatic run_test();
      int seed = 1;
      void'($value$plusargs("seed=%d", seed));
-@@ -2695,6 +3078,7 @@
+@@ -2695,6 +3091,7 @@ module silkworm_ice_tb;
        "settings": test_settings();
        "counters": test_counters();
        "handover": test_handover();
