@@ -17,10 +17,23 @@ have no more than twelve runs. test=interference runs it at +noise_db, or at 20 
 without it.
 
 diff --git a/tb/silkworm_ice_tb.sv b/tb/silkworm_ice_tb.sv
-index 5363ac0..295b68d 100644
+index 5363ac0..54f9791 100644
 --- a/tb/silkworm_ice_tb.sv
 +++ b/tb/silkworm_ice_tb.sv
-@@ -423,6 +423,10 @@ module silkworm_ice_tb;
+@@ -165,8 +165,12 @@ module silkworm_ice_tb;
+   // Reporting
+   int errors = 0;
+   longint watchdog_cycles = 400000;
++
+   string test_name = "workload";
+ 
++  // Noise levels of the interference cases that the test asks for, in dB below the sources
++  real interference_levels[$];
++
+   function automatic void note(string text);
+     $display("[%0d] %s: %s", cycle, test_name, text);
+   endfunction
+@@ -423,6 +427,10 @@ module silkworm_ice_tb;
    int parity_counts[2];
    real vector_out_ns = -1.0;
  
@@ -31,7 +44,7 @@ index 5363ac0..295b68d 100644
    function automatic ice_factor factor_for_parity(bit parity);
      for (int k = factor_cursor; k < factor_list.size(); k++) begin
        if (factor_list[k].parity == int'(parity) && factor_symbols[k].done
-@@ -510,7 +514,10 @@ module silkworm_ice_tb;
+@@ -510,7 +518,10 @@ module silkworm_ice_tb;
      wht_last_data = wht_tdata;
      wht_last_last = wht_tlast;
      wht_last_user = wht_tuser;
@@ -43,18 +56,17 @@ index 5363ac0..295b68d 100644
    end
  
    // Register handshake checker, run by the host before it drives
-@@ -1213,6 +1220,10 @@ module silkworm_ice_tb;
+@@ -1213,6 +1224,9 @@ module silkworm_ice_tb;
      finish_checks();
      if (receiver.covariance_saturated)
        mismatch("the model saturated the covariance although the exponent rises (specification, Covariance and exponent)");
 +
 +    // Then strong interference, whose noise floor the exponent must keep (Q1)
-+    interference_case(20.0);
-+    interference_case(12.0);
++    interference_levels = '{20.0, 12.0};
    endtask
  
    // Every kind of malformed symbol, abandoned occasions and a core reset
-@@ -2681,6 +2692,391 @@ module silkworm_ice_tb;
+@@ -2681,6 +2695,387 @@ module silkworm_ice_tb;
      check_counters();
    endtask
  
@@ -435,22 +447,24 @@ index 5363ac0..295b68d 100644
 +  // The case at the level of +noise_db, or at 20 and then 12 dB
 +  task automatic test_interference();
 +    real noise_db;
-+    if ($value$plusargs("noise_db=%f", noise_db)) begin
-+      interference_case(noise_db);
-+    end else begin
-+      interference_case(20.0);
-+      interference_case(12.0);
-+    end
++    if ($value$plusargs("noise_db=%f", noise_db)) interference_levels = '{noise_db};
++    else interference_levels = '{20.0, 12.0};
 +  endtask
 +
    task automatic run_test();
      int seed = 1;
      void'($value$plusargs("seed=%d", seed));
-@@ -2695,6 +3091,7 @@ module silkworm_ice_tb;
+@@ -2695,8 +3090,13 @@ module silkworm_ice_tb;
        "settings": test_settings();
        "counters": test_counters();
        "handover": test_handover();
 +      "interference": test_interference();
        default: mismatch($sformatf("unknown test %s", test_name));
      endcase
++
++    // Run the interference cases that the test asked for. The case is called here alone, because the
++    // simulator copies a waiting task into every place that calls it.
++    foreach (interference_levels[i]) interference_case(interference_levels[i]);
    endtask
+ 
+   // Watchdog
