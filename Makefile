@@ -84,6 +84,7 @@ help:
 	@echo "                 the checks of the low-power revision; low-power-<check> runs an own check on its final layout"
 	@echo "  low-power-source  the revision's sources: 1.2's with eco/low_power.patch and eco/covariance_exponent.patch"
 	@echo "  low-power-interference  the bench's interference runs on release 4.1 (-bad: release 4.0 must fail)"
+	@echo "  low-power-energy  the despreader's port energies against its residual words (-bad: a planted fault)"
 	@echo "  low-power-duty, low-power-duty-revision  the workload's duty of each macro clock pin and register bank"
 	@echo "  low-power-unit-gates  the macro wrappers' unit bench (-open, -drop, -reset: planted faults that must fail)"
 	@echo "  low-power-clock-gates  slew, arrival and hold at the macro clock pins at the clock tree"
@@ -206,7 +207,8 @@ signoff: metal-final metal-views $(HANDOFF_STAMPED)
 	$(MAKE) --no-print-directory low-power-signoff || failed="$$failed low-power-signoff"; \
 	for check in low-power-classes low-power-engine low-power-clock-gates-bad low-power-duty low-power-duty-bad \
 	  low-power-duty-revision low-power-duty-reset-bad low-power-unit-gates low-power-unit-gates-open \
-	  low-power-unit-gates-drop low-power-unit-gates-reset low-power-interference low-power-interference-bad; do \
+	  low-power-unit-gates-drop low-power-unit-gates-reset low-power-interference low-power-interference-bad \
+	  low-power-energy low-power-energy-bad; do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL:$$failed"; exit 1; fi; \

@@ -209,6 +209,40 @@ low-power-interference-bad: $(LOW_POWER_SOURCE)/design.json $(LOW_POWER_CELLS)
 	  || { echo "low-power-interference-bad: FAIL: release 4.0 did not clamp every subband at 20 dB, see $$log"; exit 1; }
 	@echo "low-power-interference-bad: release 4.0 failed the test at 20 dB, as it must"
 
+# Port energies: the despreader's largest sum of each subband against the sums of the residual words it
+# writes, in every symbol of the exponent run, on release 4.1 and on a copy whose close total loses bit 2
+ENERGY_RUNS := $(LOW_POWER_BUILD)/energy
+ENERGY_FILES := tests/energy_monitor.sv tests/energy_bind.sv
+ENERGY_BAD := s/^    close_total <= port_total;$$/    close_total <= port_total \& ~56'h4;/
+ENERGY_CHECK = grep -q '^BENCH PASS' $(1) && ! grep -q '^BENCH FAIL' $(1) && grep -q '^energy: PASS' $(1) \
+  && ! grep -q '^energy: FAIL' $(1)
+
+# Build the bench with the monitor on the sources in $(2) into $(1), and run the exponent test into $(1).log
+energy_run = echo "energy: building the bench with the monitor on $(2) into $(1)"; \
+  $(call low_power_build,silkworm_ice_tb,$(1),$(call low_power_rtl,$(2)) $(LOW_POWER_MODELS) $(LOW_POWER_KIT) \
+    $(LOW_POWER_CELLS) $(call low_power_bench,$(2)) $(ENERGY_FILES)); \
+  $(call low_power_run,silkworm_ice_tb,$(1),+test=exponent +period_ns=$(LOW_POWER_PERIOD_NS),$(1).log); \
+  grep '^energy: \|^BENCH' $(1).log
+
+.PHONY: low-power-energy low-power-energy-bad
+low-power-energy: $(LOW_POWER_SOURCE)/design.json $(LOW_POWER_CELLS)
+	mkdir -p $(ENERGY_RUNS)
+	@$(call energy_run,$(ENERGY_RUNS)/mended,$(LOW_POWER_SOURCE))
+	@$(call ENERGY_CHECK,$(ENERGY_RUNS)/mended.log) || { echo "low-power-energy: FAIL: see $(ENERGY_RUNS)/mended.log"; false; }
+	@echo "low-power-energy: PASS"
+
+low-power-energy-bad: $(LOW_POWER_SOURCE)/design.json $(LOW_POWER_CELLS)
+	rm -rf $(ENERGY_RUNS)/bad_source
+	mkdir -p $(ENERGY_RUNS)
+	cp -a $(LOW_POWER_SOURCE) $(ENERGY_RUNS)/bad_source
+	sed -e "$(ENERGY_BAD)" $(LOW_POWER_SOURCE)/rtl/ice_despread.sv > $(ENERGY_RUNS)/bad_source/rtl/ice_despread.sv
+	test "$$(diff $(LOW_POWER_SOURCE)/rtl/ice_despread.sv $(ENERGY_RUNS)/bad_source/rtl/ice_despread.sv | grep -c '^[<>]')" = 2 \
+	  || { echo "low-power-energy-bad: FAIL: the close total was not changed on exactly one line"; false; }
+	@$(call energy_run,$(ENERGY_RUNS)/bad,$(ENERGY_RUNS)/bad_source); true
+	! ($(call ENERGY_CHECK,$(ENERGY_RUNS)/bad.log))
+	grep -q '^energy: FAIL: symbol [0-9]* subband [0-3]: the despreader gives' $(ENERGY_RUNS)/bad.log
+	@echo "low-power-energy-bad: the close total without bit 2 failed the monitor, as it must"
+
 # Unit bench of the macro wrappers: each macro clock pin pulses in exactly the cycles with an access
 LOW_POWER_UNITS := $(LOW_POWER_BUILD)/units
 GATES_RTL = $(addprefix $(LOW_POWER_SOURCE)/rtl/,ice_clock_gate.sv ice_macro_clock_gate.sv)
