@@ -216,34 +216,34 @@ Low-power revision
 ------------------
 
 The table below was written by ``make low-power-stage-slack`` on the routed
-layout of release 4.0 (run 016: LANES = 1, its ``6_final.odb`` with its
+layout of release 4.1 (run 018: LANES = 1, its ``6_final.odb`` with its
 ``6_final.spef``). It rests on the macros' typical timing view, as above, so
 the figures are estimates.
 
 =====  =========  ========  ================================================  =================================================
 stage  endpoints  slack ps  worst path start                                  worst path end
 =====  =========  ========  ================================================  =================================================
-0      10         464.3     ``u_factor.u_cholesky.diag_count_q[10]``          ``u_factor.u_cholesky.rd_en[0]``
-1      11         479.5     ``u_cov_engine.word_q[1][4]``                     ``u_cov_store.rd_macro_q[2]``
-2      28         476.7     ``u_cov_store.rd_macro_q[1]``                     ``u_cov_store.u_ram_2.u_macro/raddr_in[6]``
-3      64         518.5     ``u_cov_store.rd_macro_out_q[0]``                 ``u_cov_store.rd_word_q[13]``
-4      15         485.2     ``u_cov_store.rd_word_q[13]``                     ``u_factor.u_cholesky.diag_s4_d[0]``
-5      33         523.9     ``u_factor.u_cholesky.diag_s4_d[1]``              ``u_factor.u_rsqrt.diag_s5_m[13]``
-6      49         511.8     ``u_factor.u_rsqrt.diag_s5_m[9]``                 ``u_factor.u_rsqrt.diag_s6_y0[2]``
-7      95         460.0     ``u_factor.u_rsqrt.diag_s6_y0[9]``                ``u_factor.u_rsqrt.diag_s7_square_low[20]``
-8      64         452.2     ``u_factor.u_rsqrt.diag_s7_square_high[0]``       ``u_factor.u_rsqrt.diag_s8_t1[9]``
-9      79         459.3     ``u_factor.u_rsqrt.diag_s8_t1[0]``                ``u_factor.u_rsqrt.diag_s9_product_low[17]``
-10     50         469.0     ``u_factor.u_rsqrt.diag_s9_product_high[0]``      ``u_factor.u_rsqrt.diag_s10_t3[15]``
-11     65         456.1     ``u_factor.u_rsqrt.diag_s10_t3[3]``               ``u_factor.u_rsqrt.diag_s11_product_low[23]``
-12     34         460.7     ``u_factor.u_rsqrt.diag_s11_product_low[8]``      ``u_factor.u_rsqrt.diag_s12_y1[15]``
-13     49         453.1     ``u_factor.u_rsqrt.diag_s12_y1[2]``               ``u_factor.u_cholesky.diag_s13_product_low[11]``
-14     26         477.0     ``u_factor.u_cholesky.diag_s13_product_high[0]``  ``u_factor.u_cholesky.diag_s14_round[29]``
-15     76         446.2     ``u_factor.u_lane_0.sum_re_q[2]``                 ``u_factor.u_cholesky.wr_data[34]``
+0      10         469.6     ``u_factor.u_cholesky.col_j_q[0]``                ``u_factor.u_cholesky.rd_en[0]``
+1      11         500.4     ``u_cov_engine.word_q[1][8]``                     ``u_cov_store.rd_macro_q[2]``
+2      28         486.6     ``u_cov_store.rd_low_q[9]``                       ``u_cov_store.u_ram_0.u_macro/raddr_in[5]``
+3      64         529.3     ``u_cov_store.rd_macro_out_q[1]``                 ``u_cov_store.rd_word_q[29]``
+4      15         506.5     ``u_cov_store.rd_word_q[0]``                      ``u_factor.u_cholesky.diag_s4_d[0]``
+5      33         530.3     ``u_factor.u_cholesky.diag_s4_d[6]``              ``u_factor.u_rsqrt.diag_s5_m[14]``
+6      49         547.4     ``u_factor.u_rsqrt.diag_s5_m[10]``                ``u_factor.u_rsqrt.diag_s6_y0[8]``
+7      95         478.0     ``u_factor.u_rsqrt.diag_s6_y0[3]``                ``u_factor.u_rsqrt.diag_s7_square_low[22]``
+8      64         487.7     ``u_factor.u_rsqrt.diag_s7_square_high[0]``       ``u_factor.u_rsqrt.diag_s8_t1[13]``
+9      79         473.8     ``u_factor.u_rsqrt.diag_s8_m[9]``                 ``u_factor.u_rsqrt.diag_s9_product_high[18]``
+10     50         475.1     ``u_factor.u_rsqrt.diag_s9_product_low[9]``       ``u_factor.u_rsqrt.diag_s10_t3[14]``
+11     65         473.7     ``u_factor.u_rsqrt.diag_s10_t3[10]``              ``u_factor.u_rsqrt.diag_s11_product_high[21]``
+12     34         480.9     ``u_factor.u_rsqrt.diag_s11_product_low[8]``      ``u_factor.u_rsqrt.diag_s12_y1[14]``
+13     49         470.1     ``u_factor.u_rsqrt.diag_s12_y1[10]``              ``u_factor.u_cholesky.diag_s13_product_high[22]``
+14     26         475.9     ``u_factor.u_cholesky.diag_s13_product_low[8]``   ``u_factor.u_cholesky.diag_s14_round[30]``
+15     76         462.9     ``u_factor.u_lane_0.sum_im_q[8]``                 ``u_factor.u_cholesky.wr_data[55]``
 =====  =========  ========  ================================================  =================================================
 
-The worst slacks lie between 446.2 ps (stage 15) and 523.9 ps (stage 5), a
-spread of 77.7 ps (3.0: 89.2 ps). The revision keeps the stage budget of
-550 ps, and its gated write data of the factor engine (stage 15's end) is
-clocked only with a write. ``make low-power-latency-sim`` gives the same
-latencies in the RTL, the revision's routed netlist and four states, with
-16 cycles at all 80 pivots.
+The worst slacks lie between 462.9 ps (stage 15) and 547.4 ps (stage 6), a
+spread of 84.5 ps (4.0: 77.7 ps, 3.0: 89.2 ps). The revision keeps the stage
+budget of 550 ps, and its gated write data of the factor engine (stage 15's
+end) is clocked only with a write. ``make low-power-latency-sim`` gives the
+same latencies in the RTL, the revision's routed netlist and four states,
+with 16 cycles at all 80 pivots.

@@ -439,7 +439,16 @@ Known weaknesses
 - The RTL's own assertions are disabled until the synchronized reset is
   known and high; from a random two-state start they can still fire in the
   first three cycles, before the reset reaches them.
-- Sign-off's mutant draw on the low-power revision leaves two survivors
+- Sign-off's mutant draw on release 4.1 leaves two survivors (run 018), 28
+  of 30 caught: bit 2 of the despreader's close total stuck at 0, and the
+  write gate of register file 1 closed in reset. The first moves a
+  subband's largest energy by 4, which changes the exponent only where the
+  occasion's sum lies within a few LSB of a power of two, so no stimulus at
+  the ports sees it. The port energy monitor (``make low-power-energy``)
+  checks every subband's largest sum against the residual words and fails
+  on that fault (``make low-power-energy-bad``), but sign-off's mutant count
+  takes only the top-level bench.
+- Sign-off's mutant draw on release 4.0 left two survivors
   (run 016), 28 of 30 caught and 20 of 20 control mutants: the despreader's accumulator gate of port
   pair 2 and the write gate of register file 1, each closed in reset. Neither
   can be seen at the ports: the accumulators are datapath registers that every

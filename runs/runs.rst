@@ -63,6 +63,12 @@ run     commit      LANES   stage       WNS ps    TNS ps    hold ps   overflow  
 016     de20896     1       sign-off    +9.5      0         +12.8     n/a       0      SIGNOFF PASS, 4.0, working folder, 23.11 mW
 017     b0e221c     1       sign-off    +9.5      0         +12.8     n/a       0      SIGNOFF PASS, 4.0, clean checkout, 4 levels
 017     f93dad1     1       release     +9.5      0         +12.8     n/a       0      SIGNOFF PASS, release 4.0
+018     5eba046     1       placement   +17.2     0         n/a       n/a       n/a    65,784 placed, release 4.1
+018     5eba046     1       global rt   -0.6      -1.2      +15.0     65 edges  n/a    74,123 placed
+018     5eba046     1       route       +20.4     0         +15.1     65 edges  0      75,451 placed
+018     5eba046     1       slack       +26.9     0         +14.8     n/a       n/a    timing and electrical only
+018     f00ca77     1       sign-off    n/a       n/a       n/a       n/a       n/a    stopped: design, 14 bench runs (at most 12)
+018     fd8468f     1       sign-off    +26.9     0         +14.8     n/a       0      stopped at gatesim: bench builds of 38 min
 ======  ==========  ======  ==========  ========  ========  ========  ========  =====  =========================
 
 Records: ``001-lanes.rst`` (choice of LANES), ``002-first-layout.rst``
@@ -99,4 +105,7 @@ working folder with its sign-off runs, and the CI rehearsal; its layout rows
 are of the build made at commit 7f9f2fe, and the sign-off rows ran on the
 same layout from the checkout of commit de20896; commit 12a9e61 holds the
 records). ``017-low-power-release.rst`` (every level rebuilt from a clean checkout at
-release 4.0, and the release run).
+release 4.0, and the release run). ``018-covariance-exponent.rst`` (release
+4.1: the exponent sized from the occasion's energy sum, the interference
+case, the layout and its sign-off runs in the working folder, every level
+rebuilt from a clean checkout, and the release run).
