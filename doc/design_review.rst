@@ -787,7 +787,7 @@ bench now carry the fix.
        correlated at 0.99 to 1.00, as the estimates themselves do.
      - serious
      - The exponent is sized from the occasion's sum of each symbol's
-       largest port energy (specification, Covariance and exponent), 3 to 6
+       largest port energy (specification, Covariance and exponent), 3 to 5
        bits lower in such cases, and the store still cannot saturate. The
        bench's leak scene divides its weak port by 64 instead of 22, so
        that the saturation run still reaches factor saturation at the finer
