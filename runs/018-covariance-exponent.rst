@@ -194,9 +194,19 @@ each subband's largest sum with the sums of the residual words. On 4.1 it
 checks 12 symbols of ``test=exponent`` with no mismatch, and a copy with the
 close total's bit 2 cleared passes the bench but fails the monitor from the
 third symbol on (``make low-power-energy-bad``). It was added after commit
-0ce03ba and ran in the working folder and in the clean clone after the
+0ce03ba and ran in the working folder and on the clean build after the
 release run. The second survivor fails ``make low-power-unit-gates-reset``,
 as in 4.0.
+
+Release run
+-----------
+
+The records of the run went in at commit e4b6db7, which the clean clone
+pulled. ``signoff run -j 14 signoff/silkworm_ice_low_power.toml --release``
+on the clone's build at that commit gave SIGNOFF PASS, 31 passed, record 20
+of 20 (``runs/018/release-summary.txt``), in about 39 minutes. ``make
+low-power-energy`` and ``low-power-energy-bad`` then passed on the same
+build (12 symbols, no mismatch; 15 mismatches on the planted fault).
 
 Not checked
 -----------

@@ -69,6 +69,8 @@ run     commit      LANES   stage       WNS ps    TNS ps    hold ps   overflow  
 018     5eba046     1       slack       +26.9     0         +14.8     n/a       n/a    timing and electrical only
 018     f00ca77     1       sign-off    n/a       n/a       n/a       n/a       n/a    stopped: design, 14 bench runs (at most 12)
 018     fd8468f     1       sign-off    +26.9     0         +14.8     n/a       0      stopped at gatesim: bench builds of 38 min
+018     0ce03ba     1       sign-off    +26.9     0         +14.8     n/a       0      SIGNOFF PASS, 4.1, clean checkout, 4 levels
+018     e4b6db7     1       release     +26.9     0         +14.8     n/a       0      SIGNOFF PASS, release 4.1
 ======  ==========  ======  ==========  ========  ========  ========  ========  =====  =========================
 
 Records: ``001-lanes.rst`` (choice of LANES), ``002-first-layout.rst``
