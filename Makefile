@@ -83,7 +83,7 @@ help:
 	@echo "  low-power-function, low-power-flow-check, low-power-early, low-power-equivalence, low-power-signoff"
 	@echo "                 the checks of the low-power revision; low-power-<check> runs an own check on its final layout"
 	@echo "  low-power-source  the revision's sources: 1.2's with eco/low_power.patch and eco/covariance_exponent.patch"
-	@echo "  low-power-interference  the bench's interference runs on release 4.1 (-bad: release 4.0 must fail)"
+	@echo "  low-power-interference  the bench's interference cases on release 4.2 (-bad: releases 4.1 and 4.0 must fail)"
 	@echo "  low-power-energy  the despreader's port energies against its residual words (-bad: a planted fault)"
 	@echo "  low-power-duty, low-power-duty-revision  the workload's duty of each macro clock pin and register bank"
 	@echo "  low-power-unit-gates  the macro wrappers' unit bench (-open, -drop, -reset: planted faults that must fail)"

@@ -1,39 +1,64 @@
-Top-level bench: the interference case, two interferers with white noise below them, which the
-covariance exponent must keep (specification, Covariance and exponent). Apply it with patch -p1
-to a folder that holds the fast grade's copy of the bench (make fast-source) at
+Top-level bench: the interference case, two or three interferers over white noise, whose noise
+floor the covariance exponent must keep (specification, Covariance and exponent). Apply it with
+patch -p1 to a folder that holds the fast grade's copy of the bench (make fast-source) at
 tb/silkworm_ice_tb.sv.
 
-Two sources of amplitude 3000, each with a fixed gain per port and its own random phase on every
-RE, and complex white Gaussian noise a set number of dB below them (a standard deviation of
-3000 * 10^(-dB/20) per part) fill a four-symbol occasion with K = 2, B = 17 and Y = 0, sent back
-to back. Then 300 estimates of one subband, the same gains times fresh Gaussian amplitudes with
-noise at the same ratio and a peak of 12,000, are whitened at full rate. Every whitened vector is
-still compared with the model. The case fails when STATUS or the model shows a non-positive pivot,
-or when the largest normalized correlation between two whitened ports exceeds that of a
-floating-point Cholesky whitener of the model's residuals by more than 0.15.
+Two or three sources of amplitude 3000, each with a fixed gain per port (magnitude uniform in 0.5
+to 1.5, any phase) and its own random phase on every RE, and complex white Gaussian noise of a
+set standard deviation sigma per part fill a four-symbol occasion with K = 2, B = 17 and Y = 0,
+sent back to back. The level is the interference-to-noise ratio of one interferer on one port, in
+power: INR = 10 log10(3000^2 * 13/12 / (2 sigma^2)) dB, where 13/12 is the mean of |g|^2. A sigma
+of 300 gives 17.3 dB and a sigma of 212 gives 20.4 dB. Then 300 estimates of one subband are
+whitened at full rate. Each is the same gains times fresh complex Gaussian amplitudes of the
+sources' power, plus noise 20 dB below each source's power whatever the symbols' level, and one
+scale for all puts the peak at 12,000. Every whitened vector is still compared with the model.
+The case fails when STATUS or the model shows a non-positive pivot, or, up to 20 dB, when the
+largest normalized correlation between two whitened ports exceeds that of a floating-point
+Cholesky whitener of the model's residuals by more than 0.15. A case draws its gains, subband,
+symbols and estimates from a generator seeded from its case seed alone, so it gives the same
+stimulus wherever it runs, and it ends with one line that starts with "interference: RESULT" and
+gives its figures and verdict.
 
-test=exponent runs the case at 20 and then 12 dB after its own occasion, since the bench may
-have no more than twelve runs. test=interference runs it at +noise_db, or at 20 and 12 dB
-without it.
+test=exponent ends, after its own occasion, with three fixed cases, since the bench may have no
+more than twelve runs:
 
-diff --git a/tb/silkworm_ice_tb.sv b/tb/silkworm_ice_tb.sv
-index 5363ac0..54f9791 100644
+  a  three sources at an INR of 17.3 dB, case seed 99
+  b  two sources at 20.4 dB, case seed 15, pivots judged alone
+  c  three sources at 20.4 dB, case seed 3, pivots judged alone
+
+Release 4.1 fails (a) on the correlation alone (0.917 against 0.345 for the floating-point
+whitener) and clamps pivots in (b) and (c). Release 4.2 passes all three. test=interference runs
+one case, from +sources (default 3), +sigma (default 300) and +case_seed (default 1), or the
+fixed case given by +case=a, +case=b or +case=c.
+
 --- a/tb/silkworm_ice_tb.sv
 +++ b/tb/silkworm_ice_tb.sv
-@@ -165,8 +165,12 @@ module silkworm_ice_tb;
+@@ -165,8 +165,24 @@
    // Reporting
    int errors = 0;
    longint watchdog_cycles = 400000;
 +
    string test_name = "workload";
  
-+  // Noise levels of the interference cases that the test asks for, in dB below the sources
-+  real interference_levels[$];
++  // Interference cases that the test asks for
++  typedef struct {
++    string name;
++    int sources;
++    real sigma;
++    int seed;
++  } interference_setting;
++
++  interference_setting interference_settings[$];
++
++  // Case seeds of the fixed interference cases
++  localparam int CASE_A_SEED = 99;
++  localparam int CASE_B_SEED = 15;
++  localparam int CASE_C_SEED = 3;
 +
    function automatic void note(string text);
      $display("[%0d] %s: %s", cycle, test_name, text);
    endfunction
-@@ -423,6 +427,10 @@ module silkworm_ice_tb;
+@@ -423,6 +439,10 @@
    int parity_counts[2];
    real vector_out_ns = -1.0;
  
@@ -44,7 +69,7 @@ index 5363ac0..54f9791 100644
    function automatic ice_factor factor_for_parity(bit parity);
      for (int k = factor_cursor; k < factor_list.size(); k++) begin
        if (factor_list[k].parity == int'(parity) && factor_symbols[k].done
-@@ -510,7 +518,10 @@ module silkworm_ice_tb;
+@@ -510,7 +530,10 @@
      wht_last_data = wht_tdata;
      wht_last_last = wht_tlast;
      wht_last_user = wht_tuser;
@@ -56,27 +81,36 @@ index 5363ac0..54f9791 100644
    end
  
    // Register handshake checker, run by the host before it drives
-@@ -1213,6 +1224,9 @@ module silkworm_ice_tb;
+@@ -1213,6 +1236,11 @@
      finish_checks();
      if (receiver.covariance_saturated)
        mismatch("the model saturated the covariance although the exponent rises (specification, Covariance and exponent)");
 +
 +    // Then strong interference, whose noise floor the exponent must keep (Q1)
-+    interference_levels = '{20.0, 12.0};
++    interference_settings.push_back(fixed_interference("a"));
++    interference_settings.push_back(fixed_interference("b"));
++    interference_settings.push_back(fixed_interference("c"));
    endtask
  
    // Every kind of malformed symbol, abandoned occasions and a core reset
-@@ -2681,6 +2695,387 @@ module silkworm_ice_tb;
+@@ -2681,6 +2709,460 @@
      check_counters();
    endtask
  
 +  // Noise-like interference
 +  localparam real PI = 3.14159265358979323846;
-+  localparam int SOURCES = 2;
++  localparam int SOURCES = 3;
 +  localparam real SOURCE_AMPLITUDE = 3000.0;
 +  localparam int INTERFERENCE_VECTORS = 300;
 +  localparam real ESTIMATE_PEAK = 12000.0;
 +  localparam real CORRELATION_MARGIN = 0.15;
++
++  // The whitened ports are judged up to the level that the specification gives for the margin
++  // (Covariance and exponent); above it only the pivots are judged.
++  localparam real CORRELATION_LEVEL_DB = 20.0;
++
++  // Mean of |g|^2 for a gain magnitude uniform in 0.5 to 1.5
++  localparam real MEAN_GAIN_POWER = 13.0 / 12.0;
 +
 +  real source_gain_re[SOURCES][PORTS];
 +  real source_gain_im[SOURCES][PORTS];
@@ -101,36 +135,41 @@ index 5363ac0..54f9791 100644
 +    second = radius * $sin(angle);
 +  endfunction
 +
++  // Interference-to-noise ratio per interferer and port, in power
++  function automatic real interference_to_noise_db(real sigma);
++    return 10.0 * $log10(SOURCE_AMPLITUDE * SOURCE_AMPLITUDE * MEAN_GAIN_POWER / (2.0 * sigma * sigma));
++  endfunction
++
 +  // Draw a gain of 0.5 to 1.5 at any phase for each source and port
-+  function automatic void draw_source_gains();
-+    for (int s = 0; s < SOURCES; s++) begin
++  function automatic void draw_source_gains(ice_random source, int sources);
++    for (int s = 0; s < sources; s++) begin
 +      for (int p = 0; p < PORTS; p++) begin
-+        real magnitude = 0.5 + unit_interval(rng);
-+        real phase = 2.0 * PI * unit_interval(rng);
++        real magnitude = 0.5 + unit_interval(source);
++        real phase = 2.0 * PI * unit_interval(source);
 +        source_gain_re[s][p] = magnitude * $cos(phase);
 +        source_gain_im[s][p] = magnitude * $sin(phase);
 +      end
 +    end
 +  endfunction
 +
-+  // Fill a symbol with both sources, each at its own phase on every RE, and white noise of sigma per part
-+  function automatic srs_symbol interference_symbol(bit marker, real sigma);
++  // Fill a symbol with the sources, each at its own phase on every RE, and white noise of sigma per part
++  function automatic srs_symbol interference_symbol(ice_random source, bit marker, int sources, real sigma);
 +    srs_symbol sym = new_symbol(marker);
 +    real ray_re[SOURCES];
 +    real ray_im[SOURCES];
 +    for (int k = 0; k < SUBCARRIERS; k++) begin
-+      for (int s = 0; s < SOURCES; s++) begin
-+        real theta = 2.0 * PI * unit_interval(rng);
++      for (int s = 0; s < sources; s++) begin
++        real theta = 2.0 * PI * unit_interval(source);
 +        ray_re[s] = SOURCE_AMPLITUDE * $cos(theta);
 +        ray_im[s] = SOURCE_AMPLITUDE * $sin(theta);
 +      end
 +      for (int p = 0; p < PORTS; p++) begin
 +        real x_re;
 +        real x_im;
-+        gaussian_pair(rng, x_re, x_im);
++        gaussian_pair(source, x_re, x_im);
 +        x_re = sigma * x_re;
 +        x_im = sigma * x_im;
-+        for (int s = 0; s < SOURCES; s++) begin
++        for (int s = 0; s < sources; s++) begin
 +          x_re += source_gain_re[s][p] * ray_re[s] - source_gain_im[s][p] * ray_im[s];
 +          x_im += source_gain_re[s][p] * ray_im[s] + source_gain_im[s][p] * ray_re[s];
 +        end
@@ -142,29 +181,31 @@ index 5363ac0..54f9791 100644
 +  endfunction
 +
 +  // Queue estimates of one subband: the same gains times fresh complex Gaussian amplitudes of the
-+  // sources' power, noise at the symbols' ratio, and one scale for all that puts the peak at 12,000
-+  function automatic void queue_interference_estimates(int subband, real sigma);
++  // sources' power, noise 20 dB below each source's power, and one scale for all that puts the peak
++  // at 12,000. The estimate noise does not follow the symbols' sigma.
++  function automatic void queue_interference_estimates(ice_random source, int subband, int sources);
 +    real h_re[] = new[INTERFERENCE_VECTORS * PORTS];
 +    real h_im[] = new[INTERFERENCE_VECTORS * PORTS];
++    real sigma = SOURCE_AMPLITUDE / $sqrt(2.0) / 10.0;
 +    real peak = 0.0;
 +    real gain;
 +    for (int v = 0; v < INTERFERENCE_VECTORS; v++) begin
 +      real a_re[SOURCES];
 +      real a_im[SOURCES];
-+      for (int s = 0; s < SOURCES; s++) begin
++      for (int s = 0; s < sources; s++) begin
 +        real first;
 +        real second;
-+        gaussian_pair(rng, first, second);
++        gaussian_pair(source, first, second);
 +        a_re[s] = first * SOURCE_AMPLITUDE / $sqrt(2.0);
 +        a_im[s] = second * SOURCE_AMPLITUDE / $sqrt(2.0);
 +      end
 +      for (int p = 0; p < PORTS; p++) begin
 +        real x_re;
 +        real x_im;
-+        gaussian_pair(rng, x_re, x_im);
++        gaussian_pair(source, x_re, x_im);
 +        x_re = sigma * x_re;
 +        x_im = sigma * x_im;
-+        for (int s = 0; s < SOURCES; s++) begin
++        for (int s = 0; s < sources; s++) begin
 +          x_re += source_gain_re[s][p] * a_re[s] - source_gain_im[s][p] * a_im[s];
 +          x_im += source_gain_re[s][p] * a_im[s] + source_gain_im[s][p] * a_re[s];
 +        end
@@ -310,18 +351,21 @@ index 5363ac0..54f9791 100644
 +    endfunction
 +  endclass
 +
-+  // Two sources with white noise a set number of dB below them in a four-symbol occasion, then 300
++  // Interference sources over white noise of sigma per part in a four-symbol occasion, then 300
 +  // estimates of one subband. No pivot may clamp, and the whitened ports must come out about as
-+  // uncorrelated as a floating-point whitener of the same residuals leaves them.
-+  task automatic interference_case(real noise_db);
++  // uncorrelated as a floating-point whitener of the same residuals leaves them. Every draw of the
++  // case comes from a generator of its own, so the case seed alone sets the stimulus.
++  task automatic interference_case(interference_setting setting);
 +    settings_t s;
 +    srs_symbol symbols[4];
 +    ice_factor made;
-+    real sigma;
++    ice_random case_random;
++    real inr_db;
 +    int subband;
 +    int lowest_peak = 4096;
 +    int highest_peak = 0;
 +    string peaks = "";
++    string verdict = "pass";
 +    bit [31:0] status;
 +    bit [31:0] exponent;
 +    port_correlation float_figure = new();
@@ -330,18 +374,19 @@ index 5363ac0..54f9791 100644
 +    real block_largest;
 +    int at_limit = 0;
 +    watchdog_cycles = cycle + 170000;
-+    sigma = SOURCE_AMPLITUDE * $pow(10.0, -noise_db / 20.0);
++    case_random = new(longint'(setting.seed) * 7919 + 6);
++    inr_db = interference_to_noise_db(setting.sigma);
 +    s = reset_settings();
 +    s.ctrl = 1;
 +    s.occasion = 'h30F;
 +    s.scale = 17;
-+    subband = rng.range(0, SUBBANDS - 1);
-+    note($sformatf("two sources of amplitude %0.0f, noise %0.1f dB below them (%0.1f per part), estimates on subband %0d",
-+                   SOURCE_AMPLITUDE, noise_db, sigma, subband));
 +
 +    // Draw the scene and every symbol before the block starts
-+    draw_source_gains();
-+    foreach (symbols[n]) symbols[n] = interference_symbol(n == 0, sigma);
++    draw_source_gains(case_random, setting.sources);
++    subband = case_random.range(0, SUBBANDS - 1);
++    note($sformatf("case %s: %0d sources of amplitude %0.0f, noise %0.1f per part, INR %0.1f dB per interferer and port, case seed %0d, estimates on subband %0d",
++                   setting.name, setting.sources, SOURCE_AMPLITUDE, setting.sigma, inr_db, setting.seed, subband));
++    foreach (symbols[n]) symbols[n] = interference_symbol(case_random, n == 0, setting.sources, setting.sigma);
 +
 +    // Reset and write the settings once
 +    power_on_reset();
@@ -378,8 +423,9 @@ index 5363ac0..54f9791 100644
 +    wht_kept.delete();
 +    wht_keep = 1;
 +    wait_symbol(symbols[3]);
-+    queue_interference_estimates(subband, sigma);
-+    note($sformatf("%0d estimates of subband %0d queued, peak %0.0f", INTERFERENCE_VECTORS, subband, ESTIMATE_PEAK));
++    queue_interference_estimates(case_random, subband, setting.sources);
++    note($sformatf("%0d estimates of subband %0d queued, noise 20 dB below each source's power, peak %0.0f",
++                   INTERFERENCE_VECTORS, subband, ESTIMATE_PEAK));
 +    wait_factor(made, 40000);
 +    reg_read(REG_STATUS, status);
 +    reg_read(REG_EXPONENT, exponent);
@@ -425,36 +471,90 @@ index 5363ac0..54f9791 100644
 +
 +    note($sformatf("floating-point whitener: largest normalized correlation %0.3f (ports %0d and %0d) over %0d vectors",
 +                   float_largest, float_figure.first_port, float_figure.second_port, float_figure.vectors));
-+    note($sformatf("block's whitened ports: largest normalized correlation %0.3f (ports %0d and %0d) over %0d vectors, limit %0.3f; %0d of %0d parts at the 16-bit limit",
++    note($sformatf("block's whitened ports: largest normalized correlation %0.3f (ports %0d and %0d) over %0d vectors, limit %0.3f%s; %0d of %0d parts at the 16-bit limit",
 +                   block_largest, block_figure.first_port, block_figure.second_port, block_figure.vectors,
-+                   float_largest + CORRELATION_MARGIN, at_limit, 2 * PORTS * block_figure.vectors));
++                   float_largest + CORRELATION_MARGIN, inr_db <= CORRELATION_LEVEL_DB ? "" : " (not judged above 20 dB)",
++                   at_limit, 2 * PORTS * block_figure.vectors));
 +
 +    // Judge the factor and the whitening
 +    if (status[7:4] !== 4'b0)
-+      mismatch($sformatf("STATUS shows non-positive pivots %b with noise %0.1f dB below the sources: the stored covariance lost its noise subspace (specification, Covariance and exponent)",
-+                         status[7:4], noise_db));
++      mismatch($sformatf("STATUS shows non-positive pivots %b at an INR of %0.1f dB per interferer and port: the stored covariance lost its noise subspace (specification, Covariance and exponent)",
++                         status[7:4], inr_db));
 +    if (made.npp !== 4'b0)
-+      mismatch($sformatf("the model's non-positive pivot flags are %b with noise %0.1f dB below the sources (specification, Factorization)",
-+                         made.npp, noise_db));
++      mismatch($sformatf("the model's non-positive pivot flags are %b at an INR of %0.1f dB per interferer and port (specification, Factorization)",
++                         made.npp, inr_db));
 +    if (block_largest < 0.0)
 +      mismatch($sformatf("whitened port %0d is zero in every vector (specification, Whitening)", block_figure.first_port));
-+    else if (block_largest > float_largest + CORRELATION_MARGIN)
++    else if (block_largest > float_largest + CORRELATION_MARGIN && inr_db <= CORRELATION_LEVEL_DB)
 +      mismatch($sformatf("whitened ports %0d and %0d correlate at %0.3f, more than the floating-point whitener's %0.3f plus %0.2f (specification, Whitening)",
 +                         block_figure.first_port, block_figure.second_port, block_largest, float_largest,
 +                         CORRELATION_MARGIN));
++
++    // Print one line for scripts
++    if (status[7:4] !== 4'b0 || made.npp !== 4'b0) verdict = "clamp";
++    else if (block_largest < 0.0 || block_largest > float_largest + CORRELATION_MARGIN) verdict = "correlation";
++    $display("interference: RESULT case %s sources %0d sigma %0.1f inr_db %0.1f seed %0d subband %0d clamped %b block %0.3f float %0.3f verdict %s correlation_judged %0d",
++             setting.name, setting.sources, setting.sigma, inr_db, setting.seed, subband, status[7:4], block_largest,
++             float_largest, verdict, inr_db <= CORRELATION_LEVEL_DB);
 +  endtask
 +
-+  // The case at the level of +noise_db, or at 20 and then 12 dB
++  // Fixed cases of test=exponent: three sources at 17.3 dB, which release 4.1 fails on the
++  // correlation alone, then two and three sources at 20.4 dB, which clamp a pivot in release 4.1.
++  // The last two are judged on their pivots alone.
++  function automatic interference_setting fixed_interference(string name);
++    interference_setting setting;
++    setting.name = name;
++    case (name)
++      "a": begin
++        setting.sources = 3;
++        setting.sigma = 300.0;
++        setting.seed = CASE_A_SEED;
++      end
++      "b": begin
++        setting.sources = 2;
++        setting.sigma = 212.0;
++        setting.seed = CASE_B_SEED;
++      end
++      "c": begin
++        setting.sources = 3;
++        setting.sigma = 212.0;
++        setting.seed = CASE_C_SEED;
++      end
++      default: begin
++        mismatch($sformatf("unknown interference case %s", name));
++        setting.sources = 0;
++      end
++    endcase
++    return setting;
++  endfunction
++
++  // One case: a fixed one by +case, or else from +sources, +sigma and +case_seed
 +  task automatic test_interference();
-+    real noise_db;
-+    if ($value$plusargs("noise_db=%f", noise_db)) interference_levels = '{noise_db};
-+    else interference_levels = '{20.0, 12.0};
++    interference_setting setting;
++    string name;
++    if ($value$plusargs("case=%s", name)) setting = fixed_interference(name);
++    else begin
++      setting.name = "-";
++      setting.sources = 3;
++      setting.sigma = 300.0;
++      setting.seed = 1;
++      void'($value$plusargs("sources=%d", setting.sources));
++      void'($value$plusargs("sigma=%f", setting.sigma));
++      void'($value$plusargs("case_seed=%d", setting.seed));
++    end
++
++    // Refuse a source count outside 1 to 3
++    if (setting.sources < 1 || setting.sources > SOURCES) begin
++      mismatch($sformatf("the interference case needs 1 to %0d sources, not %0d", SOURCES, setting.sources));
++      return;
++    end
++    interference_settings.push_back(setting);
 +  endtask
 +
    task automatic run_test();
      int seed = 1;
      void'($value$plusargs("seed=%d", seed));
-@@ -2695,8 +3090,13 @@ module silkworm_ice_tb;
+@@ -2695,8 +3177,13 @@
        "settings": test_settings();
        "counters": test_counters();
        "handover": test_handover();
@@ -464,7 +564,7 @@ index 5363ac0..54f9791 100644
 +
 +    // Run the interference cases that the test asked for. The case is called here alone, because the
 +    // simulator copies a waiting task into every place that calls it.
-+    foreach (interference_levels[i]) interference_case(interference_levels[i]);
++    foreach (interference_settings[i]) interference_case(interference_settings[i]);
    endtask
  
    // Watchdog

@@ -1,4 +1,4 @@
-# Low-power revision (releases 4.0 and 4.1): layout of its own
+# Low-power revision (releases 4.0 to 4.2): layout of its own
 
 # The revision takes 1.2's sources with its own patch, the compact derivative's bench, outline, pin shapes and
 # settings, and hooks of its own for the engine's placement and the macro clock gates, in a build folder of
@@ -39,7 +39,7 @@ LOW_POWER_OWN = $(LOW_POWER_FLOW) FINAL=$(LOW_POWER_RESULTS) FINAL_VIEWS=$(LOW_P
   CELL_MODELS='$(CELL_MODELS) $(LOW_POWER_CELLS)' LATENCY_KIT_CELLS='$(LATENCY_KIT_CELLS) $(LOW_POWER_CELLS)' \
   STAGE_BUILD=$(LOW_POWER_BUILD)/stage VIEWS_CHECK_BUILD=$(LOW_POWER_BUILD)/views_check \
   INTEGRATION_BUILD=$(LOW_POWER_BUILD)/integration HANDOFF_SOURCE=$(LOW_POWER_VIEWS) HANDOFF_BUILD=$(LOW_POWER_BUILD)/handoff \
-  HANDOFF_DIR=handoff/low_power HANDOFF_RELEASE=4.1 SIGNOFF_CONFIG=$(LOW_POWER_CONFIG) SIGNOFF_NAME=$(LOW_POWER_SIGNOFF_NAME) \
+  HANDOFF_DIR=handoff/low_power HANDOFF_RELEASE=4.2 SIGNOFF_CONFIG=$(LOW_POWER_CONFIG) SIGNOFF_NAME=$(LOW_POWER_SIGNOFF_NAME) \
   INTEGRATION_DIE='$(COMPACT_TOP_DIE)' INTEGRATION_PLACES='$(COMPACT_TOP_PLACES)' \
   INTEGRATION_PICTURE=$(LOW_POWER_BUILD)/integration_top.png \
   INTEGRATION_TABLES=$(LOW_POWER_BUILD)/integration_top.rst \

@@ -1,4 +1,4 @@
-# Low-power revision (releases 4.0 and 4.1): sources of its own
+# Low-power revision (releases 4.0 to 4.2): sources of its own
 
 include tools/low_power_sim.mk
 
@@ -6,10 +6,13 @@ LOW_POWER_BUILD ?= build/low_power
 LOW_POWER_SOURCE := $(LOW_POWER_BUILD)/source
 LOW_POWER_PATCH := eco/low_power.patch
 EXPONENT_PATCH := eco/covariance_exponent.patch
+THRESHOLD_PATCH := eco/exponent_threshold.patch
 INTERFERENCE_PATCH := eco/interference_test.patch
 
-# Release 4.0's sources with the corrected bench and its interference test, the test's failing case
+# Sources of releases 4.0 and 4.1 with the corrected bench and its interference test, the test's
+# failing cases
 LOW_POWER_RELEASE := $(LOW_POWER_BUILD)/source_4.0
+LOW_POWER_PREVIOUS := $(LOW_POWER_BUILD)/source_4.1
 
 # 1.2's sources are the inputs of its copy: the RTL, bench, model and macro models, and both patches
 LOW_POWER_BASE := $(ECO_PATCH) $(METAL_PATCH) $(FAST_BENCH_PATCH) $(shell find rtl tb model models tests -type f 2>/dev/null | sort)
@@ -21,10 +24,11 @@ LOW_POWER_BASE := $(ECO_PATCH) $(METAL_PATCH) $(FAST_BENCH_PATCH) $(shell find r
 low-power-source: $(LOW_POWER_SOURCE)/design.json
 
 # Copy 1.2's sources, apply release 4.0, list the files that it adds after the clock gate, and put in the
-# corrected bench with the interference test. Release 4.1's sources are that copy with the exponent patch.
+# corrected bench with the interference test. Release 4.1's sources are that copy with the exponent patch,
+# and release 4.2's are 4.1's with the exponent's threshold.
 $(LOW_POWER_SOURCE)/design.json: $(call by_content,low_power_source,$(LOW_POWER_PATCH) $(EXPONENT_PATCH) \
-  $(INTERFERENCE_PATCH) $(LOW_POWER_BASE)) | $(METAL_SOURCE)/design.json $(FAST_TB)
-	rm -rf $(LOW_POWER_SOURCE) $(LOW_POWER_RELEASE)
+  $(THRESHOLD_PATCH) $(INTERFERENCE_PATCH) $(LOW_POWER_BASE)) | $(METAL_SOURCE)/design.json $(FAST_TB)
+	rm -rf $(LOW_POWER_SOURCE) $(LOW_POWER_RELEASE) $(LOW_POWER_PREVIOUS)
 	mkdir -p $(LOW_POWER_BUILD)
 	cp -a $(METAL_SOURCE) $(LOW_POWER_RELEASE)
 	test -z "$$(grep '^+++ ' $(LOW_POWER_PATCH) | grep -v '^+++ b/rtl/')" \
@@ -41,12 +45,17 @@ $(LOW_POWER_SOURCE)/design.json: $(call by_content,low_power_source,$(LOW_POWER_
 	  || (echo "low-power-source: FAIL: $(INTERFERENCE_PATCH) must change tb/silkworm_ice_tb.sv alone"; false)
 	patch -p1 -s -d $(LOW_POWER_RELEASE) < $(INTERFERENCE_PATCH)
 	@echo "low-power-source: $(LOW_POWER_RELEASE) holds release 4.0's sources with the corrected bench"
-	cp -a $(LOW_POWER_RELEASE) $(LOW_POWER_SOURCE)
-	test -z "$$(grep '^+++ ' $(EXPONENT_PATCH) | grep -v '^+++ b/\(rtl\|model\|tests\)/\|^+++ b/tb/ice_tb_pkg.sv')" \
-	  || (echo "low-power-source: FAIL: $(EXPONENT_PATCH) must change rtl/, model/, tests/ and tb/ice_tb_pkg.sv alone"; false)
-	patch -p1 -s -d $(LOW_POWER_SOURCE) < $(EXPONENT_PATCH)
+	cp -a $(LOW_POWER_RELEASE) $(LOW_POWER_PREVIOUS)
+	for patch in $(EXPONENT_PATCH) $(THRESHOLD_PATCH); do \
+	  test -z "$$(grep '^+++ ' $$patch | grep -v '^+++ b/\(rtl\|model\|tests\)/\|^+++ b/tb/ice_tb_pkg.sv')" \
+	    || { echo "low-power-source: FAIL: $$patch must change rtl/, model/, tests/ and tb/ice_tb_pkg.sv alone"; exit 1; }; \
+	done
+	patch -p1 -s -d $(LOW_POWER_PREVIOUS) < $(EXPONENT_PATCH)
+	@echo "low-power-source: $(LOW_POWER_PREVIOUS) holds release 4.1's sources with the corrected bench"
+	cp -a $(LOW_POWER_PREVIOUS) $(LOW_POWER_SOURCE)
+	patch -p1 -s -d $(LOW_POWER_SOURCE) < $(THRESHOLD_PATCH)
 	touch $@
-	@echo "low-power-source: $(LOW_POWER_SOURCE) holds release 4.1's sources"
+	@echo "low-power-source: $(LOW_POWER_SOURCE) holds release 4.2's sources"
 
 # Sources of the simulations below. The kit models one flavor of its cells, the RVT one, so the strong
 # gate's LVT name is given to a copy of its RVT model; every flavor of a cell has the same function.
@@ -173,11 +182,12 @@ low-power-bench: $(LOW_POWER_SOURCE)/design.json $(FAST_TB) $(LOW_POWER_CELLS)
 	if [ -n "$$failed" ]; then echo "low-power-bench: FAIL:$$failed"; exit 1; fi
 	@echo "low-power-bench: PASS, every test on the revision's RTL"
 
-# Interference whitening: the case of strong interference over noise 20 and 12 dB below it, on release
-# 4.1's sources, and on release 4.0's, whose covariance exponent clamps every pivot at 20 dB
+# Interference whitening: the bench's three fixed cases of strong interference on release 4.2's
+# sources, on release 4.1's, which must fail (a) on the correlation and clamp pivots in (b) and (c),
+# and case (a) on release 4.0's, which must clamp every subband
 INTERFERENCE_RUNS := $(LOW_POWER_BUILD)/interference
-INTERFERENCE_TESTS := +test=interference,+noise_db=20 +test=interference,+noise_db=12
-INTERFERENCE_BAD := +test=interference,+noise_db=20
+INTERFERENCE_TESTS := +test=interference,+case=a +test=interference,+case=b +test=interference,+case=c
+INTERFERENCE_OLDEST := +test=interference,+case=a
 
 # Build the bench on the sources in $(2) into $(1), and run each test of $(3)
 interference_run = echo "interference: building the bench on $(2) into $(1)"; \
@@ -187,27 +197,47 @@ interference_run = echo "interference: building the bench on $(2) into $(1)"; \
     args=$$(echo $$test | tr , ' '); log=$(1)$$(echo $$test | tr -c 'a-z0-9\n' _).log; \
     $(call low_power_run,silkworm_ice_tb,$(1),$$args +period_ns=$(LOW_POWER_PERIOD_NS),$$log); \
     echo "interference: $$args: $$(grep -m 1 -o '^BENCH [A-Z]*' $$log || echo no verdict)"; \
+    grep -h 'interference: RESULT' $$log || echo "interference: $$args: no result line"; \
   done
+
+# A case's log in folder $(1): $(call interference_log,folder,case)
+interference_log = $(1)_test_interference__case_$(2).log
 
 low-power-interference: $(LOW_POWER_SOURCE)/design.json $(LOW_POWER_CELLS)
 	rm -rf $(INTERFERENCE_RUNS)/mended*
 	mkdir -p $(INTERFERENCE_RUNS)
 	@$(call interference_run,$(INTERFERENCE_RUNS)/mended,$(LOW_POWER_SOURCE),$(INTERFERENCE_TESTS))
-	@for log in $(INTERFERENCE_RUNS)/mended_*.log; do \
+	@for case in a b c; do \
+	  log=$(call interference_log,$(INTERFERENCE_RUNS)/mended,$$case); \
 	  grep -q '^BENCH PASS' $$log && ! grep -q '^BENCH FAIL' $$log && ! grep -q MISMATCH $$log \
-	    || { echo "low-power-interference: FAIL: see $$log"; exit 1; }; \
+	    && grep -q "interference: RESULT case $$case .* clamped 0000 .* verdict pass " $$log \
+	    || { echo "low-power-interference: FAIL: case $$case, see $$log"; exit 1; }; \
 	done
-	@echo "low-power-interference: PASS on release 4.1's sources"
+	@echo "low-power-interference: PASS, cases a, b and c on release 4.2's sources"
 
 low-power-interference-bad: $(LOW_POWER_SOURCE)/design.json $(LOW_POWER_CELLS)
-	rm -rf $(INTERFERENCE_RUNS)/release_4.0*
+	rm -rf $(INTERFERENCE_RUNS)/release_4.*
 	mkdir -p $(INTERFERENCE_RUNS)
-	@$(call interference_run,$(INTERFERENCE_RUNS)/release_4.0,$(LOW_POWER_RELEASE),$(INTERFERENCE_BAD))
-	@log=$(INTERFERENCE_RUNS)/release_4.0_test_interference__noise_db_20.log; \
+	@$(call interference_run,$(INTERFERENCE_RUNS)/release_4.1,$(LOW_POWER_PREVIOUS),$(INTERFERENCE_TESTS))
+	@$(call interference_run,$(INTERFERENCE_RUNS)/release_4.0,$(LOW_POWER_RELEASE),$(INTERFERENCE_OLDEST))
+	@failed=""; \
+	log=$(call interference_log,$(INTERFERENCE_RUNS)/release_4.1,a); \
 	grep -q '^BENCH FAIL' $$log && ! grep -q '^BENCH PASS' $$log \
-	  && grep -q 'interference: MISMATCH STATUS shows non-positive pivots 1111 ' $$log \
-	  || { echo "low-power-interference-bad: FAIL: release 4.0 did not clamp every subband at 20 dB, see $$log"; exit 1; }
-	@echo "low-power-interference-bad: release 4.0 failed the test at 20 dB, as it must"
+	  && grep -q 'interference: RESULT case a .* clamped 0000 .* verdict correlation ' $$log \
+	  || failed="$$failed 4.1-a"; \
+	for case in b c; do \
+	  log=$(call interference_log,$(INTERFERENCE_RUNS)/release_4.1,$$case); \
+	  grep -q '^BENCH FAIL' $$log && ! grep -q '^BENCH PASS' $$log \
+	    && grep -q "interference: RESULT case $$case .* verdict clamp " $$log \
+	    || failed="$$failed 4.1-$$case"; \
+	done; \
+	log=$(call interference_log,$(INTERFERENCE_RUNS)/release_4.0,a); \
+	grep -q '^BENCH FAIL' $$log && ! grep -q '^BENCH PASS' $$log \
+	  && grep -q 'interference: RESULT case a .* clamped 1111 .* verdict clamp ' $$log \
+	  || failed="$$failed 4.0-a"; \
+	if [ -n "$$failed" ]; then echo "low-power-interference-bad: FAIL: not failing as it must:$$failed"; exit 1; fi
+	@echo "low-power-interference-bad: release 4.1 failed case a on the correlation and clamped pivots in b and c," \
+	  "and release 4.0 clamped every subband in case a, as they must"
 
 # Port energies: the despreader's largest sum of each subband against the sums of the residual words it
 # writes, in every symbol of the exponent run, on release 4.1 and on a copy whose close total loses bit 2
