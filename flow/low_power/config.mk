@@ -4,8 +4,9 @@
 include $(SILKWORM_ROOT)/flow/compact/config.mk
 
 # Outline
-# 3.0's die, whose abstract the revision keeps. Its netlist fills 61.3% of the core, its own outline
-# target, against 3.0's 61.9%: the gated banks drop their enable muxes, and the port energy sums add cells.
+# 3.0's die, whose abstract the revision keeps. Its netlist fills about 61.3% of the core (61.1% in
+# release 4.2), its own outline target, against 3.0's 61.9%: the gated banks drop their enable muxes, and
+# the port energy sums add cells.
 export SILKWORM_UTILIZATION = 61.3
 export SILKWORM_OUTLINE_TARGET = 61.3
 
