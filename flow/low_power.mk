@@ -12,7 +12,8 @@ LOW_POWER_HOOKS := FLOORPLAN_HOOKS='flow/compact/config.mk flow/low_power/config
   CLOCK_HOOKS='flow/fast/clock.mk flow/low_power/pre_cts.tcl flow/low_power/post_cts.tcl flow/fast/post_cts.tcl \
     flow/fast/spares_registers.tcl flow/eco_spares.tcl' \
   ROUTE_HOOKS='flow/fast/clock.mk flow/fast/route.mk flow/dont_use.tcl' \
-  DETAIL_HOOKS='flow/fast/route.mk tools/fast_route_repair.tcl flow/dont_use.tcl' \
+  DETAIL_HOOKS='flow/fast/route.mk tools/fast_route_repair.tcl flow/dont_use.tcl flow/low_power/post_route.tcl \
+    flow/low_power/stage_balance.tcl' \
   FINISH_HOOKS='flow/fast/route.mk'
 LOW_POWER_FLOW := DESIGN_SOURCE=$(LOW_POWER_DESIGN) FLOW_BUILD=$(LOW_POWER_BUILD)/flow EQUIV_BUILD=$(LOW_POWER_BUILD)/equiv \
   FLOW_CONFIG=flow/low_power/config.mk CHECK_CONFIGS='flow/config.mk flow/compact/config.mk flow/low_power/config.mk' \

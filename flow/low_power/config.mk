@@ -37,3 +37,7 @@ export SILKWORM_MACRO_GATE_LEVELS = 4
 export SILKWORM_MACRO_GATE_DELAY = 44
 export SILKWORM_MACRO_CLOCK_LEAD = 20
 export SILKWORM_MACRO_GATE_DRIVER = BUFx16f_ASAP7_75t_L
+
+# Detailed route
+# The fast grade's repair on extracted wires, then the read-data stage's flavor balance (run 019)
+export POST_DETAIL_ROUTE_TCL = $(SILKWORM_ROOT)/flow/low_power/post_route.tcl
