@@ -93,7 +93,7 @@ fixed case given by +case=a, +case=b or +case=c.
    endtask
  
    // Every kind of malformed symbol, abandoned occasions and a core reset
-@@ -2681,6 +2709,460 @@
+@@ -2681,6 +2709,461 @@
      check_counters();
    endtask
  
@@ -366,6 +366,7 @@ fixed case given by +case=a, +case=b or +case=c.
 +    int highest_peak = 0;
 +    string peaks = "";
 +    string verdict = "pass";
++    string judged = "";
 +    bit [31:0] status;
 +    bit [31:0] exponent;
 +    port_correlation float_figure = new();
@@ -471,10 +472,10 @@ fixed case given by +case=a, +case=b or +case=c.
 +
 +    note($sformatf("floating-point whitener: largest normalized correlation %0.3f (ports %0d and %0d) over %0d vectors",
 +                   float_largest, float_figure.first_port, float_figure.second_port, float_figure.vectors));
++    if (inr_db > CORRELATION_LEVEL_DB) judged = " (not judged above 20 dB)";
 +    note($sformatf("block's whitened ports: largest normalized correlation %0.3f (ports %0d and %0d) over %0d vectors, limit %0.3f%s; %0d of %0d parts at the 16-bit limit",
 +                   block_largest, block_figure.first_port, block_figure.second_port, block_figure.vectors,
-+                   float_largest + CORRELATION_MARGIN, inr_db <= CORRELATION_LEVEL_DB ? "" : " (not judged above 20 dB)",
-+                   at_limit, 2 * PORTS * block_figure.vectors));
++                   float_largest + CORRELATION_MARGIN, judged, at_limit, 2 * PORTS * block_figure.vectors));
 +
 +    // Judge the factor and the whitening
 +    if (status[7:4] !== 4'b0)
@@ -554,7 +555,7 @@ fixed case given by +case=a, +case=b or +case=c.
    task automatic run_test();
      int seed = 1;
      void'($value$plusargs("seed=%d", seed));
-@@ -2695,8 +3177,13 @@
+@@ -2695,8 +3178,13 @@
        "settings": test_settings();
        "counters": test_counters();
        "handover": test_handover();
