@@ -75,20 +75,20 @@ silkworm_ice_low_power,bench_cov_cycles_per_symbol,9248
 silkworm_ice_low_power,bench_cov_lanes,1
 silkworm_ice_low_power,bench_srs_stall_cycles,0
 silkworm_ice_low_power,bench_whiten_cycles_per_vector,68
-silkworm_ice_low_power,cell_area_um2,11731.2
+silkworm_ice_low_power,cell_area_um2,11656.4
 silkworm_ice_low_power,core_area_um2,23542.1
 silkworm_ice_low_power,cov_lane_cycles_per_symbol,9248
 silkworm_ice_low_power,die_area_um2,24906.3
 silkworm_ice_low_power,excepted_endpoints,296
 silkworm_ice_low_power,exceptions,10
-silkworm_ice_low_power,hold_slack_ns,0.014807
+silkworm_ice_low_power,hold_slack_ns,0.008758
 silkworm_ice_low_power,max_delays_ns,1.01725
 silkworm_ice_low_power,period_ns,1.01725
-silkworm_ice_low_power,power_mw,23.11
-silkworm_ice_low_power,setup_slack_ns,0.026868
-silkworm_ice_low_power,synth_cells,61303
+silkworm_ice_low_power,power_mw,23.1006
+silkworm_ice_low_power,setup_slack_ns,0.027317
+silkworm_ice_low_power,synth_cells,60672
 silkworm_ice_low_power,timed_endpoints,60180
-silkworm_ice_low_power,wire_length_um,429795
+silkworm_ice_low_power,wire_length_um,437156
 silkworm_ice_metal,bench_cov_cycles_per_symbol,9248
 silkworm_ice_metal,bench_cov_lanes,1
 silkworm_ice_metal,bench_srs_stall_cycles,0
