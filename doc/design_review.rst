@@ -759,13 +759,14 @@ plan, the revision's RTL patch and its layout scripts carry the fixes.
      - run 016: the measured duty (``make low-power-duty``) and sign-off's
        power goal, 23.11 mW against the estimate of about 24 mW
 
-Covariance exponent of release 4.1
-----------------------------------
+Covariance exponent of releases 4.1 and 4.2
+-------------------------------------------
 
-A case worked through the reference model after release 4.0 showed that
-strong interference over white noise, whose covariance is positive definite,
-clamped pivots. The specification, the reference model, the RTL and the
-bench now carry the fix.
+Cases worked through the reference model after releases 4.0 and 4.1 showed
+that strong interference over white noise, whose covariance is positive
+definite, clamped pivots. Levels are interference-to-noise ratios per
+interferer and port, in power. The specification, the reference model, the
+RTL and the bench now carry both fixes.
 
 .. list-table::
    :header-rows: 1
@@ -777,22 +778,44 @@ bench now carry the fix.
      - fix
      - covered by
    * - Q1
-     - Two interferers 20 dB above white noise on 16 ports, four symbols,
-       B = 17. The exponent ``max(0, 2 L - 7)`` bounds 68 products at the
-       residual peak, and noise-like residuals peak at about three times
-       their rms, so the largest diagonal entry filled a twentieth to an
-       eightieth of the store's range. The noise floor, the covariance's
-       smallest eigenvalues, came to about 8 LSB, below the rounding of the
-       products. Every subband clamped a pivot, and the whitened ports
-       correlated at 0.99 to 1.00, as the estimates themselves do.
+     - Two interferers 17.3 dB above white noise (noise of 300 per part
+       against sources of 3000) on 16 ports, four symbols, B = 17. The
+       exponent ``max(0, 2 L - 7)`` bounds 68 products at the residual
+       peak, and noise-like residuals peak at about three times their rms,
+       so the largest diagonal entry filled a twentieth to an eightieth of
+       the store's range. The noise floor, the covariance's smallest
+       eigenvalues, came to about 8 LSB, below the rounding of the products.
+       Every subband clamped a pivot, and the whitened ports correlated at
+       0.99 to 1.00, as the estimates themselves do.
      - serious
-     - The exponent is sized from the occasion's sum of each symbol's
-       largest port energy (specification, Covariance and exponent), 3 to 5
-       bits lower in such cases, and the store still cannot saturate. The
-       bench's leak scene divides its weak port by 64 instead of 22, so
-       that the saturation run still reaches factor saturation at the finer
-       exponent.
-     - run 018: the bench's ``test=exponent``, which ends with the case at
-       20 and 12 dB, on release 4.1, and the case on release 4.0, which must
-       fail (``make low-power-interference``, ``-bad``); every other bench
-       run
+     - Release 4.1: the exponent is sized from the occasion's sum of each
+       symbol's largest port energy, 3 to 5 bits lower in such cases, and
+       the store still cannot saturate. The bench's leak scene divides its
+       weak port by 64 instead of 22, so that the saturation run still
+       reaches factor saturation at the finer exponent.
+     - run 018 on release 4.1; from run 019, case a of ``test=interference``
+       on release 4.0, which must clamp every subband (``make
+       low-power-interference-bad``)
+   * - Q2
+     - Three interferers at 17.3 dB, and two or three at 20.4 dB (noise of
+       212 per part), otherwise as Q1. Release 4.1's exponent, the bit
+       length of the energy sum less 14, keeps every entry below ``2^14``,
+       half of the store's range. By estimate the rounding of 68 products,
+       2 to 3 LSB rms per entry, moves the smallest eigenvalues of the
+       16 x 16 matrix by about 15 to 21 LSB, against noise eigenvalues of
+       about 5 to 50 LSB at the store's scale.
+       At 20.4 dB pivots clamped, in every seed tried with three
+       interferers, and at 17.3 dB about one run in ten left the whitened
+       ports correlated at 0.5 to 0.9 against 0.3 to 0.4 for a
+       floating-point whitener. The specification claimed the noise floor
+       at any level.
+     - serious
+     - Release 4.2: the exponent is the smallest ``E`` with
+       ``D < (2^15 - 37) * 2^E``, one bit finer, so entries reach up to
+       ``2^15 - 1`` with their rounding and still cannot saturate. The
+       specification gives the measured range in place of the claim: no
+       pivot clamps up to 21 dB, and the whitener stays within 0.15 of a
+       floating-point one up to 20 dB, with two and with three interferers.
+     - run 019: cases a, b and c at the end of ``test=exponent`` on release
+       4.2, and on release 4.1, which must fail each (``make
+       low-power-interference``, ``-bad``); the sweep of 14 to 26 dB

@@ -25,12 +25,15 @@ the same slot, at 1105.92 MHz, and *Speed grade 2.1* below gives what changes
 for you. Release 3.0 is a compact derivative of 1.2 at 983.04 MHz in a
 smaller outline, and *Compact derivative 3.0* gives its footprint and what
 differs. Release 4.0 is its low-power revision for the same slot, at less
-than half the power, and release 4.1 is that revision with a covariance
-exponent that keeps the noise floor of strong interference. *Low-power
-revision 4.1* gives its power, supply current and what differs from 3.0 and
-4.0. Releases 1.0 to 4.0 clamp pivots and leave the whitened ports
-correlated when the interference stands well above the noise (about 15 dB
-and more), so take 4.1 for a new top.
+than half the power, and releases 4.1 and 4.2 are that revision with a
+covariance exponent sized from the occasion's energy, one bit finer in 4.2.
+*Low-power revision 4.2* gives its power, supply current and what differs
+from 3.0, 4.0 and 4.1. Under strong interference, levels given per
+interferer and port in power, releases 1.0 to 4.0 fail the testbench's
+interference case at 9.3 dB on three seeds of five, and 4.1 from 17 to
+18 dB, while 4.2 clamps no pivot up to 21 dB and whitens within 0.15 of a
+floating-point whitener up to 20 dB (specification, Covariance and
+exponent). Take 4.2 for a new top.
 
 Outline and obstructions
 ------------------------
@@ -576,26 +579,28 @@ functional constraints) with these views into ``build/compact/flow/views``.
 The derivative carries a spare array of the fast grade's mix, with more nand
 and inverter spares near the register bridge and the register file.
 
-Low-power revision 4.1
+Low-power revision 4.2
 ----------------------
 
 Release 4.0 is the compact derivative with gated macro clocks and gated
 register banks, for a top whose four instances must draw less power, with
-the function of 1.2 at 983.04 MHz. Release 4.1 is 4.0 with the covariance
-exponent sized from the occasion's energy sum (specification, Covariance and
-exponent), and its ``ID`` reads 0x1CE0_0103 (4.0: 0x1CE0_0102). Ports,
-registers, streams and every cycle figure are 4.0's. Under strong
-interference ``EXPONENT`` reads 3 to 5 lower than in 4.0 in the cases of run
-018, and the whitened vectors come out at their stated scale ``w * 2^(-Y - E(b)/2)``
-against the true covariance, so their values in LSB are smaller for the same
-``Y``; raise ``Y`` if your weight computation needs more of the 16 bits. Its
-abstract is 3.0's: the outline, every pin shape and every supply pin are the
-same, and its LEF differs from ``handoff/compact/silkworm_ice.lef`` only in
-its first line. Sign-off's frozen check holds its ports, pins and outline to
-3.0's routed layout. It drops into 3.0's slot, and the trial top of four
-instances (``make low-power-integration``) is the same as 3.0's, channels,
-origins and picture alike. The macro name is still ``silkworm_ice``, so load
-the views of one release only.
+the function of 1.2 at 983.04 MHz. Releases 4.1 and 4.2 are 4.0 with the
+covariance exponent sized from the occasion's energy sum, one bit finer in
+4.2 (specification, Covariance and exponent), and the ``ID`` of 4.2 reads
+0x1CE0_0104 (4.1: 0x1CE0_0103, 4.0: 0x1CE0_0102). Ports, registers, streams
+and every cycle figure are 4.0's. Under strong interference ``EXPONENT``
+reads 3 to 5 lower than in 4.0 in the bench's interference case a, and 1
+lower than in 4.1 in cases a, b and c. The whitened vectors come out at their stated scale
+``w * 2^(-Y - E(b)/2)`` against the true covariance, so for the same ``Y``
+their values in LSB are larger than in 4.1 by about the square root of two
+and smaller than in 4.0; no part reached the 16-bit limit in those cases.
+Its abstract is 3.0's: the outline, every pin shape and every supply pin are
+the same, and its LEF differs from ``handoff/compact/silkworm_ice.lef`` only
+in its first line. Sign-off's frozen check holds its ports, pins and
+outline to 3.0's routed layout. It drops into 3.0's slot, and the trial top
+of four instances (``make low-power-integration``) is the same as 3.0's,
+channels, origins and picture alike. The macro name is still
+``silkworm_ice``, so load the views of one release only.
 
 The supply current is the workload's power at the sign-off's typical
 corner (0.7 V), which is the same on VDD and VSS:
@@ -603,38 +608,39 @@ corner (0.7 V), which is the same on VDD and VSS:
 =========================  ======================  ======================
 figure                     one instance            four instances
 =========================  ======================  ======================
-power on the workload      23.11 mW (3.0: 50.97)   92.4 mW (3.0: 203.9)
+power on the workload      23.10 mW (3.0: 50.97)   92.4 mW (3.0: 203.9)
 current per rail           33.0 mA (3.0: 72.8)     132.0 mA (3.0: 291.3)
 =========================  ======================  ======================
 
-These differ from 3.0 and 4.0 as well:
+These differ from 3.0, 4.0 and 4.1 as well:
 
-=====================  ==========================  ==========================  ==========================
-item                   3.0                         4.0                         4.1
-=====================  ==========================  ==========================  ==========================
-insertion delay, SS    256.8 to 309.4 ps           280.1 to 318.9 ps           274.3 to 318.6 ps
-insertion delay, FF    156.1 to 188.0 ps           172.5 to 194.6 ps           171.8 to 198.3 ps
-minimum period, SS     997.09 ps                   1013.60 ps                  996.86 ps
-minimum period, FF     573.04 ps                   576.70 ps                   563.85 ps
-IR drop at the pins    1.11% VDD, 1.10% VSS        0.57% VDD, 0.48% VSS        0.60% VDD, 0.84% VSS
-=====================  ==========================  ==========================  ==========================
+=====================  ======================  ======================  ======================  ======================
+item                   3.0                     4.0                     4.1                     4.2
+=====================  ======================  ======================  ======================  ======================
+insertion delay, SS    256.8 to 309.4 ps       280.1 to 318.9 ps       274.3 to 318.6 ps       277.0 to 333.6 ps
+insertion delay, FF    156.1 to 188.0 ps       172.5 to 194.6 ps       171.8 to 198.3 ps       169.8 to 198.6 ps
+minimum period, SS     997.09 ps               1013.60 ps              996.86 ps               998.75 ps
+minimum period, FF     573.04 ps               576.70 ps               563.85 ps               565.28 ps
+IR drop at the pins    1.11% VDD, 1.10% VSS    0.57% VDD, 0.48% VSS    0.60% VDD, 0.84% VSS    0.56% VDD, 0.79% VSS
+=====================  ======================  ======================  ======================  ======================
 
-The 4.1 figures come from run 018 (4.0's from run 016) and rest on the
-macros' Liberty power and typical-only timing view, so they are estimates.
-4.1 draws the same power as 4.0 to within 0.01 mW. The block's drop is well
-inside its 1.5% share, so your grid may drop 2.40% on VDD and 2.16% on VSS
-(3% less the block's figure), or keep to 1.5% to leave the block its full
-share. The timing models are written under the constraints of 1.x and their
-arcs differ from release to release: the minimum period at SS lies 20.39 ps
-under the period in 4.1 (4.0: 3.65 ps, 3.0: 20.16 ps), so time the top
-against the views of the release that you place.
+The 4.2 figures come from run 019 (4.1's from run 018, 4.0's from run 016)
+and rest on the macros' Liberty power and typical-only timing view, so they
+are estimates. 4.2 draws the same power as 4.0 to within 0.01 mW. The
+block's drop is well inside its 1.5% share, so your grid may drop 2.44% on
+VDD and 2.21% on VSS (3% less the block's figure), or keep to 1.5% to leave
+the block its full share. The timing models are written under the
+constraints of 1.x and their arcs differ from release to release: the
+minimum period at SS lies 18.50 ps under the period in 4.2 (4.1: 20.39 ps,
+4.0: 3.65 ps, 3.0: 20.16 ps), so time the top against the views of the
+release that you place.
 The clock gates inside the block need nothing from the top: they are open in
 scan mode (``scan_mode`` = 1) and while ``rst_n`` is asserted.
 
-The views of 4.1 are committed in ``handoff/low_power/``, with the same four
+The views of 4.2 are committed in ``handoff/low_power/``, with the same four
 files as ``handoff/`` (*Hand-off views*), and the revision's sign-off compares
 each of them with the view that it rebuilds. ``make low-power-views`` writes
 the build products (GDS, routed netlist, SPEF at both corners and the
 functional constraints) with these views into ``build/low_power/flow/views``.
-The revision carries a spare array of the fast grade's mix, 664 cells in
-4.1.
+The revision carries a spare array of the fast grade's mix, 672 cells in
+4.2.

@@ -183,8 +183,8 @@ cleared by writing 1 to their bit.
 =======  ================  ======  ===========  ==========================================
 addr     name              access  reset        fields
 =======  ================  ======  ===========  ==========================================
-0x00     ``ID``            RO      0x1CE0_0103  block identifier and version (4.1; 0x1CE0_0102
-                                                in releases 1.2 to 4.0)
+0x00     ``ID``            RO      0x1CE0_0104  block identifier and version (4.2; 0x1CE0_0103
+                                                in 4.1, 0x1CE0_0102 in 1.2 to 4.0)
 0x01     ``CTRL``          RW      0            [0] enable: occasions start only when 1,
                                                 [1] clear all counters when written
                                                 as 1; not stored, reads 0

@@ -206,7 +206,9 @@ Sequencer
 ---------
 
 ``ice_ctrl`` keeps the occasion's energy sums, runs one pass at a time, and
-starts the factor after the pass of an occasion's last symbol. On
+starts the factor after the pass of an occasion's last symbol. It counts the
+thresholds ``32,731 * 2^e`` (``e`` = 0 to 15) that a subband's held sum
+reaches, which gives ``E(b)`` in one level of constant compares. On
 ``sym_done`` of a first symbol it drops ``whiten_enable``, waits for
 ``whiten_idle`` and ``!factor_busy``, then starts the pass with
 ``pass_first``. It hands ``store_owner`` to the factor engine for factoring and

@@ -10,7 +10,7 @@ radio unit's baseband ASIC carries four instances, one per carrier.
 Release 2.0 is a speed grade of the same function at 1105.92 MHz (Speed
 grade), release 3.0 a compact derivative in a smaller outline (Compact
 derivative), and release 4.0 its low-power revision (Low-power revision).
-Release 4.1 is that revision with the covariance exponent of this document
+Release 4.2 is that revision with the covariance exponent of this document
 (Revisions).
 
 The ports, the stream framing, the register map and the register handshake are
@@ -138,27 +138,46 @@ row: ``(0,0), (0,1) .. (0,15), (1,1) .. (15,15)``, so row ``i`` starts at
 
 Each subband has a 5-bit exponent ``E(b)`` for the occasion, sized from the
 energy sum ``D(b)``. The first symbol of an occasion sets ``D(b) = Q(b)`` and
-each later symbol ``D'(b) = min(D(b) + Q(b), 2^30 - 1)``. With ``n`` the bit
-length of ``D(b)`` (the number of bits of its unsigned value, 0 for 0), the
-exponent is ``E(b) = max(0, n - 14)``, so it lies between 0 and 16. The first
-symbol's rescale is ``d(b) = 0``, and each later symbol's is
-``d(b) = E'(b) - E(b)``, since the sum and the exponent never fall within an
-occasion.
+each later symbol ``D'(b) = min(D(b) + Q(b), 2^30 - 1)``. The exponent is the
+smallest ``E(b) >= 0`` for which ``D(b) < 32,731 * 2^E(b)`` (32,731 is
+``2^15 - 37``), so it lies between 0 and 16. With ``n`` the bit length of
+``D(b)``, this is ``n - 15`` (0 for ``n < 15``), or ``n - 14`` when the top
+15 bits of ``D(b)`` are 32,731 or more, which happens only within 0.12% below
+a power of two. The first symbol's rescale is ``d(b) = 0``, and each
+later symbol's is ``d(b) = E'(b) - E(b)``, since the sum and the exponent
+never fall within an occasion.
 
 Every part of a product is at most ``(|r(i)|^2 + |r(j)|^2) / 2``, so the 68
 vectors of an occasion add at most ``D(b)`` to an entry, which is below
-``2^(E(b) + 14)``. Each rounding adds at most half an LSB (34 for the
+``32,731 * 2^E(b)``. Each rounding adds at most half an LSB (34 for the
 products and 2 for the rescales), so every entry and every term stays below
-``2^14 + 36`` and the store does not saturate. Only a chain of occasions whose
+``2^15 - 1`` and the store does not saturate. Only a chain of occasions whose
 first symbols are dropped as overruns (Covariance pass) adds more symbols into
 one sum. The sum then holds at ``2^30 - 1``, which eight full-scale symbols
 reach, and the store can saturate.
 
 With ``E(b)`` above zero, the largest diagonal entry of an occasion of ``k``
-symbols lies between ``2^13 / k`` and ``2^14``, whatever the level of the
-residuals. The store therefore keeps the smallest eigenvalues of the
-covariance, and with them the noise floor under strong interference, so the
-factor stays positive definite and the whitener removes the interference.
+symbols lies between about ``2^14 / k`` and ``2^15``, whatever the level of the
+residuals. Each entry carries up to 36 LSB of rounding, 2 to 3 LSB rms, which
+by estimate moves the smallest eigenvalues of the 16 x 16 matrix, its noise
+floor, by some 15 to 20 LSB. The store therefore keeps the noise floor of
+interference only up to a certain level above the noise. The table gives the
+levels measured with the testbench's interference case (run 019):
+interferers of amplitude 3000 with fixed random gains of 0.5 to 1.5 on each
+port, a random phase on every RE, white noise, four symbols, ``B = 17``, and
+300 estimates of one subband, in steps of 1 dB with 12 seeds at each level.
+The level is the interference-to-noise ratio per interferer and port, in
+power. Above the first column pivots can clamp (at 22 dB one run of 12 with
+two interferers and six with three did), and above the second the whitened
+ports can stay more correlated than a floating-point whitener of the same
+residuals leaves them, by more than 0.15.
+
+===========  =========================  ===========================
+interferers  no pivot clamped, up to    whitener within 0.15, up to
+===========  =========================  ===========================
+2            21 dB                      20 dB
+3            21 dB                      20 dB
+===========  =========================  ===========================
 
 For each vector of subband ``b`` and each entry ``(i, j)``::
 
@@ -442,6 +461,11 @@ release  change
          occasion's energy sum in place of the residual peak, and ``ID``
          reads 0x1CE0_0103, in a new layout with 3.0's outline and abstract;
          every cycle figure is unchanged
+4.2      the low-power revision with the covariance exponent one bit finer
+         (the smallest ``E`` with ``D < 32,731 * 2^E`` in place of the bit
+         length of ``D`` less 14), and ``ID`` reads 0x1CE0_0104, in a new
+         layout with 3.0's outline and abstract; every cycle figure is
+         unchanged
 =======  ====================================================================
 
 
@@ -1097,8 +1121,9 @@ the same workload, for a baseband top whose four instances must fit a tighter
 power budget. It is the function of 1.2 at 983.04 MHz in 3.0's outline, with
 3.0's pin shapes and order, so that its abstract is 3.0's and it drops into
 the same slot. Every macro clock pin and the register banks that load rarely
-get clock gates. ``ID`` reads 0x1CE0_0102 (0x1CE0_0103 from release 4.1,
-whose covariance exponent is that of Covariance and exponent), and every
+get clock gates. ``ID`` reads 0x1CE0_0102 (0x1CE0_0103 in release 4.1, and
+0x1CE0_0104 from release 4.2, whose covariance exponent is that of Covariance
+and exponent), and every
 cycle figure is 1.2's:
 68 cycles per whitened vector, no SRS stall, 9,248 lane-cycles per symbol,
 and latencies of 120 cycles for whitening, 16 for the diagonal path and
@@ -1264,9 +1289,11 @@ The gated banks drop the enable muxes of their flops, so the revision's
 netlist is 6.6% smaller than 1.2's (8,915.4 against 9,549.8 um2). Its
 placeable density after 15% growth is 0.676 against the limit of 0.72, read
 before placement (*Design review*, P2). In 3.0's fixed outline the netlist
-fills 59.35% of the core at the floorplan, which is the revision's own
-outline target (59.4%) for the floorplan and cell-shares checks, since its
-outline is 3.0's and cannot change.
+of 4.0 fills 59.35% of the core at the floorplan, that of 4.1, with the port
+energy sums, 61.30%, and that of 4.2 61.13%. The revision's own outline
+target for the floorplan and cell-shares checks is 61.3% from 4.1 on (59.4%
+in 4.0), since its outline is 3.0's and cannot change, and the cell-shares
+check allows 0.5 points about it.
 
 The covariance engine's nets weigh twice as much as others in placement, so
 that the engine places as one cluster between the first residual macro and
@@ -1285,3 +1312,14 @@ strong gate is about as fast as that buffer, and the pins then came 46 to
 88 ps ahead of the mean, with 95 ps of skew (run 016). The bank gates stay on
 the tree, which is built below each of them. No repair resizes or clones a
 gate.
+
+After the router's repair on extracted wires, a balance step
+(``flow/low_power/stage_balance.tcl``) compares the factor engine's
+read-data stage, the store's three-way select of registered macro data into
+``rd_word_q``, with stages 4 to 14 of the diagonal path. That stage is about
+a third of the period and cannot be deepened. When it lies more than 80 ps
+above them, the SLVT logic of its fan-in cone takes the RVT flavor of the
+same footprint, or LVT where RVT would make it the slowest stage, and the
+swap is taken back if the design's worst setup slack falls or a slew or
+capacitance violation appears. In 4.2 it swapped 10 cells of the select
+trees to RVT (*Factor engine stage slack*).

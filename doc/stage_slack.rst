@@ -216,34 +216,41 @@ Low-power revision
 ------------------
 
 The table below was written by ``make low-power-stage-slack`` on the routed
-layout of release 4.1 (run 018: LANES = 1, its ``6_final.odb`` with its
+layout of release 4.2 (run 019: LANES = 1, its ``6_final.odb`` with its
 ``6_final.spef``). It rests on the macros' typical timing view, as above, so
 the figures are estimates.
 
 =====  =========  ========  ================================================  =================================================
 stage  endpoints  slack ps  worst path start                                  worst path end
 =====  =========  ========  ================================================  =================================================
-0      10         469.6     ``u_factor.u_cholesky.col_j_q[0]``                ``u_factor.u_cholesky.rd_en[0]``
-1      11         500.4     ``u_cov_engine.word_q[1][8]``                     ``u_cov_store.rd_macro_q[2]``
-2      28         486.6     ``u_cov_store.rd_low_q[9]``                       ``u_cov_store.u_ram_0.u_macro/raddr_in[5]``
-3      64         529.3     ``u_cov_store.rd_macro_out_q[1]``                 ``u_cov_store.rd_word_q[29]``
-4      15         506.5     ``u_cov_store.rd_word_q[0]``                      ``u_factor.u_cholesky.diag_s4_d[0]``
-5      33         530.3     ``u_factor.u_cholesky.diag_s4_d[6]``              ``u_factor.u_rsqrt.diag_s5_m[14]``
-6      49         547.4     ``u_factor.u_rsqrt.diag_s5_m[10]``                ``u_factor.u_rsqrt.diag_s6_y0[8]``
-7      95         478.0     ``u_factor.u_rsqrt.diag_s6_y0[3]``                ``u_factor.u_rsqrt.diag_s7_square_low[22]``
-8      64         487.7     ``u_factor.u_rsqrt.diag_s7_square_high[0]``       ``u_factor.u_rsqrt.diag_s8_t1[13]``
-9      79         473.8     ``u_factor.u_rsqrt.diag_s8_m[9]``                 ``u_factor.u_rsqrt.diag_s9_product_high[18]``
-10     50         475.1     ``u_factor.u_rsqrt.diag_s9_product_low[9]``       ``u_factor.u_rsqrt.diag_s10_t3[14]``
-11     65         473.7     ``u_factor.u_rsqrt.diag_s10_t3[10]``              ``u_factor.u_rsqrt.diag_s11_product_high[21]``
-12     34         480.9     ``u_factor.u_rsqrt.diag_s11_product_low[8]``      ``u_factor.u_rsqrt.diag_s12_y1[14]``
-13     49         470.1     ``u_factor.u_rsqrt.diag_s12_y1[10]``              ``u_factor.u_cholesky.diag_s13_product_high[22]``
-14     26         475.9     ``u_factor.u_cholesky.diag_s13_product_low[8]``   ``u_factor.u_cholesky.diag_s14_round[30]``
-15     76         462.9     ``u_factor.u_lane_0.sum_im_q[8]``                 ``u_factor.u_cholesky.wr_data[55]``
+0      10         467.9     ``u_factor.u_cholesky.col_j_q[0]``                ``u_factor.u_cholesky.rd_en[0]``
+1      11         478.6     ``u_cov_engine.word_q[1][6]``                     ``u_cov_store.rd_macro_q[2]``
+2      28         465.6     ``u_cov_store.rd_low_q[12]``                      ``u_cov_store.u_ram_2.u_macro/raddr_in[6]``
+3      64         469.5     ``u_cov_store.rd_macro_out_q[0]``                 ``u_cov_store.rd_word_q[45]``
+4      15         512.0     ``u_cov_store.rd_word_q[43]``                     ``u_factor.u_cholesky.diag_s4_d[0]``
+5      33         539.1     ``u_factor.u_cholesky.diag_s4_d[2]``              ``u_factor.u_rsqrt.diag_s5_m[14]``
+6      49         514.0     ``u_factor.u_rsqrt.diag_s5_m[9]``                 ``u_factor.u_rsqrt.diag_s6_y0[1]``
+7      95         477.3     ``u_factor.u_rsqrt.diag_s6_y0[7]``                ``u_factor.u_rsqrt.diag_s7_square_low[22]``
+8      64         473.9     ``u_factor.u_rsqrt.diag_s7_square_high[5]``       ``u_factor.u_rsqrt.diag_s8_t1[14]``
+9      79         462.4     ``u_factor.u_rsqrt.diag_s8_m[2]``                 ``u_factor.u_rsqrt.diag_s9_product_low[22]``
+10     50         459.4     ``u_factor.u_rsqrt.diag_s9_product_high[1]``      ``u_factor.u_rsqrt.diag_s10_t3[14]``
+11     65         466.7     ``u_factor.u_rsqrt.diag_s10_t3[10]``              ``u_factor.u_rsqrt.diag_s11_product_high[22]``
+12     34         463.4     ``u_factor.u_rsqrt.diag_s11_product_high[0]``     ``u_factor.u_rsqrt.diag_s12_y1[11]``
+13     49         459.5     ``u_factor.u_rsqrt.diag_s12_y1[10]``              ``u_factor.u_cholesky.diag_s13_product_high[13]``
+14     26         473.1     ``u_factor.u_cholesky.diag_s13_product_high[0]``  ``u_factor.u_cholesky.diag_s14_round[30]``
+15     76         453.7     ``u_factor.u_lane_1.sum_re_q[8]``                 ``u_factor.u_cholesky.wr_data[44]``
 =====  =========  ========  ================================================  =================================================
 
-The worst slacks lie between 462.9 ps (stage 15) and 547.4 ps (stage 6), a
-spread of 84.5 ps (4.0: 77.7 ps, 3.0: 89.2 ps). The revision keeps the stage
-budget of 550 ps, and its gated write data of the factor engine (stage 15's
-end) is clocked only with a write. ``make low-power-latency-sim`` gives the
-same latencies in the RTL, the revision's routed netlist and four states,
-with 16 cycles at all 80 pivots.
+The worst slacks lie between 453.7 ps (stage 15) and 539.1 ps (stage 5), a
+spread of 85.3 ps (4.1: 84.5 ps, 4.0: 77.7 ps, 3.0: 89.2 ps). The revision
+keeps the stage budget of 550 ps, and its gated write data of the factor
+engine (stage 15's end) is clocked only with a write. Stage 3, the store's
+three-way select of registered macro data, is about a third of the period
+and cannot be deepened. In 4.2 repair gave its select trees SLVT cells, and
+it kept 598.5 ps, a spread of 144.7 ps. The layout's balance step after
+routing (``flow/low_power/stage_balance.tcl``) gives the SLVT logic of the
+stage's fan-in cone the RVT flavor of the same footprint when the stage lies
+more than 80 ps above stages 4 to 14, unless that makes it the slowest stage
+or worsens the design. It swapped 10 cells, and the stage fell to 469.5 ps.
+``make low-power-latency-sim`` gives the same latencies in the RTL, the
+revision's routed netlist and four states, with 16 cycles at all 80 pivots.

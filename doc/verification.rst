@@ -38,13 +38,8 @@ run                            covers
                                sizes, settings written during an occasion
 ``test=exponent``              back-to-back symbols with a residual write meeting a
                                vector read (R1); a weak first symbol and a full-scale
-                               second one (R3); in release 4.1's bench, then two
-                               interferers over white noise 20 and then 12 dB below
-                               them in a four-symbol occasion (B = 17), each followed by
-                               300 estimates of one subband: no pivot may clamp, and
-                               the whitened ports may correlate at most 0.15 more than
-                               those of a floating-point whitener of the model's
-                               residuals (Q1)
+                               second one (R3); in the low-power revision's bench, then
+                               the interference cases a, b and c (Q1, Q2, below)
 ``test=framing``               a core reset and every row of the framing table
                                mid-occasion, then a clean occasion (R2)
 ``test=resets``                each reset alone and both together in mid-traffic at their
@@ -70,9 +65,9 @@ run                            covers
                                in mid-count, a clear swept across an event beat, four
                                counters driven past bit 14 to their stop, read back at
                                each step, cleared at the stop and cleared by a core reset
-``test=interference``          release 4.1's bench only, outside sign-off's list: the
-                               case that ``test=exponent`` ends with, at ``+noise_db``,
-                               or at 20 and 12 dB without it (``make
+``test=interference``          the low-power revision's bench only, outside sign-off's
+                               list: one interference case, a, b or c by ``+case``, or
+                               from ``+sources``, ``+sigma`` and ``+case_seed`` (``make
                                low-power-interference`` and ``-bad``)
 =============================  ===========================================================
 
@@ -87,6 +82,31 @@ late as it can be. Every factor is then checked as in the other runs: its
 whitened vectors, EXPONENT and pivot flags against the model. The bench
 checks its own timing too. A run fails if an occasion starts at another
 distance than planned, or if a factor whitens fewer than eight vectors.
+
+In the interference cases two or three sources of amplitude 3000, each with
+a fixed gain per port (magnitude uniform in 0.5 to 1.5, any phase) and its
+own random phase on every RE, plus white Gaussian noise of sigma per part,
+fill a four-symbol occasion (K = 2, B = 17, Y = 0) sent back to back. Then
+300 estimates of one subband, the same gains times fresh Gaussian amplitudes
+with noise 20 dB below each source, are whitened at full rate. The level is
+the interference-to-noise ratio per interferer and port, in power,
+``10 log10(3000^2 * 13/12 / (2 sigma^2))``. A case fails when ``STATUS`` or
+the model shows a clamped pivot, or, up to 20 dB, when the largest normalized
+correlation between two whitened ports exceeds that of a floating-point
+Cholesky whitener of the model's residuals by more than 0.15. Each case draws
+all its stimulus from its own case seed.
+
+====  ===========  =================  =========  =========  ==========================
+case  interferers  sigma per part     level      case seed  judged on
+====  ===========  =================  =========  =========  ==========================
+a     3            300                17.3 dB    99         pivots and correlation
+b     2            212                20.4 dB    15         pivots
+c     3            212                20.4 dB    3          pivots
+====  ===========  =================  =========  =========  ==========================
+
+Release 4.1 fails case a on the correlation alone and clamps pivots in b
+and c, and release 4.0 clamps every subband in case a. ``make
+low-power-interference-bad`` requires both.
 
 The counters run drives SYM_DROP, FRAME_ERR, OCC_ABORT and EST_DROP to their
 stop, because each of their events costs one cycle. A one-beat symbol with
@@ -439,8 +459,8 @@ Known weaknesses
 - The RTL's own assertions are disabled until the synchronized reset is
   known and high; from a random two-state start they can still fire in the
   first three cycles, before the reset reaches them.
-- Sign-off's mutant draw on release 4.1 leaves two survivors (run 018), 28
-  of 30 caught: bit 2 of the despreader's close total stuck at 0, and the
+- Sign-off's mutant draw on releases 4.1 and 4.2 leaves the same two
+  survivors (runs 018 and 019), 28 of 30 caught: bit 2 of the despreader's close total stuck at 0, and the
   write gate of register file 1 closed in reset. The first moves a
   subband's largest energy by 4, which changes the exponent only where the
   occasion's sum lies within a few LSB of a power of two, so no stimulus at
@@ -458,18 +478,19 @@ Known weaknesses
   write clock of 1.x's draw is not drawn on the revision, whose macro clocks
   come from the gates.
 - The interference case checks the correlation in one subband, the one that
-  the bench's random draw picks, and the pivots in all four. Release 4.0
-  fails it at 20 dB on every seed tried (1 to 5) but at 12 dB only on seeds
-  2 to 4, where a subband's exponent is 15, so the 20 dB case is the one that
-  shows the fault. It runs inside ``test=exponent`` because sign-off takes
-  at most twelve bench runs.
-  Release 4.1 keeps its correlation within 0.085 of the floating-point
-  whitener on seeds 1 to 5 at both levels, so the 0.15 margin would also pass
-  a partial fix that leaves no pivot clamped. The floating-point figures come
-  out at 0.27 to 0.36, below the 0.33 to 0.54 that a first estimate of the
-  case gave, because the bench takes the largest of 120 port pairs over 300
-  samples without removing the mean.
-- The energy banks of release 4.1 (the despreader's port sums, subband peak
+  its random draw picks, and the pivots in all four. Release 4.1 fails case
+  a (three interferers at 17.3 dB) on the correlation in about one case
+  seed of ten (10 of seeds 1 to 100), and seed 99, the clearest, was taken.
+  Cases b and c are judged on their pivots alone, since at 20.4 dB they lie
+  above the 20 dB up to which the specification holds the whitener within
+  0.15. Release 4.2 passes case c's level without a clamp on case seeds 1
+  to 20, but three of them (1, 11 and 16) leave the whitened ports more than
+  0.15 above the floating-point whitener. The range in the specification
+  comes from 12 seeds per level in steps of 1 dB, so a level between two
+  steps, or a thirteenth seed, can fall outside it. The floating-point
+  figures of the sweep in run 019 come out at 0.24 to 0.64, and the bench takes the largest of 120
+  port pairs over 300 samples without removing the mean.
+- The energy banks of releases 4.1 and 4.2 (the despreader's port sums, subband peak
   and outputs, and the sequencer's sums) are not in the duty monitor, so no
   own check shows their gates open in reset. A mutant that closes one in
   reset cannot be seen at the ports either, since those banks are datapath
