@@ -9,6 +9,11 @@ ran at 8 threads in the working folder (``build/low_power``).
 The fault
 ---------
 
+The levels in this record are the noise's distance below each source's
+amplitude, a standard deviation of ``3000 * 10^(-dB/20)`` per part. Per
+interferer and port, in power, 20 dB of this record is 17.3 dB and 12 dB is
+9.3 dB (run 019).
+
 Two interferers 20 dB above white noise on 16 ports, in a four-symbol
 occasion with B = 17, left every subband of release 4.0 with a clamped pivot,
 and its whitened ports correlated as strongly as the estimates themselves.

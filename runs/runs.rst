@@ -71,6 +71,13 @@ run     commit      LANES   stage       WNS ps    TNS ps    hold ps   overflow  
 018     fd8468f     1       sign-off    +26.9     0         +14.8     n/a       0      stopped at gatesim: bench builds of 38 min
 018     0ce03ba     1       sign-off    +26.9     0         +14.8     n/a       0      SIGNOFF PASS, 4.1, clean checkout, 4 levels
 018     e4b6db7     1       release     +26.9     0         +14.8     n/a       0      SIGNOFF PASS, release 4.1
+019     d5663df     1       slack       +27.3     0         +8.8      n/a       n/a    timing and electrical only
+019     a1f1628     1       sign-off    +27.3     0         +8.8      n/a       0      SIGNOFF PASS; own check stage-slack failed, 144.7 ps
+019     cfcdc6f     1       placement   +12.7     0         n/a       n/a       n/a    65,772 placed, release 4.2
+019     cfcdc6f     1       global rt   -10.0     -83.7     +8.6      15 edges  n/a    73,081 placed
+019     cfcdc6f     1       route       +18.5     0         +8.5      15 edges  0      74,422 placed, stage spread 85.3 ps
+019     eaa7879     1       sign-off    +27.3     0         +8.8      n/a       0      SIGNOFF PASS, 4.2, clean checkout, 4 levels
+019     214061f     1       release     +27.3     0         +8.8      n/a       0      SIGNOFF PASS, release 4.2
 ======  ==========  ======  ==========  ========  ========  ========  ========  =====  =========================
 
 Records: ``001-lanes.rst`` (choice of LANES), ``002-first-layout.rst``
@@ -110,4 +117,8 @@ records). ``017-low-power-release.rst`` (every level rebuilt from a clean checko
 release 4.0, and the release run). ``018-covariance-exponent.rst`` (release
 4.1: the exponent sized from the occasion's energy sum, the interference
 case, the layout and its sign-off runs in the working folder, every level
-rebuilt from a clean checkout, and the release run).
+rebuilt from a clean checkout, and the release run). ``019-exponent-threshold.rst``
+(release 4.2: the exponent one bit finer, the interference cases a, b and c
+and the sweep that gives the specification's range, the layout with its
+read-data stage balance, its sign-off runs in the working folder, every
+level rebuilt from a clean checkout, and the release run).
