@@ -217,7 +217,23 @@ despreader's close total stuck at 0, which the port energy monitor catches,
 and the write gate of register file 1 closed in reset, which ``make
 low-power-unit-gates-reset`` catches.
 
-Not run: CI was not rehearsed with 4.2's sources. The four-lane figures,
+CI was rehearsed on commit 63f069b in a fresh clone with an empty build
+folder and an empty ``HOME``, after the release run, with no other run on
+the machine. It passed in 1,585 s, over its 20-minute aim
+(``runs/019/ci.txt``):
+
+=====================================  ============  ============
+step                                   run 019, s    run 016, s
+=====================================  ============  ============
+bench, coverage, mutants (15 threads)  986           737
+unit benches, wrapper bench, four-     66            32
+state check, floorplan failing case
+each layout lane                       about 530     321 to 341
+of which the early check               271 to 291    168 to 183
+all                                    1,585         1,110
+=====================================  ============  ============
+
+Not run: the four-lane figures,
 9,930 cycles and ``est_tready``'s five-cycle rule are still not simulated.
 The interference range was measured at one lane, the layout's, and
 983.04 MHz only. The reference model has no lane count or clock in it, and

@@ -78,6 +78,7 @@ run     commit      LANES   stage       WNS ps    TNS ps    hold ps   overflow  
 019     cfcdc6f     1       route       +18.5     0         +8.5      15 edges  0      74,422 placed, stage spread 85.3 ps
 019     eaa7879     1       sign-off    +27.3     0         +8.8      n/a       0      SIGNOFF PASS, 4.2, clean checkout, 4 levels
 019     214061f     1       release     +27.3     0         +8.8      n/a       0      SIGNOFF PASS, release 4.2
+019     63f069b     1       CI          n/a       n/a       n/a       n/a       n/a    PASS in 1,585 s, over the 20-minute aim
 ======  ==========  ======  ==========  ========  ========  ========  ========  =====  =========================
 
 Records: ``001-lanes.rst`` (choice of LANES), ``002-first-layout.rst``
