@@ -239,6 +239,24 @@ low-power-interference-bad: $(LOW_POWER_SOURCE)/design.json $(LOW_POWER_CELLS)
 	@echo "low-power-interference-bad: release 4.1 failed case a on the correlation and clamped pivots in b and c," \
 	  "and release 4.0 clamped every subband in case a, as they must"
 
+# Range of the whitener on release 4.2's sources: the interference case with two and three sources at
+# levels 16 to 22.5 dB in steps of 0.5 dB, 1,200 case seeds a level. It takes about 2.5 hours at 14 runs
+# at a time, so make signoff leaves it out.
+RANGE_RUNS := $(INTERFERENCE_RUNS)/range
+RANGE_SEEDS ?= 1200
+RANGE_JOBS ?= 14
+
+.PHONY: low-power-interference-range
+low-power-interference-range: $(LOW_POWER_SOURCE)/design.json $(LOW_POWER_CELLS)
+	rm -rf $(RANGE_RUNS)
+	mkdir -p $(RANGE_RUNS)
+	@echo "interference-range: building the bench on $(LOW_POWER_SOURCE) into $(RANGE_RUNS)/sim"
+	@$(call low_power_build,silkworm_ice_tb,$(RANGE_RUNS)/sim,$(call low_power_rtl,$(LOW_POWER_SOURCE)) \
+	  $(LOW_POWER_MODELS) $(LOW_POWER_KIT) $(LOW_POWER_CELLS) $(call low_power_bench,$(LOW_POWER_SOURCE)))
+	python3 scripts/interference_range.py --logs $(RANGE_RUNS)/logs --table $(RANGE_RUNS)/table.csv \
+	  --runs $(RANGE_SEEDS) --jobs $(RANGE_JOBS) \
+	  --command '$(call low_power_run,silkworm_ice_tb,$(RANGE_RUNS)/sim,{args} +period_ns=$(LOW_POWER_PERIOD_NS),{log})'
+
 # Port energies: the despreader's largest sum of each subband against the sums of the residual words it
 # writes, in every symbol of the exponent run, on release 4.1 and on a copy whose close total loses bit 2
 ENERGY_RUNS := $(LOW_POWER_BUILD)/energy
