@@ -813,9 +813,12 @@ RTL and the bench now carry both fixes.
      - Release 4.2: the exponent is the smallest ``E`` with
        ``D < (2^15 - 37) * 2^E``, one bit finer, so entries reach up to
        ``2^15 - 1`` with their rounding and still cannot saturate. The
-       specification gives the measured range in place of the claim: no
-       pivot clamps up to 21 dB, and the whitener stays within 0.15 of a
-       floating-point one up to 20 dB, with two and with three interferers.
+       specification gives the measured range in place of the claim, as
+       rates over random runs: at most one run in 100 clamps a pivot up to
+       21.0 dB with two interferers and 20.5 dB with three, and at most one
+       in 100 leaves the whitener more than 0.15 above a floating-point one
+       up to 19.5 and 18.5 dB.
      - run 019: cases a, b and c at the end of ``test=exponent`` on release
        4.2, and on release 4.1, which must fail each (``make
-       low-power-interference``, ``-bad``); the sweep of 14 to 26 dB
+       low-power-interference``, ``-bad``); run 020: 1,200 runs a level
+       from 16 to 22.5 dB (``make low-power-interference-range``)

@@ -30,10 +30,11 @@ covariance exponent sized from the occasion's energy, one bit finer in 4.2.
 *Low-power revision 4.2* gives its power, supply current and what differs
 from 3.0, 4.0 and 4.1. Under strong interference, levels given per
 interferer and port in power, releases 1.0 to 4.0 fail the testbench's
-interference case at 9.3 dB on three seeds of five, and 4.1 from 17 to
-18 dB, while 4.2 clamps no pivot up to 21 dB and whitens within 0.15 of a
-floating-point whitener up to 20 dB (specification, Covariance and
-exponent). Take 4.2 for a new top.
+interference case at 9.3 dB on three seeds of five, and 4.1 at 17 to
+18 dB. Release 4.2 clamps a pivot in at most one run in 100 up to 21.0 dB
+with two interferers and 20.5 dB with three, and whitens within 0.15 of a
+floating-point whitener in all but at most one run in 100 up to 19.5 and
+18.5 dB (specification, Covariance and exponent). Take 4.2 for a new top.
 
 Outline and obstructions
 ------------------------

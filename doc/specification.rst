@@ -161,23 +161,31 @@ symbols lies between about ``2^14 / k`` and ``2^15``, whatever the level of the
 residuals. Each entry carries up to 36 LSB of rounding, 2 to 3 LSB rms, which
 by estimate moves the smallest eigenvalues of the 16 x 16 matrix, its noise
 floor, by some 15 to 20 LSB. The store therefore keeps the noise floor of
-interference only up to a certain level above the noise. The table gives the
-levels measured with the testbench's interference case (run 019):
-interferers of amplitude 3000 with fixed random gains of 0.5 to 1.5 on each
-port, a random phase on every RE, white noise, four symbols, ``B = 17``, and
-300 estimates of one subband, in steps of 1 dB with 12 seeds at each level.
-The level is the interference-to-noise ratio per interferer and port, in
-power. Above the first column pivots can clamp (at 22 dB one run of 12 with
-two interferers and six with three did), and above the second the whitened
-ports can stay more correlated than a floating-point whitener of the same
-residuals leaves them, by more than 0.15.
+interference only up to a certain level above the noise, and near that level
+it fails in some runs and not in others. The table gives, for the
+testbench's interference case, the highest level at which at most one run
+in 100 clamps a pivot, and the highest at which at most one run in 100
+leaves the whitened ports more correlated than a floating-point whitener of
+the same residuals, by more than 0.15. The case has interferers of
+amplitude 3000 with fixed random gains of 0.5 to 1.5 on each port, a random
+phase on every RE, white noise, four symbols, ``B = 17``, and 300 estimates
+of one subband. The level is the interference-to-noise ratio per interferer
+and port, in power.
 
-===========  =========================  ===========================
-interferers  no pivot clamped, up to    whitener within 0.15, up to
-===========  =========================  ===========================
-2            21 dB                      20 dB
-3            21 dB                      20 dB
-===========  =========================  ===========================
+===========  ==============================  ==============================
+interferers  at most 1 run in 100 clamps     at most 1 run in 100 is more
+             a pivot, up to                  than 0.15 above, up to
+===========  ==============================  ==============================
+2            21.0 dB                         19.5 dB
+3            20.5 dB                         18.5 dB
+===========  ==============================  ==============================
+
+These are rates over random runs, counted over 1,200 runs at each level in
+steps of 0.5 dB (run 020), and no level below the one given exceeds them.
+At the next step above, 1.1% of the runs with two interferers and 3.4% with
+three clamp a pivot, and 3.2% and 3.6% are more than 0.15 above the
+floating-point whitener. At the levels given the rates are 0.2% and 0.7%
+for the pivots and 1.0% for the whitener.
 
 For each vector of subband ``b`` and each entry ``(i, j)``::
 

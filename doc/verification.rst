@@ -482,14 +482,18 @@ Known weaknesses
   a (three interferers at 17.3 dB) on the correlation in about one case
   seed of ten (10 of seeds 1 to 100), and seed 99, the clearest, was taken.
   Cases b and c are judged on their pivots alone, since at 20.4 dB they lie
-  above the 20 dB up to which the specification holds the whitener within
-  0.15. Release 4.2 passes case c's level without a clamp on case seeds 1
-  to 20, but three of them (1, 11 and 16) leave the whitened ports more than
-  0.15 above the floating-point whitener. The range in the specification
-  comes from 12 seeds per level in steps of 1 dB, so a level between two
-  steps, or a thirteenth seed, can fall outside it. The floating-point
-  figures of the sweep in run 019 come out at 0.24 to 0.64, and the bench takes the largest of 120
-  port pairs over 300 samples without removing the mean.
+  above the levels up to which the specification gives the whitener within
+  0.15 (19.5 dB with two interferers, 18.5 dB with three). The bench itself
+  judges the correlation up to 20 dB, so a random case from there down to
+  those levels can fail, at 20 dB in 3.2% of case seeds with two
+  interferers and 16.2% with three (run 020). The specification's levels
+  are rates over random runs (at most one in 100 up to them, 1.1 to 3.6% at
+  the next step of 0.5 dB), counted over 1,200 case seeds a level by ``make
+  low-power-interference-range``. Each rate is known to about half a
+  percent either way, and the whitener's is 1.0% exactly at its stated
+  levels. The floating-point figures come out at 0.22 to 0.67 (run 020),
+  and the bench takes the largest of 120 port pairs over 300 samples
+  without removing the mean.
 - The energy banks of releases 4.1 and 4.2 (the despreader's port sums, subband peak
   and outputs, and the sequencer's sums) are not in the duty monitor, so no
   own check shows their gates open in reset. A mutant that closes one in

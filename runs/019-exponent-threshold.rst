@@ -90,6 +90,12 @@ whitener at 20 dB was 0.133 with two interferers and 0.132 with three on
 with two and three interferers; 4.1 did so up to 19 or 17 dB and 16 or
 17 dB. The floating-point figures lie between 0.24 and 0.64.
 
+Note added with run 020: twelve runs a level cannot show a failure rate of
+a few percent, and this reading overstated 4.2's range. Over 1,200 runs a
+level, at 20 dB 3.2% of the runs with two interferers and 16.2% with three
+are more than 0.15 above the floating-point whitener. The specification's
+range is now that of run 020.
+
 Layout
 ------
 

@@ -79,6 +79,7 @@ run     commit      LANES   stage       WNS ps    TNS ps    hold ps   overflow  
 019     eaa7879     1       sign-off    +27.3     0         +8.8      n/a       0      SIGNOFF PASS, 4.2, clean checkout, 4 levels
 019     214061f     1       release     +27.3     0         +8.8      n/a       0      SIGNOFF PASS, release 4.2
 019     63f069b     1       CI          n/a       n/a       n/a       n/a       n/a    PASS in 1,585 s, over the 20-minute aim
+020     6e9450d     1       bench       n/a       n/a       n/a       n/a       n/a    interference range, 33,600 runs of 4.2
 ======  ==========  ======  ==========  ========  ========  ========  ========  =====  =========================
 
 Records: ``001-lanes.rst`` (choice of LANES), ``002-first-layout.rst``
@@ -120,6 +121,8 @@ release 4.0, and the release run). ``018-covariance-exponent.rst`` (release
 case, the layout and its sign-off runs in the working folder, every level
 rebuilt from a clean checkout, and the release run). ``019-exponent-threshold.rst``
 (release 4.2: the exponent one bit finer, the interference cases a, b and c
-and the sweep that gives the specification's range, the layout with its
+and a first sweep of 12 runs a level, the layout with its
 read-data stage balance, its sign-off runs in the working folder, every
 level rebuilt from a clean checkout, and the release run).
+``020-interference-range.rst`` (release 4.2's interference range as rates
+over 1,200 runs a level, which the specification gives).
