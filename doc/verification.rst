@@ -484,9 +484,11 @@ Known weaknesses
   Cases b and c are judged on their pivots alone, since at 20.4 dB they lie
   above the levels up to which the specification gives the whitener within
   0.15 (19.5 dB with two interferers, 18.5 dB with three). The bench itself
-  judges the correlation up to 20 dB, so a random case from there down to
-  those levels can fail, at 20 dB in 3.2% of case seeds with two
-  interferers and 16.2% with three (run 020). The specification's levels
+  judges the correlation up to 20 dB, and its comment still calls that the
+  specification's level, so a random case from there down to those levels
+  can fail, at 20 dB in 3.2% of case seeds with two interferers and 16.2%
+  with three (run 020). The bench is part of release 4.2's sources and is
+  left as released. The specification's levels
   are rates over random runs (at most one in 100 up to them, 1.1 to 3.6% at
   the next step of 0.5 dB), counted over 1,200 case seeds a level by ``make
   low-power-interference-range``. Each rate is known to about half a
